@@ -1,0 +1,387 @@
+==============================
+Guadiana-IXE specification
+==============================
+
+1. Design
+=========
+
+Guadiana-IXE is the iSCSI initiator exchange engine of a 200 GbE converged
+network adapter. It is one flat block in ASAP7, top module ``guadiana_ixe``,
+clocked at 850 MHz (1.176 ns). It takes the offload engine's reassembled
+receive stream on the west edge, checks and retires iSCSI PDUs, sends payload
+with placement descriptors to the DMA engine on the east edge, and exchanges
+commands, transmit framer entries, completions and register accesses with the
+host side on the north edge. It holds 18 SRAM macros and the analog team's
+voltage and temperature sensor as a black box. The sign-off level is
+``guadiana_ixe``; there are no hardened partitions.
+
+What is seen at the ports and registers is specified in the Guadiana-IXE
+interface specification. This document gives the structure that implements
+it: clocks and reset, units and pipeline, memories, floorplan, power grid,
+test, and the sizes and margins from which they are derived.
+
+The block carries 256 payload bits a cycle (217.6 Gb/s) and one PDU every two
+cycles. The planned size is about 50,000 standard cells. The sizing parameter
+is ``COMPLETION_DEPTH``, the number of completion staging entries: 8 planned,
+4 to 12 allowed, set once after the first synthesis to the value whose cell
+count lies nearest 50,000. It has no effect on throughput.
+
+2. Clocks, modes and reset
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. There are no asynchronous
+clocks.
+
+============  ==========================================  ===========  ============  ======================
+Clock         Source                                      Period func  Period shift  Use
+============  ==========================================  ===========  ============  ======================
+clk_core      port ``clk_core``                           1.176 ns     10.0 ns       every register, macros
+clk_sensor    ``clk_core``/4, on the output of the clock  4.704 ns     40.0 ns       sensor clock pin only
+              buffer after the divider register
+============  ==========================================  ===========  ============  ======================
+
+The divider is a two-bit counter in ``u_sensor_if``. Its two registers are
+not scan registers, so ``clk_sensor`` is ``clk_core``/4 in both modes. The
+divided clock leaves bit 1 of the counter through ``ixe_clock_buffer``, and
+``clk_sensor`` is created on that buffer's output because a generated clock on
+the register's own output stops the clock tree builder.
+
+The sensor inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers and
+captured at the sensor's clock pin. The sensor outputs ``code`` and ``valid``
+arrive 280 ps after the sensor clock pin and are captured by ``clk_core``
+registers in the cycle after the sensor edge. Both are synchronous paths with
+the default one-period relation, so they need no exception. The sensor clock
+arrives about 100 ps after ``clk_core`` at the same edge because of the divider
+and its buffer, so hold on ``en`` and ``cfg`` (30 ps at the pin) is met by delay
+cells placed outside the keep-out.
+
+2.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
+analysis and ``clk_core`` runs at 100 MHz. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps in both modes, with 5% OCV on cells and nets and 10% on the
+macros and the sensor, whose views are typical only. Setup is signed off at
+SS 0.63 V 100 C, and hold at SS and FF.
+
+2.3 Reset
+---------
+
+``rst_n`` is asynchronous and active low. It is sampled by ``ixe_reset_sync``,
+three plain registers in series on ``clk_core``, none of them a scan register.
+The second register's output is the port reset, and the third's is the logic
+reset. Every register behind them uses a synchronous reset, because no ASAP7
+scan register has an asynchronous reset.
+
+The port handshake registers (``rx_tready``, ``cmd_ready``, ``reg_ack`` and
+every valid output) take the port reset, and all other control registers the
+logic reset. A port therefore closes one edge before its logic enters reset and
+opens one edge after its logic leaves it. Otherwise a transfer could be
+accepted on the very edge at which the logic behind the port resets, and be
+lost. The port reset is taken from the second register and never from the
+first, because the first can go metastable when ``rst_n`` changes near an edge,
+and a port that saw a late value would stay open for the one edge at which its
+logic resets.
+
+The core domain is the only reset domain. A reset clears every queue, staging
+entry, counter, configuration register and record copy in flight, and leaves
+the task table and the sequence records unchanged. While it lasts, no port
+accepts a transfer and no output offers one. Wide data registers are not
+reset, because every data register is qualified by a valid that is.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+Each unit is one module in its own file, with the instance name in the
+following table.
+
+=======================  ==============  ==================================================================
+Unit                     Instance        Function
+=======================  ==============  ==================================================================
+ixe_marker_aligner       u_aligner       rx port registers, record read per burst, marker positions and
+                                         removal, word compaction by a 256-bit shifter, resync hunt
+ixe_header_parser        u_parser        BHS capture over two beats, AHS skip, header digest, decode, data
+                                         realignment to lane 0, data digest
+ixe_task_unit            u_task          task table (2,048 x 128), free map, Data-In, R2T and response
+                                         checks, write buffer and forward register, payload decision
+ixe_sequence_unit        u_seq           sequence records (512 x 128), read arbiter, retire loop, command
+                                         issue, txf port
+ixe_completion_unit      u_cpl           entry assembly, COMPLETION_DEPTH staging entries, cpl port
+ixe_payload_path         u_payload       staging FIFO of 128 beats in two macros, descriptor FIFO, dma port
+ixe_register_port        u_regs          control, status, counters, indirect table access
+ixe_sensor_if            u_sensor_if     divider, sensor enable and configuration, code capture,
+                                         threshold with hysteresis, pm_overtemp
+ixe_reset_sync           u_reset_sync    three-register reset synchronizer
+=======================  ==============  ==================================================================
+
+Wrappers hold every kit or macro cell: ``ixe_sram_sp_256x128``,
+``ixe_sram_1r1w_128x64``, ``ixe_sram_sp_64x256``, ``ixe_clock_gate`` (ICGx1 with
+its test enable on ``scan_en``), ``ixe_clock_buffer`` and ``ixe_reset_sync``.
+
+3.2 Receive pipeline
+--------------------
+
+The receive stream is accepted at one beat a cycle. The pipeline inside has no
+backpressure. The aligner closes the port instead, one edge ahead, when the
+payload staging or the completion staging has less free room than the beats
+and PDUs that can still be in flight behind the port. In framed bursts a PDU of
+64 bytes or more never stalls the port, and a stream of minimum PDUs (48-byte
+BHS, no data) is accepted at one PDU every two cycles, so the header path needs
+at most two cycles a PDU. A resync burst, whose PDUs do not start in lane 0,
+may stall the port.
+
+The sequence record is read once a burst, by the aligner, on the burst's first
+beat. The record then travels with the burst and with each PDU taken from it.
+Every copy in flight compares its connection with each retire update and each
+command issue update, and takes the updated fields in the same cycle, so a copy
+is current when its PDU retires, however long the burst, its AHS or its data.
+Every PDU retires at a fixed stage after its header digest, not after its data.
+Retire writes back only the fields that it changed, by the write mask. The
+receive path therefore has one fixed-time reader of the record, and the command
+path reads in any other cycle.
+
+Retire is a one-cycle loop: travelling or forwarded record, serial-number
+compares, update, write data and forward register. A status PDU on the same
+connection in the next cycle sees the update.
+
+3.3 Latency budget
+------------------
+
+The completion latency is counted from the cycle in which the beat holding the
+last header byte is accepted (``rx_tvalid`` and ``rx_tready`` high) to the first
+cycle with ``cpl_valid`` high for that entry. It is at most 11 cycles without
+contention. The budget is given in the following table.
+
+=====  =========================================================================
+Cycle  Stage
+=====  =========================================================================
+0      beat accepted at the port
+1      port register holds the beat; record read issued on a burst's first beat
+2, 3   marker detection and compaction
+4      aligned beat register, header digest accumulated
+5      BHS fields registered, digest compare, decode, task read issued
+6      task record and sequence record checked, retire update
+7      payload decision registered, transport from the task row to the north band
+8      completion entry assembled
+9      staging, bypassed when empty
+10     ``cpl_`` output register loaded, ``cpl_valid`` high
+11     spare
+=====  =========================================================================
+
+A status PDU with a data segment also waits for its data, its data digest and
+its payload's departure on ``dma_``. The requirement does not say how such a PDU
+is counted. This specification counts it from the beat holding the PDU's last
+byte, because that beat decides the data digest, and the testbench reports it
+as separate figures for responses with 20 bytes of sense data and for Data-In
+with status. These figures carry no target.
+
+3.4 Completion order
+--------------------
+
+A completion is never sent before the payload of its own PDU has been accepted
+by the DMA engine and its data digest checked, because the host must not see a
+command complete before its data. Completions leave in PDU order, so a data
+digest failure on a Data-In without status, reported by its own ERROR entry,
+always reaches the host before a later response of the same task.
+
+Each staging entry holds the number of the last payload transfer issued before
+it was created and a flag, set when the DMA handshake of that transfer's last
+beat and descriptor passes. The flag is set by an equality event in the cycle
+of the handshake, not by comparing a wrapped staging position with the read
+pointer, so an entry held behind a stalled ``cpl_`` port while more than a whole
+FIFO of payload passes still leaves when the port opens.
+
+3.5 Task table access
+---------------------
+
+The task table is banked by task index bits [2:0], so consecutive tags fall in
+different banks. A Data-In is a read at cycle 5, a check at cycle 6 and a
+write-back on the same bank. The last updated record is kept in a forward
+register, and write-backs go through a small write buffer that reads search,
+so a fixed-stage read never waits. New-task writes from the command path and
+writes from the register port go through the same write buffer and replace any
+forward-register or buffered copy of that index, and freeing a tag clears them
+too. Otherwise a reused tag would be checked against its previous task's offset
+and DataSN.
+
+4. Memories
+===========
+
+The macros are listed in the following table. All have single-corner
+(typical) views, so their timing, and every figure that rests on it, is an
+estimate, taken with a 10% derate.
+
+================  ==================  =====  ===============  ===============================================
+Use               Macro               Count  Size (um)        Organization
+================  ==================  =====  ===============  ===============================================
+task table        fakeram_256x128     8      16.72 x 84.0     bank = task index[2:0], word = index[10:3]
+sequence records  fakeregfile_128x64  8      8.36 x 33.6      4 banks by conn[1:0], each two macros (record
+                                                              bits [63:0] and [127:64]), word = conn[8:2]
+payload staging   fakeram7_64x256     2      33.25 x 46.8     even and odd beats, so one writes while the
+                                                              other reads
+sensor            vt_sensor           1      12.0 x 10.0      black box, views written from the sensor sheet
+================  ==================  =====  ===============  ===============================================
+
+The record layouts are those of the interface specification (section 6.1 and
+10.3). The engine never has more than 2,048 commands open, so the window
+saturated at 32,767 never changes whether a command is issued.
+
+Macro pins are all on the west edge on M4, so a macro is placed R0 (pins west)
+or MY (pins east), never rotated. The kit ships no usable simulation model for
+the three macros, so the project has its own in ``views/sram``. The sensor's
+LEF, Liberty for slow, typical and fast, simulation model and stub are in
+``views/vt_sensor``, written from the sensor sheet: clock to ``code`` and
+``valid`` 280 ps, setup 150 ps and hold 30 ps on ``en`` and ``cfg``, every pin on
+M3 on the south edge, and an obstruction on M1 to M5 over the footprint. The
+sheet gives one figure for each arc, so all three corners carry the same
+figures.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The core is a rectangle of width W and height 1.6 W, with west and east the
+long edges. W is set at RTL freeze so that standard cells (scan registers
+included, after placement and repair, before the clock tree) plus macros fill
+56% of the core.
+
+The macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 33.6 + 2 x 33.25 x 46.8 +
+12 x 10 = 16,715 um2. The first estimate of 7,400 um2 of cells gives a core of
+(7,400 + 16,715) / 0.56 = 43,063 um2, so W = 164.1 um and the height 262.5 um.
+The figure is corrected from the first placed netlist and frozen with the RTL.
+
+5.2 Regions
+-----------
+
+The task row is the widest object. Its four channels have width
+c = (W - 8 x 16.72 - edge margins) / 4, at least 5 um. A channel's vertical
+tracks (M3, M5, M7) cannot carry all the nets of its two banks, so the rest
+leave over the banks on M5 and M7, and the M5 straps over the task banks are
+spaced to leave them free. If W falls below about 154 um, the task table
+becomes two rows of four banks.
+
+The placement follows the data flow, as the following table gives
+(coordinates in um from the core's south-west corner, for W = 164; the scripts
+scale them with W).
+
+==============  ================================================================================
+Region          Place
+==============  ================================================================================
+task table      row of 8 banks flush with the south edge, y 0 to 84, in four facing pairs (MY,
+                channel, R0) with routing-only channels of 5 to 7.5 um
+task logic      band above the row, y 84 to 105, read mux split per pair near the channel tops
+receive front   rx port registers and aligner at the west edge, y 105 to 185; parser and CRC
+                trees in the centre around the sensor
+sensor          centred in the outline (about 82, 131), inside the middle third, pins facing
+                south, 3 um cell keep-out, no M1 to M5 over it
+payload         two staging macros stacked flush with the east edge, y 106 to 200, pins west;
+                payload logic and output registers west of them
+sequence unit   row of four facing pairs of 1R1W macros, x 25 to 124, y 196 to 230; retire
+                logic beside them
+north band      y 230 to 262: command path, completion staging and output registers, register
+                block
+==============  ================================================================================
+
+Pins are spread along their edge opposite their logic: ``rx_`` on the west
+edge from y 105 to 185 (M4 and M6), ``dma_`` on the east edge from y 106 to 200,
+routed over the staging macros on M6, host ports on the north edge (M5 and M7),
+and scan ports on the south edge, routed over the task row. Signals route on M1
+to M7. The sensor keep-out and the task row channels carry placement
+blockages, and so does any strip under 14 um wide between a macro and another
+macro or the core edge, because such rows get no tap cells. Every item of this
+section is made by a script that finds macros and ports by query.
+
+6. Power
+========
+
+The grid has M1 and M2 rails on every row, sparse M5 and M6 straps, and M8 and
+M9 straps, with the M9 straps as the block's supply pins. M5 straps over each
+macro join its M4 supply stripes, and are spaced over the task banks to leave
+tracks for the channel overflow. No grid shape crosses the sensor below M6.
+The sensor's VDD and VSS pins lie on M3 on its south edge with its signal pins,
+and are joined by a short M3 and M4 connection through the keep-out to the
+rails and M5 straps south of it.
+
+Static IR drop is analysed with each 256x128 at 2.0 mW, each 128x64 at 1.2 mW,
+each 64x256 at 2.5 mW and the sensor at 0.4 mW, fed at the M9 pins. The limit
+is 3% on each rail and 2% at the sensor's supply pins. The block is flat, so
+the whole 3% belongs to it; a chip that feeds it through its own grid must
+subtract its own drop from that figure.
+
+7. Test
+=======
+
+The design has full scan with 16 chains of about 670 registers, stitched by
+location after the first global placement. The registers are swapped to scan
+registers after the floorplan. ASAP7 scan registers have QN only, so chains
+invert. Clock gates take ``scan_en`` on their test enable. Cells from the LVT
+and SLVT libraries are used, with SLVT on at most 35% of cells.
+
+The registers in the following table are left out of the chains.
+
+==========================  ==================================================================
+Registers                   Reason
+==========================  ==================================================================
+u_reset_sync stage_1 to 3   a scan path would let shift data reset the core and would end a
+                            chain on a synchronizer stage
+u_sensor_if divider         the sensor clock must keep running at core/4 in both modes, so
+                            that sensor timing holds in shift as in func
+==========================  ==================================================================
+
+8. Size
+=======
+
+The estimate for each unit is given in the following table, with
+``COMPLETION_DEPTH`` at 8. The measured counts by synthesis are recorded in the
+run records and the README.
+
+=====================================  ======  =========
+Unit                                   Cells   Registers
+=====================================  ======  =========
+port registers and aligner             6,000   1,500
+header parser and digests              11,000  1,200
+task unit                              8,500   2,700
+sequence unit                          6,500   1,300
+completion unit                        3,500   1,300
+payload path                           5,000   1,500
+register port                          3,000   1,100
+sensor interface, reset, clock gates   500     100
+buffers and inverters from synthesis   6,000
+total                                  50,000  10,700
+=====================================  ======  =========
+
+9. Figures
+==========
+
+The self-checking testbench prints the figures of the following table, which
+the sign-off goals read.
+
+==========================  ===================================================================  =============
+Figure                      Run                                                                  Target
+==========================  ===================================================================  =============
+rx_bits_per_cycle           workload: a full beat offered every cycle, PDUs of 64 bytes or more,  at least 256
+                            DMA and host always ready
+pdu_interval_cycles         minimum-size PDUs back to back                                       at most 2.0
+completion_latency_cycles   isolated header-only responses, no contention                        at most 11
+==========================  ===================================================================  =============
+
+The project's own scripts measure utilization, outline ratio, pin sides, macro
+orientation, the sensor keep-out and M1 to M5 clearance, the SLVT share, IR drop
+at the sensor pins, scan chains by a shift simulation, and unknown control
+outputs after reset. The retire pipeline and the command and status numbering
+are model-checked before the sequence unit's RTL (section 10).
+
+10. Protocol model
+==================
+
+The command and status numbering and the retire pipeline are checked by two
+Murphi models in ``model/``, run by ``make model``. Their sizes, results and
+what they leave out are given in the model's own notes.
