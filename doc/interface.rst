@@ -122,7 +122,10 @@ A resync burst (``rx_resync`` = 1) is a TCP segment that the offload engine
 could not frame. The engine finds the first whole marker in it, takes the next
 PDU boundary from the marker's pointer, drops the bytes before the boundary,
 processes every whole PDU from there on, and drops the incomplete PDU at the
-end. A resync burst with no whole valid marker is dropped completely. After
+end. The engine takes whole PDUs of up to 64 bytes from a resync burst. A
+longer PDU ends the processing of the burst and counts as the dropped one,
+because its end cannot be confirmed in time. A resync burst with no whole
+valid marker is dropped completely. After
 each resync burst a RESYNC completion reports the connection and the TCP
 sequence number of the first byte that was not processed, which is the start
 of the dropped incomplete PDU, or the burst's end when none was dropped, or the
@@ -373,14 +376,14 @@ ERROR entry carries in [95:64] and [63:32].
 =====  ==============  =================================  =========================
 Code   Name            [95:64]                            [63:32]
 =====  ==============  =================================  =========================
-1      HEADER_DIGEST   received digest                    computed digest
-2      DATA_DIGEST     received digest                    computed digest
+1      HEADER_DIGEST   0                                  0
+2      DATA_DIGEST     0                                  0
 3      UNKNOWN_TASK    ITT                                0
 4      DATASN          DataSN or R2TSN                    next DataSN of the task
 5      OFFSET          Buffer Offset                      next offset of the task
 6      OVERRUN         Buffer Offset + DataSegmentLength  expected length
 7      STATSN_STALE    StatSN                             stat_sn
-8      PROTOCOL        bytes received                     bytes by the BHS
+8      PROTOCOL        0                                  0
 =====  ==============  =================================  =========================
 
 The REFUSED reasons are 1 (WINDOW, the window is closed) and 2 (NO_TAG, all
@@ -454,7 +457,7 @@ Address    Name                 Access  Content
 =========  ===================  ======  ========================================================
 0x000      ID                   RO      0x1C5E0001
 0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
-0x008      MARKER_SPACING       RW      [3:0] log2 of S, 9 to 16, reset 13; clamped on write
+0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; clamped on write
 0x00C      SENSOR_CONTROL       RW      [0] sensor enable, [15:8] sensor configuration
 0x010      OVERTEMP_THRESHOLD   RW      [9:0] set level (reset 0x3FF), [25:16] clear level
                                         (reset 0x3FF)
