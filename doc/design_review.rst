@@ -8,7 +8,7 @@ Guadiana-IXE design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second reading of the plan
-added cases D9 to D12. Each finding is listed in the following table with its
+added cases D9 to D12, and the protocol models added D13 to D15. Each finding is listed in the following table with its
 failing case, its severity, the fix taken into the specification, and the test
 or run that covers it.
 
@@ -61,6 +61,17 @@ D11   A marker points 5,000 bytes ahead into a later segment      high      Each
 D12   Completion B waits for staging position 10 behind a held    high      Each entry's payload flag is set by the handshake event of  bench run ``backpressure`` (``cpl_ready``
       entry while 150 more beats pass; modulo 256 the position              its transfer, never by a wrapped comparison                 low while more than 256 beats pass)
       looks 106 beats ahead and B never leaves
+D13   An unsolicited NOP-In (ITT 0xFFFFFFFF) with ping data is  high      A NOP-In with ITT 0xFFFFFFFF never retires StatSN           message model (``make model``); bench
+      handled as a control PDU and retires StatSN; the target                                                                           runs ``errors`` and ``random``
+      did not advance it, so the next response is dropped as
+      stale and its task hangs
+D14   An Asynchronous Message consumes a StatSN at the target,    medium    0x32 retires StatSN like the other responses                message model; bench run ``random``
+      but was not in the retire list, so the next response is
+      flagged as a gap and ExpStatSN on ``txf_`` lags
+D15   A record word read and written in the same cycle returns    high      Each record bank keeps its last write (word, mask, data)    retire model (``make model``); bench
+      the old data, and the read merges only updates of the                 for one cycle and merges it into the next read data         run ``commands`` (command against
+      next cycle, so a command read misses a retire and a                                                                               retire, swept over the cycles)
+      burst's record read misses a command write
 ====  ===========================================================  ========  ===========================================================  ==========================================
 
 3. Notes kept without a change

@@ -195,11 +195,13 @@ Opcode          PDU                  Action
                                      completion, task freed
 0x31            R2T                  task checks with R2TSN, R2T completion
 0x20            NOP-In, no data      StatSN retire when ITT is not 0xFFFFFFFF, NOP completion
-others          control PDU          whole PDU to DMA (CONTROL), StatSN retire for the response opcodes
-                                     0x20, 0x22, 0x23, 0x24, 0x26 and 0x3F, CONTROL completion
+others          control PDU          whole PDU to DMA (CONTROL), StatSN retire for the opcodes 0x20,
+                                     0x22, 0x23, 0x24, 0x26, 0x32 and 0x3F, CONTROL completion
 ==============  ===================  ===================================================================
 
-A NOP-In with a data segment is handled as a control PDU. Every PDU updates
+A NOP-In with a data segment is handled as a control PDU. A NOP-In whose ITT
+is 0xFFFFFFFF never retires its StatSN, with or without data, because the
+target does not advance StatSN for an unsolicited NOP-In. Every PDU updates
 the command window from its ExpCmdSN and MaxCmdSN (section 6).
 
 A PDU whose header digest fails is dropped whole. It retires nothing, changes
