@@ -1,0 +1,256 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Platform, layer and floorplan settings of the layout
+# ----------------------------------------------------------------------------
+
+set design_name      guadiana_ixe
+set build_dir        $::env(IXE_BUILD)
+set thread_count     [expr {[info exists ::env(IXE_THREADS)] ? $::env(IXE_THREADS) : 4}]
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+set flow_home        [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir     $flow_home/platforms/asap7
+set lef_dir          $platform_dir/lef
+set lib_dir          $platform_dir/lib/NLDM
+
+set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs        [list \
+                         $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs       [list \
+                         $lef_dir/fakeram_256x128.lef \
+                         $lef_dir/fakeregfile_128x64.lef \
+                         $lef_dir/fakeram7_64x256.lef \
+                         views/vt_sensor/vt_sensor.lef]
+
+set cell_vts         {LVT SLVT}
+set macro_libs       [list \
+                         $lib_dir/fakeram_256x128.lib \
+                         $lib_dir/fakeregfile_128x64.lib \
+                         $lib_dir/fakeram7_64x256.lib]
+set sensor_lib(ss)   views/vt_sensor/vt_sensor_ss.lib
+set sensor_lib(ff)   views/vt_sensor/vt_sensor_ff.lib
+
+set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set tap_master       TAPCELL_ASAP7_75t_L
+
+# Cells that placement and repair may not pick
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Liberty of both corners, standard cells first
+proc read_timing_libraries {} {
+    global lib_dir cell_vts macro_libs sensor_lib
+    define_corners ss ff
+    foreach corner {ss ff} {
+        set tag [string toupper $corner]
+        foreach vt $cell_vts {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        # The SRAM views are typical only, so the same file serves both corners
+        foreach lib $macro_libs {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $sensor_lib($corner)
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Layers and parasitics
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# Per-unit-length values in kohm/um and fF/um, from the platform's correlation
+# of extraction against placement estimates. M1 carries no routed capacitance.
+set layer_rc {
+    M1   7.04175e-02   1.0e-10
+    M2   4.62311e-02   1.84542e-01
+    M3   3.63251e-02   1.53955e-01
+    M4   2.03083e-02   1.89434e-01
+    M5   1.93005e-02   1.71593e-01
+    M6   1.18619e-02   1.76146e-01
+    M7   1.25311e-02   1.47030e-01
+}
+set via_resistance {
+    V1   1.72e-02
+    V2   1.72e-02
+    V3   1.72e-02
+    V4   1.18e-02
+    V5   1.18e-02
+    V6   8.20e-03
+    V7   8.20e-03
+    V8   6.30e-03
+}
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis, so
+# they take the extraction rules' sheet values.
+set supply_layer_rc {
+    M8   8.4e-03
+    M9   8.9e-03
+}
+
+set signal_wire_res  3.23151e-02
+set signal_wire_cap  1.73323e-01
+
+proc set_parasitic_values {} {
+    global layer_rc via_resistance supply_layer_rc signal_wire_res signal_wire_cap
+    foreach {layer res cap} $layer_rc {
+        set_layer_rc -layer $layer -resistance $res -capacitance $cap
+    }
+    foreach {via res} $via_resistance {
+        set_layer_rc -via $via -resistance $res
+    }
+    foreach {layer res} $supply_layer_rc {
+        set_layer_rc -layer $layer -resistance $res -capacitance 0
+    }
+    set_wire_rc -signal -resistance $signal_wire_res -capacitance $signal_wire_cap
+
+    # Clock wires are estimated on M5, where the tree is built, and not at the
+    # platform's average of 51 ohm/um, which overstates insertion delay.
+    set_wire_rc -clock -layer M5
+}
+
+# Routing tracks: layer, x offset, x pitch, y offset, y pitch
+set track_table {
+    M1   0.009   0.036   0.009   0.036
+    M3   0.009   0.036   0.009   0.036
+    M4   0.009   0.036   0.012   0.048
+    M5   0.012   0.048   0.012   0.048
+    M6   0.012   0.048   0.016   0.064
+    M7   0.016   0.064   0.016   0.064
+    M8   0.116   0.080   0.116   0.080
+    M9   0.116   0.080   0.116   0.080
+}
+
+# M2 repeats seven tracks in every 0.27 um row: the first and last at a 0.045
+# pitch from the rails, the rest at 0.036.
+set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core width W. Standard cells after placement and repair (scan registers
+# included, before the clock tree) plus all macros fill 56% of a core of
+# W x 1.6 W. With the estimate of 7,400 um2 of cells and 16,715 um2 of macros:
+#   W = sqrt((7400 + 16715) / (0.56 * 1.6)) = 164.05 um
+# The width is rounded to whole sites and the height to whole rows.
+set cell_area_est    7400.0
+set macro_area       16715.2
+set target_util      0.56
+set aspect_ratio     1.6
+
+set core_width_raw   [expr {sqrt(($cell_area_est + $macro_area) / ($target_util * $aspect_ratio))}]
+set core_width       [expr {round($core_width_raw / $site_width) * $site_width}]
+set core_height      [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
+
+# Die margin around the core, four rows on every side
+set core_margin      1.080
+
+# Task table: eight banks of 16.72 um, flush with the south edge and
+# spanning the core, so the four channels take what is left, at most
+# (W - 133.76) / 4 each and never under 5 um. The floorplan takes off what
+# the pin grid of the macros costs (7.30 um for W = 164.05).
+set task_bank_width  16.720
+set task_bank_height 84.000
+set task_channel_min 5.0
+
+# Sequence row: four facing pairs between x 25 and 124, bottom at y 196, for
+# W = 164, scaled with the core
+set seq_row_x0       [expr {25.0 / 164.0 * $core_width}]
+set seq_row_x1       [expr {124.0 / 164.0 * $core_width}]
+set seq_row_y0       [expr {196.0 / 262.4 * $core_height}]
+set seq_macro_width  8.360
+
+# Payload staging: two macros stacked flush with the east edge from y 106.
+# A gap of eight M4 tracks keeps the upper macro's lowest pins clear of the
+# lower macro's obstruction.
+set payload_y0       [expr {106.0 / 262.4 * $core_height}]
+set payload_gap      0.384
+
+# Sensor: centred, with a 3 um keep-out free of cells and of M1 to M5
+set sensor_keepout   3.0
+set sensor_x_grid    0.108
+
+# Macros placed back to back keep this much apart, since their obstructions
+# on M1 to M4 would otherwise stand closer than the layers' spacing
+set macro_spacing    0.050
+
+# Rows beside macros: halo for pin access, and the narrowest row that
+# still gets a tap cell
+set macro_halo_x     1.08
+set macro_halo_y     0.54
+set min_row_width    14.0
+
+# Tap cells stand in a checkerboard with twice this pitch in each row, so
+# no cell lies farther than this from a tap along its wells (rule 30 um).
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Interface, edge, span along the edge (core um for the 164 x 262.4 um
+# reference core, scaled with the core) and layers
+set pin_depth        0.500
+set pin_plan {
+    rx_          west    105.0   185.0   {M4 M6}
+    dma_         east    106.0   200.0   {M6}
+    cmd_         north     4.0    36.0   {M5 M7}
+    txf_         north    40.0    66.0   {M5 M7}
+    clock_reset  north    74.0    90.0   {M5 M7}
+    cpl_         north    96.0   128.0   {M5 M7}
+    reg_         north   132.0   158.0   {M5 M7}
+    pm_          north   159.0   161.0   {M5 M7}
+    scan_        south    16.0   148.0   {M5 M7}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Layer, width, pitch, offset and spacing from VDD to VSS (um). M6 and M8
+# run the same way, so M6 joins M9 through a stack across M8, which needs
+# a gap in M8. Each M6 strap therefore lies midway between two M8 straps.
+# M5 takes the rails' current up to M6 and stands at 2.16 um, since the
+# placed design dropped about twice as much with M5 at 4.32 um.
+set rail_width       0.018
+set grid_straps {
+    M5   0.120     2.160    1.080    0.960
+    M6   0.288    10.800    4.716    5.112
+    M8   1.600    10.800    1.504    3.800
+    M9   1.600    10.800    1.000    3.800
+}
+
+# M5 straps over macros joining their M4 supply stripes. Over the task banks
+# they stand wider apart to leave M5 tracks for the channel overflow.
+set macro_straps {
+    fakeram_256x128      0.120   8.400   1.200
+    fakeregfile_128x64   0.120   2.800   1.400
+    fakeram7_64x256      0.120   2.800   1.400
+}
+
+# Via cut pitch (x y): the V6 cuts of the M6 to M9 stack need 0.34 um, and
+# the V8 cuts 0.114 um
+set cut_pitch_m6_m9  {0.340 0.114}
+set cut_pitch_m8_m9  {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place_density    0.62
+set scan_chain_count 16
+# Repair margins in ps, the unit of the libraries
+set setup_margin     0
+set hold_margin      5
