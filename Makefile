@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of guadiana_ixe from RTL to GDS
+# ----------------------------------------------------------------------------
+
+DESIGN            := guadiana_ixe
+COMPLETION_DEPTH  ?= 8
+
+BUILD             := build/$(DESIGN)
+SYNTH_DIR         := $(BUILD)/synth
+LAYOUT_DIR        := $(BUILD)/layout
+STAMPS            := $(BUILD)/stamps
+
+PACKAGES          := rtl/ixe_pkg.sv $(filter-out rtl/ixe_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL               := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+NETLIST           := $(SYNTH_DIR)/$(DESIGN).v
+SDC               := constraints/guadiana_ixe.sdc
+SENSOR_VIEWS      := views/vt_sensor/vt_sensor.lef views/vt_sensor/vt_sensor_ss.lib views/vt_sensor/vt_sensor_ff.lib
+
+SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
+
+# Last layout stage of a CI run, and the stage whose netlist equivalence checks
+CI_STAGE          ?= 6_place_repair
+EQUIV_STAGE       ?= $(CI_STAGE)
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff clean FORCE
+
+all: finish
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes, not their
+# dates. Its stamp holds a hash of the inputs (and of settings given as text)
+# and is rewritten only when that hash differs, so a touched file rebuilds
+# nothing. A stamp lists the previous stage's stamp among its inputs, so a
+# change anywhere upstream reaches every later stage.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/synth: $(RTL) $(SDC) $(SENSOR_VIEWS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,depth=$(COMPLETION_DEPTH) libs=$(SS_LIBS) leak=$(LEAK_PRICE))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(synthesize)
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Stage $(1) after stage $(2); each stage reads the database of the one before
+layout_output = $(if $(filter synth,$(1)),$(NETLIST),$(LAYOUT_DIR)/$(1).odb)
+
+define layout_stage
+$(STAMPS)/$(1): $(STAMPS)/$(2) flow/$(1).tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) FORCE
+	$$(call stamp)
+
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1) | $(call layout_output,$(2))
+	$$(call run_stage,$(1))
+endef
+
+$(eval $(call layout_stage,1_floorplan,synth))
+$(eval $(call layout_stage,2_scan_swap,1_floorplan))
+$(eval $(call layout_stage,3_power_grid,2_scan_swap))
+$(eval $(call layout_stage,4_global_place,3_power_grid))
+$(eval $(call layout_stage,5_scan_stitch,4_global_place))
+$(eval $(call layout_stage,6_place_repair,5_scan_stitch))
+$(eval $(call layout_stage,7_cts,6_place_repair))
+$(eval $(call layout_stage,8_global_route,7_cts))
+$(eval $(call layout_stage,9_detail_route,8_global_route))
+$(eval $(call layout_stage,10_finish,9_detail_route))
+
+floorplan:      $(LAYOUT_DIR)/1_floorplan.odb
+scan_swap:      $(LAYOUT_DIR)/2_scan_swap.odb
+power:          $(LAYOUT_DIR)/3_power_grid.odb
+global_place:   $(LAYOUT_DIR)/4_global_place.odb
+scan_stitch:    $(LAYOUT_DIR)/5_scan_stitch.odb
+place:          $(LAYOUT_DIR)/6_place_repair.odb
+cts:            $(LAYOUT_DIR)/7_cts.odb
+global_route:   $(LAYOUT_DIR)/8_global_route.odb
+route:          $(LAYOUT_DIR)/9_detail_route.odb
+finish:         $(LAYOUT_DIR)/10_finish.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+EQUIV_NETLIST := $(if $(filter synth,$(EQUIV_STAGE)),$(NETLIST),$(LAYOUT_DIR)/$(EQUIV_STAGE).v)
+
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
+	$(call layout_netlist,$<,$@)
+
+equiv: $(EQUIV_NETLIST)
+	$(call check_equivalence,$(EQUIV_NETLIST))
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(LAYOUT_DIR)/$(CI_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/$(CI_STAGE).def
+
+check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
+	IXE_BUILD=$(LAYOUT_DIR) IXE_DEF=$(LAYOUT_DIR)/$(CI_STAGE).def openroad -exit scripts/check_floorplan.tcl
+
+xcheck: $(NETLIST)
+	tclsh scripts/xcheck.tcl rtl $(NETLIST)
+
+scan_shift: finish
+	tclsh scripts/scan_shift.tcl
+
+check_targets: finish
+	openroad -exit scripts/check_targets.tcl
+
+ci: bench early check_floorplan equiv
+
+# Every check runs even after a failure, and the target fails at the end
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k xcheck scan_shift check_targets || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)
