@@ -142,10 +142,12 @@ set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 
 # Core width W. Standard cells after placement and repair (scan registers
 # included, before the clock tree) plus all macros fill 56% of a core of
-# W x 1.6 W. With the estimate of 7,400 um2 of cells and 16,715 um2 of macros:
-#   W = sqrt((7400 + 16715) / (0.56 * 1.6)) = 164.05 um
+# W x 1.6 W. The plan's estimate of 7,400 um2 of cells gave W = 164.05 um.
+# The first placed netlist holds 13,250 um2 of cells and taps, so with
+# 16,715 um2 of macros:
+#   W = sqrt((13250 + 16715) / (0.56 * 1.6)) = 182.88 um
 # The width is rounded to whole sites and the height to whole rows.
-set cell_area_est    7400.0
+set cell_area_est    13250.0
 set macro_area       16715.2
 set target_util      0.56
 set aspect_ratio     1.6

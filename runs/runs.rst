@@ -1,0 +1,17 @@
+==================
+Guadiana-IXE runs
+==================
+
+Every run that decided something is listed in the following table, with the
+commit it was made from. Slacks are at SS with the flow's constraints and ideal
+clocks before the clock tree. Overflow is that of the global route estimate.
+DRC is the router's count, where a run reached detailed routing.
+
+====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
+Run   Commit       Stage    Cells (registers)    WNS ps    TNS ps   Hold ps   Overflow  DRC    Area um2         Record
+====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
+r01   5f91529      synth    72,865 (18,598)      +12 est.  0 est.   n/a       n/a       n/a    27,535 (cells    ``r01_synthesis.rst``
+                                                                                               and macros)
+r02   5f91529 +    place    79,542 (18,598)      +35.2     0        +5.3 FF   0         n/a    13,218 cells in  ``r02_place.rst``
+      outline                                                                                  a 53,531 core
+====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
