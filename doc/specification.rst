@@ -254,15 +254,19 @@ included, after placement and repair, before the clock tree) plus macros fill
 56% of the core.
 
 The macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 33.6 + 2 x 33.25 x 46.8 +
-12 x 10 = 16,715 um2. The first estimate of 7,400 um2 of cells gives a core of
-(7,400 + 16,715) / 0.56 = 43,063 um2, so W = 164.1 um and the height 262.5 um.
-The figure is corrected from the first placed netlist and frozen with the RTL.
+12 x 10 = 16,715 um2. The plan's estimate of 7,400 um2 of cells gave a core of
+(7,400 + 16,715) / 0.56 = 43,063 um2 and W = 164.1 um. The first placed
+netlist holds 13,250 um2 of cells and taps, which gives a core of
+(13,250 + 16,715) / 0.56 = 53,509 um2, so W = 182.9 um and the height
+292.7 um after rounding to sites and rows. The figure is derived again from
+the netlist at RTL freeze and frozen with it.
 
 5.2 Regions
 -----------
 
 The task row is the widest object. Its four channels have width
-c = (W - 8 x 16.72 - edge margins) / 4, at least 5 um. A channel's vertical
+c = (W - 8 x 16.72 - edge margins) / 4, at least 5 um, which is about 12 um
+at W = 182.9 um. A channel's vertical
 tracks (M3, M5, M7) cannot carry all the nets of its two banks, so the rest
 leave over the banks on M5 and M7, and the M5 straps over the task banks are
 spaced to leave them free. If W falls below about 154 um, the task table
@@ -339,24 +343,30 @@ u_sensor_if divider         the sensor clock must keep running at core/4 in both
 8. Size
 =======
 
-The estimate for each unit is given in the following table, with
-``COMPLETION_DEPTH`` at 8. The measured counts by synthesis are recorded in the
-run records and the README.
+The plan's estimate for each unit is given in the following table, with
+``COMPLETION_DEPTH`` at 8, beside the first synthesis of the full RTL (run
+r01). The planned size is corrected to the synthesized one, because no
+allowed value of ``COMPLETION_DEPTH`` brings the count near 50,000: depth 4
+gives 71,870 cells, 8 gives 72,865 and 12 gives 74,213. The excess lies in the
+free map and its search, the aligner's beat buffers, and the payload path's
+descriptor and transfer queues, which the estimate left out. The unit
+figures come from syntheses of each unit alone, so they do not add up exactly
+to the whole design.
 
-=====================================  ======  =========
-Unit                                   Cells   Registers
-=====================================  ======  =========
-port registers and aligner             6,000   1,500
-header parser and digests              11,000  1,200
-task unit                              8,500   2,700
-sequence unit                          6,500   1,300
-completion unit                        3,500   1,300
-payload path                           5,000   1,500
-register port                          3,000   1,100
-sensor interface, reset, clock gates   500     100
-buffers and inverters from synthesis   6,000
-total                                  50,000  10,700
-=====================================  ======  =========
+=====================================  ======  =========  ==============  ==============
+Unit                                   Cells   Registers  Cells, alone    Registers
+=====================================  ======  =========  ==============  ==============
+port registers and aligner             6,000   1,500      17,000          4,300
+header parser and digests              11,000  1,200      15,600          2,850
+task unit                              8,500   2,700      17,000          3,800
+sequence unit                          6,500   1,300      7,000           1,600
+completion unit                        3,500   1,300      6,000           2,500
+payload path                           5,000   1,500      8,300           3,200
+register port                          3,000   1,100      3,200           650
+sensor interface, reset, clock gates   500     100        120             40
+buffers and inverters from synthesis   6,000              in the above
+whole design, r01                      50,000  10,700     72,865          18,598
+=====================================  ======  =========  ==============  ==============
 
 9. Figures
 ==========
