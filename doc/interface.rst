@@ -395,7 +395,9 @@ The REFUSED reasons are 1 (WINDOW, the window is closed) and 2 (NO_TAG, all
 --------------------
 
 Completions leave in the order of the PDUs that caused them, and a refusal
-takes its place among them in the order of arrival. A completion is never
+takes its place among them in the order of arrival. The RESYNC completion of a
+resync burst follows the completions of the PDUs taken from that burst and
+precedes those of any later burst. A completion is never
 offered before every payload transfer of its own and earlier PDUs has been
 taken on ``dma_`` (last beat and descriptor both) and its data digest has been
 checked. A long stall of ``dma_`` or ``cpl_`` delays completions but never
@@ -459,7 +461,8 @@ Address    Name                 Access  Content
 =========  ===================  ======  ========================================================
 0x000      ID                   RO      0x1C5E0001
 0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
-0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; clamped on write
+0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below
+                                        9 gives 9 and one above 16 gives 16
 0x00C      SENSOR_CONTROL       RW      [0] sensor enable, [15:8] sensor configuration
 0x010      OVERTEMP_THRESHOLD   RW      [9:0] set level (reset 0x3FF), [25:16] clear level
                                         (reset 0x3FF)
@@ -529,7 +532,8 @@ table write and a retire on one connection      the later one wins for the field
 table read and traffic on the entry             the read returns the record as it was at some
                                                 cycle between the command and busy falling
 command issue and retire on one connection      both take effect; each sees the other's update
-                                                from the next cycle on
+                                                from the next cycle on, and in the same cycle
+                                                each acts on the record as it was before
 two writers on one task bank                    PDU write-backs, new tasks and table writes
                                                 queue in order in one write buffer; reads of
                                                 the fixed PDU stage never wait
