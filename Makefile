@@ -27,7 +27,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
-        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff clean FORCE
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views clean FORCE
 
 all: finish
 
@@ -85,6 +85,9 @@ $(eval $(call layout_stage,8_global_route,7_cts))
 $(eval $(call layout_stage,9_detail_route,8_global_route))
 $(eval $(call layout_stage,10_finish,9_detail_route))
 
+# The GDS merge is an input of the last stage too
+$(STAMPS)/10_finish: flow/merge_gds.py
+
 floorplan:      $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap:      $(LAYOUT_DIR)/2_scan_swap.odb
 power:          $(LAYOUT_DIR)/3_power_grid.odb
@@ -95,6 +98,21 @@ cts:            $(LAYOUT_DIR)/7_cts.odb
 global_route:   $(LAYOUT_DIR)/8_global_route.odb
 route:          $(LAYOUT_DIR)/9_detail_route.odb
 finish:         $(LAYOUT_DIR)/10_finish.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, so that each timing model holds that corner alone
+VIEWS_DIR := $(BUILD)/views
+
+views: $(LAYOUT_DIR)/10_finish.odb
+	mkdir -p $(VIEWS_DIR)/logs
+	for corner in ss tt ff; do \
+	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
+	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
