@@ -135,8 +135,9 @@ framed bursts.
 
 Framed bursts are accepted at one beat a cycle. ``rx_tready`` falls only while
 ``CONTROL.enable`` is 0, while the payload staging or the completion staging is
-nearly full, or during a resync burst that needs more than one cycle for a
-beat.
+nearly full, during a resync burst that needs more than one cycle for a beat,
+or after a resync burst, until its RESYNC completion has entered completion
+staging (about ten cycles).
 
 4.2 Markers
 -----------

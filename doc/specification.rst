@@ -197,6 +197,19 @@ of the handshake, not by comparing a wrapped staging position with the read
 pointer, so an entry held behind a stalled ``cpl_`` port while more than a whole
 FIFO of payload passes still leaves when the port opens.
 
+The RESYNC completion of a resync burst is ordered by holding the stream. At
+the burst's last beat the aligner's compaction stage stops taking beats. The
+report is released to the completion unit once the PDUs taken from the burst
+have left the aligner and the parser has given their header events, and it
+enters staging two cycles later, in a cycle without a PDU entry. Only then does
+the compaction stage take the next beat. A later burst waits about ten cycles,
+and its beats are held in the aligner's buffer and, when that is full, at the
+port. Resync bursts are rare, so this costs no measurable throughput.
+
+A framed burst that ends inside the BHS, the AHS or the header digest gives a
+header event marked as truncated, which acts on no table like a failed header
+digest, and its ERROR completion carries PROTOCOL.
+
 3.5 Task table access
 ---------------------
 
