@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 DESIGN            := guadiana_ixe
-COMPLETION_DEPTH  ?= 8
+COMPLETION_DEPTH  ?= 7
 
 BUILD             := build/$(DESIGN)
 SYNTH_DIR         := $(BUILD)/synth

@@ -24,7 +24,7 @@ The block carries 256 payload bits a cycle (217.6 Gb/s) and one PDU every two
 cycles. The planned size is about 50,000 standard cells. The sizing parameter
 is ``COMPLETION_DEPTH``, the number of completion staging entries: 8 planned,
 4 to 12 allowed, set once after the first synthesis to the value whose cell
-count lies nearest 50,000. It has no effect on throughput.
+count lies nearest 50,000 (section 8). It is set to 7.
 
 2. Clocks, modes and reset
 ==========================
@@ -365,6 +365,24 @@ free map and its search, the aligner's beat buffers, and the payload path's
 descriptor and transfer queues, which the estimate left out. The unit
 figures come from syntheses of each unit alone, so they do not add up exactly
 to the whole design.
+
+The depth is not free of throughput in this pipeline, which has no
+backpressure inside. Completion staging must have room for every PDU between
+the port and stage 8 before the port takes another, and at one PDU every two
+cycles about six are in flight. The minimum-PDU run gives the following
+intervals (run r03), so the depth is set to 7, the value nearest 50,000 cells
+among those that keep one PDU every two cycles. Synthesis at depth 7 gives
+72,483 standard cells (run r03).
+
+=====  ===================  =========================
+Depth  pdu_interval_cycles  Standard cells
+=====  ===================  =========================
+4      2.74                 71,870 (r01)
+5      2.20                 not synthesized
+6      2.20                 not synthesized
+7      2.00                 72,483 (r03)
+8      2.00                 72,866 (r03)
+=====  ===================  =========================
 
 =====================================  ======  =========  ==============  ==============
 Unit                                   Cells   Registers  Cells, alone    Registers
