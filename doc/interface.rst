@@ -139,6 +139,12 @@ nearly full, during a resync burst that needs more than one cycle for a beat,
 or after a resync burst, until its RESYNC completion has entered completion
 staging (about ten cycles).
 
+Every PDU holds a completion staging entry from its header event until the
+entry leaves, also a PDU that sends no completion (a Data-In without status),
+because it may still owe a DATA_DIGEST ERROR. With ``cpl_ready`` held low the
+port therefore closes after about ``COMPLETION_DEPTH`` PDUs, while the payload
+of every PDU already taken still leaves on ``dma_``.
+
 4.2 Markers
 -----------
 
@@ -534,7 +540,11 @@ table read and traffic on the entry             the read returns the record as i
                                                 cycle between the command and busy falling
 command issue and retire on one connection      both take effect; each sees the other's update
                                                 from the next cycle on, and in the same cycle
-                                                each acts on the record as it was before
+                                                each acts on the record as it was before. A
+                                                retire acts in cycle 6 of the count of section
+                                                8.2; a command acts in one cycle after the one
+                                                in which ``cmd_`` takes it and before its
+                                                ``txf_`` entry is offered, which is not fixed
 two writers on one task bank                    PDU write-backs, new tasks and table writes
                                                 queue in order in one write buffer; reads of
                                                 the fixed PDU stage never wait
