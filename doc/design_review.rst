@@ -5,12 +5,12 @@ Guadiana-IXE design review
 1. Result
 =========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases through
-it and reported faults that they could show. A second reading of the plan
-added cases D9 to D12, and the protocol models added D13 to D15. Each finding is listed in the following table with its
-failing case, its severity, the fix taken into the specification, and the test
-or run that covers it.
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it, and only faults that could be
+shown were reported. A second reading of the plan added cases D9 to D12, and
+the protocol models added D13 to D15. Each finding is listed in the following
+table with its failing case, its severity, the fix taken into the
+specification, and the test or run that covers it.
 
 2. Findings
 ===========

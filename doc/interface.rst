@@ -555,9 +555,10 @@ two writers on one record bank                  retire first, command issue one 
 ===================================
 
 The sensor is clocked at ``clk_core``/4. ``SENSOR_CONTROL.enable`` starts
-conversions. A code is taken when the sensor marks it valid. ``pm_overtemp``
-sets when a taken code is at or above the set level, clears when a taken code
-is below the clear level, and is 0 after reset.
+conversions. A code is taken when the sensor marks it valid while the sensor
+is enabled, because its valid output is unknown from power-up.
+``pm_overtemp`` sets when a taken code is at or above the set level, clears
+when a taken code is below the clear level, and is 0 after reset.
 
 12. Scan
 ========
