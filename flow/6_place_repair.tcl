@@ -17,6 +17,9 @@ set_thread_count $thread_count
 # Repair
 # ----------------------------------------------------------------------------
 
+# Every port gets a buffer of its own, so no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

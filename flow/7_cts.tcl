@@ -73,20 +73,29 @@ set_propagated_clock [all_clocks]
 # the top corner of the macro. The buffer is fed from the net that feeds the
 # leaf buffer nearest the pin, so the SRAM sits at the depth of the
 # registers, and the long wire is on that net rather than on the pin.
+# Only buffers of the ungated tree qualify. A leaf behind a clock gate would
+# give the SRAM that gate's enable, which changes the function.
+set ungated [list [list $core_clock_net ""]]
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match "BUF*" [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
+for {set next 0} {$next < [llength $ungated]} {incr next} {
+    lassign [lindex $ungated $next] net driver
+    set drives_register 0
     foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-            lappend leaves $inst
-            break
+        if {![$load isInputSignal]} {
+            continue
         }
+        set inst [$load getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend ungated [list $out $inst]
+            }
+        } elseif {[[$inst getMaster] isSequential]} {
+            set drives_register 1
+        }
+    }
+    if {$drives_register && $driver ne ""} {
+        lappend leaves $driver
     }
 }
 if {![llength $leaves]} {
