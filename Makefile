@@ -27,7 +27,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
-        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views clean FORCE
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views pictures clean FORCE
 
 all: finish
 
@@ -112,6 +112,14 @@ views: $(LAYOUT_DIR)/10_finish.odb
 	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# Pictures of the placed and the finished layout, and the congestion map
+pictures: $(LAYOUT_DIR)/10_finish.odb
+	for stage in 6_place_repair 10_finish; do \
+	    IXE_BUILD=$(LAYOUT_DIR) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
+	    $(PIN) openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$$stage.log 2>&1 \
+	        || { tail -20 $(LAYOUT_DIR)/logs/picture_$$stage.log; exit 1; }; \
 	done
 
 # ----------------------------------------------------------------------------

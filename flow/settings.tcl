@@ -253,6 +253,8 @@ set cut_pitch_m8_m9  {0.114 0.114}
 
 set place_density    0.62
 set scan_chain_count 16
-# Repair margins in ps, the unit of the libraries
+# Repair margins in ps, the unit of the libraries. Detailed routing took
+# about 10 ps from the fast-corner hold slack that repair left at global
+# route (SRAM data inputs, 50 ps hold at every corner), hence 15.
 set setup_margin     0
-set hold_margin      5
+set hold_margin      15

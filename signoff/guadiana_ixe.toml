@@ -69,3 +69,44 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "the reset synchronizer is not in the chains, so shift leaves its structure as in func"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "cmd_data[64]", "cmd_data[65]", "cmd_data[66]", "cmd_data[67]",
+    "cmd_data[68]", "cmd_data[69]", "cmd_data[70]", "cmd_data[71]",
+    "cmd_data[72]", "cmd_data[73]", "cmd_data[74]", "cmd_data[75]",
+    "cmd_data[76]", "cmd_data[77]", "cmd_data[78]", "cmd_data[79]",
+    "cmd_data[80]", "cmd_data[81]", "cmd_data[82]", "cmd_data[83]",
+    "cmd_data[84]", "cmd_data[85]", "cmd_data[86]", "cmd_data[87]",
+    "cmd_data[88]", "cmd_data[89]", "cmd_data[90]", "cmd_data[91]",
+    "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]",
+    "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]",
+    "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]",
+    "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]",
+    "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]",
+    "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]",
+    "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+    "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]",
+    "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]",
+]
+reason = "cmd_data[127:64] is reserved and must be 0 (interface, section 7)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and reg_addr[1:0] is ignored (interface, section 10.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[127]"]
+reason = "completion kinds stop at 7, so bit 127 of every entry is 0 (interface, section 8.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["txf_data[31]"]
+reason = "every issued ITT has ITT[31] = 0 (interface, section 5.1)"
