@@ -14,4 +14,9 @@ r01   5f91529      synth    72,865 (18,598)      +12 est.  0 est.   n/a       n/
                                                                                                and macros)
 r02   5f91529 +    place    79,542 (18,598)      +35.2     0        +5.3 FF   0         n/a    13,218 cells in  ``r02_place.rst``
       outline                                                                                  a 53,531 core
+r03   c47cc4c      place    72,483 synth         +36.7     0        +5.1 FF   0         n/a    13,124 cells in  ``r03_depth_place.rst``
+                                                                                               a 53,531 core
+r04   c47cc4c      GDS,     90,904 placed        +42.3     0        +2.8 FF   0         197    14,039 cells     ``r04_first_signoff.rst``
+      (sign-off    full                          sign-off           sign-off            (sign-  after routing
+      c321576)     sign-off                                                             off)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
