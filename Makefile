@@ -135,7 +135,7 @@ equiv: $(EQUIV_NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST))
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(LAYOUT_DIR)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/$(CI_STAGE).def
