@@ -30,11 +30,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# M6 straps of the two nets alternate every half pitch. The first net's strap
+# lies a quarter pitch below the middle of the keep-out strip south of the
+# sensor, so one strap of each net crosses the strip where the sensor supply
+# joins the grid. Each M8 strap lies midway between two M6 straps.
+set sensor       [lindex [get_cells -hierarchical -filter "ref_name == vt_sensor"] 0]
+set sensor_inst  [$block findInst [get_full_name $sensor]]
+set sensor_box   [$sensor_inst getBBox]
+set strip_y0     [expr {[$sensor_box yMin] - [to_dbu $sensor_keepout]}]
+set strip_y1     [$sensor_box yMin]
+
+set core_y0      [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_pitch     [lindex $grid_straps [expr {[lsearch -exact $grid_straps M6] + 2}]]
+set m6_first     [expr {($strip_y0 + $strip_y1) / 2.0 / $dbu - $m6_pitch / 4.0 - $core_y0}]
+set sensor_offset(M6) [expr {fmod($m6_first, $m6_pitch)}]
+set sensor_offset(M8) [expr {fmod($m6_first + $m6_pitch / 4.0, $m6_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach {layer width pitch offset spacing} $grid_straps {
+    if {$offset eq "sensor"} {
+        set offset [format %.3f $sensor_offset($layer)]
+    }
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
         -spacing $spacing
 }
@@ -63,117 +82,117 @@ pdngen
 # Sensor supply
 # ----------------------------------------------------------------------------
 
-# The grid leaves the sensor and its keep-out free below M6. Each supply pin
-# (M3, south edge) is joined by an M3 wire down through the keep-out to the
-# nearest rails of its net, and by an M4 wire from there to the nearest M5
-# strap of its net that ends south of the keep-out.
-set sensor       [lindex [get_cells -hierarchical -filter "ref_name == vt_sensor"] 0]
-set sensor_inst  [$block findInst [get_full_name $sensor]]
-set keepout_y    [expr {[[$sensor_inst getBBox] yMin] - [to_dbu $sensor_keepout]}]
-set m4_width     [to_dbu 0.096]
+# Each supply pin (M3, south edge) is joined by an M3 wire of the pin's width
+# to M4 bars across the strip, which run outward to the first M5 straps of
+# the net beyond the keep-out. A bar is centred on a rail of its own net, so
+# it covers that rail's stack on each strap and joins the strap through the
+# stack's own cuts. The other net's stacks lie a row away, clear of the
+# bar's 0.072 um wide-metal spacing.
+set sensor_xc    [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]
+set keepout_x0   [expr {[$sensor_box xMin] - [to_dbu $sensor_keepout]}]
+set keepout_x1   [expr {[$sensor_box xMax] + [to_dbu $sensor_keepout]}]
+set bar_half     [expr {[to_dbu $sensor_bar_width] / 2}]
+set bar_margin   [to_dbu 0.040]
+set top_clear    [to_dbu 0.300]
 set cut_step     [to_dbu 0.072]
-set via_m2_m3    [$tech findVia VIA23]
+set half_step    [expr {$cut_step / 2}]
+set wide_space   [to_dbu 0.072]
 set via_m3_m4    [$tech findVia VIA34]
-set via_m4_m5    [$tech findVia VIA45]
 
-set rail_y {}
+proc layer_name {box} {
+    if {[$box isVia]} {
+        return ""
+    }
+    return [[$box getTechLayer] getName]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
 foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+    set net       [$block findNet $net_name]
+    set other_net [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+    set pin_box   [[$sensor_inst findITerm $net_name] getBBox]
+    set pin_x0    [$pin_box xMin]
+    set pin_x1    [$pin_box xMax]
+    set pin_xc    [expr {($pin_x0 + $pin_x1) / 2}]
+    set outward   [expr {$pin_xc < $sensor_xc ? -1 : 1}]
+
+    # Rails of the net beside the keep-out, and straps that pass the strip
+    set rails  {}
+    set straps {}
+    foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box yMax] <= $keepout_y} {
-                lappend rail_y [list [expr {([$box yMin] + [$box yMax]) / 2}] $net_name]
+            set layer [layer_name $box]
+            if {$layer eq "M2" && [$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1} {
+                lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$layer eq "M5" && [$box yMin] < $strip_y0 && [$box yMax] > $strip_y1 \
+                    && ($outward < 0 ? [$box xMax] < $keepout_x0 : [$box xMin] > $keepout_x1)} {
+                lappend straps [list [expr {abs($x - $pin_xc)}] $x [$box xMin] [$box xMax]]
             }
         }
     }
-}
-set rail_y [lsort -unique -integer -index 0 $rail_y]
+    set straps [lrange [lsort -integer -index 0 -unique $straps] 0 [expr {$sensor_straps - 1}]]
+    if {[llength $straps] < $sensor_straps} {
+        error "fewer than $sensor_straps M5 straps of $net_name pass the sensor strip"
+    }
+    set bar_ys {}
+    foreach y [lsort -integer -unique $rails] {
+        if {$y - $bar_half >= $strip_y0 && $y + $bar_half <= $strip_y1 - $top_clear} {
+            lappend bar_ys $y
+        }
+    }
+    if {![llength $bar_ys]} {
+        error "no rail of $net_name leaves room for a bar in the sensor strip"
+    }
 
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set pin [$sensor_inst findITerm $net_name]
-    set pin_box [$pin getBBox]
-    set pin_x0  [$pin_box xMin]
-    set pin_x1  [$pin_box xMax]
-    set pin_xc  [expr {($pin_x0 + $pin_x1) / 2}]
+    if {$outward < 0} {
+        set bar_x0 [expr {[tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 2}]] - $bar_margin}]
+        set bar_x1 [expr {$pin_x1 + $bar_margin}]
+    } else {
+        set bar_x0 [expr {$pin_x0 - $bar_margin}]
+        set bar_x1 [expr {[tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 3}]] + $bar_margin}]
+    }
+    set wire_y0 [expr {[lindex $bar_ys 0] - $bar_half}]
 
-    # Nearest M5 strap of the net that reaches the keep-out's south edge
-    set strap ""
-    foreach swire [$net getSWires] {
+    # Nothing of the other net on M3 or M4 may come within wide-metal
+    # spacing of the wire or the bars
+    foreach swire [$other_net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+            if {[$box isVia]} {
                 continue
             }
-            if {[$box yMin] < $keepout_y - [to_dbu 2.0] && [$box yMax] > $keepout_y - [to_dbu 1.0]} {
-                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_xc)}]
-                if {$strap eq "" || $distance < [lindex $strap 0]} {
-                    set strap [list $distance $box]
+            set layer [layer_name $box]
+            if {$layer eq "M3" && [overlaps $box [expr {$pin_x0 - $wide_space}] $wire_y0 \
+                    [expr {$pin_x1 + $wide_space}] $strip_y1]} {
+                error "an M3 shape of $other_net lies beside the sensor $net_name wire"
+            }
+            foreach y $bar_ys {
+                if {$layer eq "M4" && [overlaps $box $bar_x0 [expr {$y - $bar_half - $wide_space}] \
+                        $bar_x1 [expr {$y + $bar_half + $wide_space}]]} {
+                    error "an M4 shape of $other_net lies beside a sensor $net_name bar"
                 }
             }
         }
     }
-    if {$strap eq ""} {
-        error "no M5 strap of $net_name south of the sensor keep-out"
-    }
-    set strap_box [lindex $strap 1]
-    set strap_xc  [expr {([$strap_box xMin] + [$strap_box xMax]) / 2}]
 
-    # The M3 wire passes the via stacks of the other net's M5 straps, whose
-    # M3 pads must stay clear of it
-    foreach swire [[$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" \
-                    && [$box xMax] > $pin_x0 - [to_dbu 0.15] && [$box xMin] < $pin_x1 + [to_dbu 0.15] \
-                    && [$box yMin] < $keepout_y} {
-                error "an M5 strap of the other net runs beside the sensor $net_name wire"
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer M3] $pin_x0 $wire_y0 $pin_x1 $strip_y1 STRIPE
+    foreach y $bar_ys {
+        odb::dbSBox_create $swire [$tech findLayer M4] $bar_x0 [expr {$y - $bar_half}] \
+            $bar_x1 [expr {$y + $bar_half}] STRIPE
+        foreach dx [list -$cut_step 0 $cut_step] {
+            foreach dy [list -$half_step $half_step] {
+                odb::dbSBox_create $swire $via_m3_m4 [expr {$pin_xc + $dx}] [expr {$y + $dy}] STRIPE
             }
         }
     }
-
-    # The M4 wire runs exactly halfway between two rails, below the strap's
-    # end, so it keeps clear of the rails' via stacks
-    set limit [expr {min($keepout_y, [$strap_box yMax]) - $m4_width}]
-    set m4_y ""
-    for {set i [expr {[llength $rail_y] - 1}]} {$i > 0} {incr i -1} {
-        set middle [expr {([lindex $rail_y $i 0] + [lindex $rail_y [expr {$i - 1}] 0]) / 2}]
-        if {$middle < $limit} {
-            set m4_y $middle
-            break
-        }
-    }
-
-    # Two rails of the net below the M4 wire
-    set rails {}
-    foreach entry [lreverse $rail_y] {
-        lassign $entry y rail_net
-        if {$rail_net eq $net_name && $y < $m4_y && [llength $rails] < 2} {
-            lappend rails $y
-        }
-    }
-
-    set swire [odb::dbSWire_create $net ROUTED]
-    set m3_y0 [expr {min([lindex $rails end], $m4_y) - [to_dbu 0.05]}]
-    odb::dbSBox_create $swire [$tech findLayer M3] $pin_x0 $m3_y0 $pin_x1 [$pin_box yMin] STRIPE
-    set m4_x0 [expr {min($pin_x0, $strap_xc) - [to_dbu 0.08]}]
-    set m4_x1 [expr {max($pin_x1, $strap_xc) + [to_dbu 0.08]}]
-    odb::dbSBox_create $swire [$tech findLayer M4] $m4_x0 [expr {$m4_y - $m4_width / 2}] \
-        $m4_x1 [expr {$m4_y + $m4_width / 2}] STRIPE
-
-    # Cut arrays at 0.072 um pitch, over the cut spacing of 0.034 um
-    set half_step [expr {$cut_step / 2}]
-    for {set x [expr {$pin_xc - $cut_step}]} {$x <= $pin_xc + $cut_step} {incr x $cut_step} {
-        odb::dbSBox_create $swire $via_m3_m4 $x [expr {$m4_y - $half_step}] STRIPE
-        odb::dbSBox_create $swire $via_m3_m4 $x [expr {$m4_y + $half_step}] STRIPE
-        foreach y $rails {
-            odb::dbSBox_create $swire $via_m2_m3 $x $y STRIPE
-        }
-    }
-    foreach dx [list -$half_step $half_step] {
-        foreach dy [list -$half_step $half_step] {
-            odb::dbSBox_create $swire $via_m4_m5 [expr {$strap_xc + $dx}] [expr {$m4_y + $dy}] STRIPE
-        }
-    }
-    puts [format "power grid: sensor %s joined to rails at y %s and the M5 strap at x %.3f" $net_name \
-        [join [lmap y $rails {format %.3f [expr {$y / double($dbu)}]}] " "] [expr {$strap_xc / double($dbu)}]]
+    puts [format "power grid: sensor %s joined by %d bars from x %.3f to %.3f to the M5 straps at x %s" \
+        $net_name [llength $bar_ys] [expr {$bar_x0 / double($dbu)}] [expr {$bar_x1 / double($dbu)}] \
+        [join [lmap strap $straps {format %.3f [expr {[lindex $strap 1] / double($dbu)}]}] " "]]
 }
 
 global_connect

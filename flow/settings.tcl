@@ -221,17 +221,21 @@ set pin_plan {
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Layer, width, pitch, offset and spacing from VDD to VSS (um). M6 and M8
-# run the same way, so M6 joins M9 through a stack across M8, which needs
-# a gap in M8. Each M6 strap therefore lies midway between two M8 straps.
-# M5 takes the rails' current up to M6 and stands at 2.16 um, since the
-# placed design dropped about twice as much with M5 at 4.32 um.
+# Layer, width, pitch, offset and spacing between the two nets (um). M5
+# stands at 2.16 um, since the placed design dropped about twice as much with
+# M5 at 4.32 um. With M6 and M9 at 10.8 um the drop peaked over the CRC and
+# adder logic north of the sensor, in the 0.12 um M5 straps between M6
+# straps and in the M6 to M9 stacks, so M5 is 0.216 um wide and M6 and M9
+# alternate every 2.7 um. M6 joins M9 through a stack that needs a gap in
+# M8, so each M8 strap lies midway between two M6 straps, and at 1 um wide,
+# since a 1.6 um strap left the stacks no room. The power grid stage sets
+# the M6 and M8 offsets from the sensor position.
 set rail_width       0.018
 set grid_straps {
-    M5   0.120     2.160    1.080    0.960
-    M6   0.288    10.800    4.716    5.112
-    M8   1.600    10.800    1.504    3.800
-    M9   1.600    10.800    1.000    3.800
+    M5   0.216     2.160    1.080    0.864
+    M6   0.288     5.400    sensor   2.412
+    M8   1.000     5.400    sensor   1.700
+    M9   1.600     5.400    1.000    1.100
 }
 
 # M5 straps over macros joining their M4 supply stripes. Over the task banks
@@ -246,6 +250,11 @@ set macro_straps {
 # the V8 cuts 0.114 um
 set cut_pitch_m6_m9  {0.340 0.114}
 set cut_pitch_m8_m9  {0.114 0.114}
+
+# Sensor supply: M4 bars of this width across the keep-out strip, each
+# joined to this many M5 straps of its net beyond the keep-out
+set sensor_bar_width 0.216
+set sensor_straps     2
 
 # ----------------------------------------------------------------------------
 # Placement and repair
