@@ -269,10 +269,14 @@ included, after placement and repair, before the clock tree) plus macros fill
 The macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 33.6 + 2 x 33.25 x 46.8 +
 12 x 10 = 16,715 um2. The plan's estimate of 7,400 um2 of cells gave a core of
 (7,400 + 16,715) / 0.56 = 43,063 um2 and W = 164.1 um. The first placed
-netlist holds 13,250 um2 of cells and taps, which gives a core of
-(13,250 + 16,715) / 0.56 = 53,509 um2, so W = 182.9 um and the height
-292.7 um after rounding to sites and rows. The figure is derived again from
-the netlist at RTL freeze and frozen with it.
+netlist holds 13,250 um2 of cells and taps, which gave W = 182.9 um.
+
+At RTL freeze (commit a788e15) the placed netlist holds 13,189 um2 of
+standard cells and taps, scan registers and repair included, which gives a
+core of (13,189 + 16,715) / 0.56 = 53,400 um2 and W = 182.69 um. Rounded to
+3,383 sites and 1,083 rows, the core is 182.682 x 292.410 um. The die adds
+four rows (1.08 um) on every side and is 184.842 x 294.570 um, 54,450 um2.
+The outline is frozen with the RTL.
 
 5.2 Regions
 -----------
@@ -319,13 +323,34 @@ section is made by a script that finds macros and ports by query.
 6. Power
 ========
 
-The grid has M1 and M2 rails on every row, sparse M5 and M6 straps, and M8 and
-M9 straps, with the M9 straps as the block's supply pins. M5 straps over each
+The grid has M1 and M2 rails on every row, M5 and M6 straps, and M8 and M9
+straps, with the M9 straps as the block's supply pins. M5 straps over each
 macro join its M4 supply stripes, and are spaced over the task banks to leave
 tracks for the channel overflow. No grid shape crosses the sensor below M6.
-The sensor's VDD and VSS pins lie on M3 on its south edge with its signal pins,
-and are joined by a short M3 and M4 connection through the keep-out to the
-rails and M5 straps south of it.
+The straps are given in the following table.
+
+=====  ========  =========================  ====================================
+Layer  Width um  Pitch of one net, um       Note
+=====  ========  =========================  ====================================
+M5     0.216     2.16                       carries the rails' current to M6
+M6     0.288     5.4 (nets alternate 2.7)   offset from the sensor position
+M8     1.0       5.4                        midway between M6 straps
+M9     1.6       5.4                        supply pins, 34 a net
+=====  ========  =========================  ====================================
+
+The first grid (0.12 um M5 straps, M6 and M9 every 10.8 um a net) dropped
+5.4% on each rail under a vectorless load of 216 mW, with the peak over the
+digest and adder logic north of the sensor, in the M5 straps and the few M6
+to M9 stacks. The M6 to M9 stacks are held to two columns of cuts, because a
+full stack under a 1.6 um M9 strap leaves M7 pads wider than the 0.64 um
+that M7 allows across its direction.
+
+The sensor's VDD and VSS pins lie on M3 on its south edge with its signal
+pins. Each is joined by an M3 wire of the pin's width, kept inside the 3 um
+keep-out strip south of the sensor, to 0.216 um M4 bars that run along the
+strip on rails of their own net, west for VDD and east for VSS, out to the
+first two M5 straps of that net beyond the keep-out. The bars cross the strip
+and the keep-out's south-west and south-east corners, never the sensor.
 
 Static IR drop is analysed with each 256x128 at 2.0 mW, each 128x64 at 1.2 mW,
 each 64x256 at 2.5 mW and the sensor at 0.4 mW, fed at the M9 pins. The limit
@@ -365,6 +390,19 @@ free map and its search, the aligner's beat buffers, and the payload path's
 descriptor and transfer queues, which the estimate left out. The unit
 figures come from syntheses of each unit alone, so they do not add up exactly
 to the whole design.
+
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit a788e15. Synthesis of that commit gives 72,513
+standard cells (18,486 registers, 5.1% SLVT) and 19 macros, 27,445 um2 in
+all. Placed and repaired, before the clock tree, the standard cells and taps
+take 13,189 um2 and the macros 16,715 um2, which sets the outline of section
+5.1. After the freeze an RTL change needs a reason from a report, a review or
+a failing test, given in its commit and in the run records.
+
+8.2 Sizing parameter
+--------------------
 
 The depth is not free of throughput in this pipeline, which has no
 backpressure inside. Completion staging must have room for every PDU between

@@ -61,7 +61,10 @@ foreach {layer width pitch offset spacing} $grid_straps {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+# M7 may be at most 0.64 um wide across its direction, and a full stack under
+# a 1.6 um M9 strap leaves 1.39 um M7 pads (rule M7.W.2), so the stack is
+# held to two columns of cuts.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 
 # Route the nets that repair changed, once their cells are legal
 global_route -start_incremental

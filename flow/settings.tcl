@@ -143,11 +143,11 @@ set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 # Core width W. Standard cells after placement and repair (scan registers
 # included, before the clock tree) plus all macros fill 56% of a core of
 # W x 1.6 W. The plan's estimate of 7,400 um2 of cells gave W = 164.05 um.
-# The first placed netlist holds 13,250 um2 of cells and taps, so with
-# 16,715 um2 of macros:
-#   W = sqrt((13250 + 16715) / (0.56 * 1.6)) = 182.88 um
+# At RTL freeze the placed netlist holds 13,189 um2 of cells and taps, so
+# with 16,715 um2 of macros:
+#   W = sqrt((13189 + 16715) / (0.56 * 1.6)) = 182.69 um
 # The width is rounded to whole sites and the height to whole rows.
-set cell_area_est    13250.0
+set cell_area_est    13189.0
 set macro_area       16715.2
 set target_util      0.56
 set aspect_ratio     1.6
@@ -264,6 +264,8 @@ set place_density    0.62
 set scan_chain_count 16
 # Repair margins in ps, the unit of the libraries. Detailed routing took
 # about 10 ps from the fast-corner hold slack that repair left at global
-# route (SRAM data inputs, 50 ps hold at every corner), hence 15.
+# route (SRAM data inputs, 50 ps hold at every corner), so repair on routed
+# wires keeps 15. Before the tree the larger margin cost 80 ps of setup.
 set setup_margin     0
-set hold_margin      15
+set hold_margin      5
+set route_hold_margin 15

@@ -77,7 +77,8 @@ verdict [expr {$cells > 0 && $slvt_share <= 35.0}] \
 # output is itself a clock.
 set ::clock_tree_built 1
 if {[catch {
-    read_sdc constraints/func.sdc
+    set ::IXE_MODE func
+    read_sdc constraints/guadiana_ixe.sdc
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } message]} {
     verdict 0 "clock clk_core: timing setup failed: $message"
