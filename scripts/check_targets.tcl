@@ -39,7 +39,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_timing_libraries
+# The slow corner alone, so that every arrival below is a slow one
+foreach vt $cell_vts {
+    foreach group {AO_ INVBUF_ OA_ SIMPLE_ SEQ_} {
+        foreach lib [glob $lib_dir/asap7sc7p5t_${group}${vt}_SS_nldm_*] {
+            read_liberty $lib
+        }
+    }
+}
+foreach lib [concat $macro_libs [list $sensor_lib(ss)]] {
+    read_liberty $lib
+}
 read_def $def_file
 set block [ord::get_db_block]
 
@@ -98,7 +108,12 @@ foreach pin [all_registers -clock_pins] {
     if {$drives_clock} continue
     set time [get_property $pin arrival_max_rise]
     dict set arrival [get_full_name $inst] $time
-    if {![[$block findInst [get_full_name $inst]] isBlock]} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+        verdict 0 "clock clk_core: [get_full_name $inst] is not in the layout"
+        exit 1
+    }
+    if {![$db_inst isBlock]} {
         lappend register_arrivals $time
     }
 }
