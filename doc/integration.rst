@@ -60,3 +60,21 @@ at 100 MHz while shifting. Each chain inverts once per register.
 ``pm_overtemp`` is a registered output to the chip's power manager, set and
 cleared by the thresholds in OVERTEMP_THRESHOLD. It is 0 after reset and stays
 0 until software enables the sensor and sets the thresholds.
+
+6. Figures for hand-off
+=======================
+
+The figures that the chip needs from the signed-off layout (run r05) are given
+in the following table.
+
+===================================  =========================================
+Figure                               Value
+===================================  =========================================
+die                                  184.842 x 294.570 um
+``clk_core`` arrival at registers    273 ps mean at SS, 201 ps at TT, 161 ps
+                                     at FF
+static IR drop, block alone          0.88% on VDD, 0.85% on VSS
+IR drop at the sensor's pins         4.48 mV on VDD, 5.94 mV on VSS (0.71%
+                                     and 0.94%)
+power, workload at TT                123.2 mW
+===================================  =========================================

@@ -15,7 +15,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build_dir/$stage.def
 
 # The supply nets are hidden, or the straps cover the cells
-save_image -resolution 0.35 \
+save_image -resolution 0.2 \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $output.png
@@ -31,7 +31,7 @@ if {$stage eq "6_place_repair"} {
     global_route -allow_congestion
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
-    save_image -resolution 0.35 \
+    save_image -resolution 0.2 \
         -display_option {{Nets/Power} false} \
         -display_option {{Nets/Ground} false} \
         -display_option {{Nets/Signal} false} \

@@ -19,4 +19,7 @@ r03   c47cc4c      place    72,483 synth         +36.7     0        +5.1 FF   0 
 r04   c47cc4c      GDS,     90,904 placed        +42.3     0        +2.8 FF   0         197    14,039 cells     ``r04_first_signoff.rst``
       (sign-off    full                          sign-off           sign-off            (sign-  after routing
       c321576)     sign-off                                                             off)
+r05   5106797      GDS,     72,513 synth,        +44.8     0        +6.5 FF   0         0      14,608 cells     ``r05_signoff.rst``
+      (RTL         sign-off 97,585 placed        sign-off           sign-off                   after routing
+      a788e15)     PASS
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
