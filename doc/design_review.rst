@@ -17,62 +17,90 @@ specification, and the test or run that covers it.
 
 The findings are given in the following table.
 
-====  ===========================================================  ========  ===========================================================  ==========================================
-Id    Failing case                                                 Severity  Fix                                                          Covered by
-====  ===========================================================  ========  ===========================================================  ==========================================
-D1    ``cpl_valid`` high with entry A, ``cpl_ready`` 0 then 1.     high      A ready input drives its output register's load enable and  bench runs ``backpressure`` (ready every
-      With ready registered, A is sent twice or replaced before              the queue pop directly, the one exception to registered     cycle and at random on every output) and
-      it is taken; a safe registered scheme halves ``dma_`` to               inputs. Budgets 671 ps (``dma_tready``) and 501 ps          ``workload`` (256 bits a cycle); placed
-      128 bits a cycle                                                       (``cpl_ready``)                                             timing from the ready inputs
-D2    A Data-In with status and 8 KiB of data follows a response  high      Every PDU retires at a fixed stage after its header digest, bench runs ``resync`` and ``random``; the
-      on one connection; its record, read two cycles after the              and every record copy in flight takes each retire and       retire model (``make model``)
-      response's, misses the response's StatSN update; a                    command update on its connection
-      multi-PDU resync burst does the same with one read
-D3    A just-freed tag is reallocated and its first Data-In hits   high      New-task and register writes go through the write buffer   bench run ``commands`` (tag reused at
-      the forward register holding the old task's offset and                and replace any forwarded or buffered copy of the index;    once, register write to a live task)
-      DataSN, and is refused; a register write to a live task is            a free clears them
-      hidden the same way
-D4    ``rx_tready`` is 1 in the cycle before the edge at which     high      Port handshake registers reset one synchronizer stage       bench run ``reset`` (valid held through
-      the synchronized reset reaches the logic, so a beat is                earlier than the logic behind them                          reset, access on every port in the
-      accepted and dropped; also for ``cmd_`` and ``reg_``                                                                              first cycle after reset)
-D5    IFMarkInt 128 words puts markers 520 bytes apart; a         high      The spacing register holds S start to start, a power of     bench run ``resync`` (S = 512 and 65,536
-      512-byte period strips 8 payload bytes at the second                  two from 512 to 65,536 bytes; the host offers IFMarkInt     across a sequence wrap, markers across
-      marker and passes the marker through                                  = S/4 - 2 words                                             beats); the reference model
-D6    A Data-In with status and 4 KiB of data under a 32-cycle    high      Each completion entry waits for the DMA handshake of the    bench runs ``backpressure`` (DMA stall)
-      DMA stall completes 24 cycles before its last payload                 last payload transfer issued before it and for its data     and ``latency`` (three cases reported
-      beat leaves; a response with sense data cannot meet 11                digest; latency counted from the accepted beat with the     apart)
-      cycles from its last byte                                             last header byte; PDUs with data reported apart
-D7    With 7,044 um2 of cells, W = 162.8 um and the task row of   high      Channel width set at RTL freeze from W, at least 5 um;      floorplan script checks (row inside the
-      8 x 16.72 + 4 x 7.5 um does not fit; a 7.5 um channel has             overflow leaves over the banks on M5 and M7; two rows       core, channel at least 5 um) and the
-      481 vertical tracks for about 530 nets                                below about 154 um                                          global route record in runs/
-D8    The lower staging macro overlapped the task-logic band by   medium    Staging macros at y 106 to 200 with ``dma_`` pins beside     floorplan script (no overlap, no
-      432 um2 and left an 8 um pocket beside 256 read-data pins             them; every strip under 14 um beside a macro blocked        unblocked strip under 14 um) and the
-                                                                                                                                        placed layout picture
-D9    A Data-In without status fails its data digest after its    high      An ERROR completion (DATA_DIGEST) with its ITT, ordered     bench run ``errors`` (bad digest on a
-      offset and DataSN were accepted; the later good response              before every later completion; a response of the same PDU   Data-In, then a good response of the
-      reports success and the host uses corrupt data                        carries a data_digest_error flag                            same task)
-D10   ``rst_n`` falls near an edge, the first synchronizer        high      Three synchronizer registers without asynchronous clear;    bench run ``reset``; sign-off crossing
-      register settles late, and port registers reset from it               ports reset from the second, logic from the third           check of the reset synchronizer
-      stay open for the edge at which the logic resets
-D11   A marker points 5,000 bytes ahead into a later segment      high      Each resync burst ends with a RESYNC completion giving the  bench run ``resync`` (boundary beyond
-      without a marker; the aligner keeps nothing, so every such            TCP sequence number of the first byte not processed; the    the segment, incomplete PDU at the end)
-      Data-In is lost and the connection never recovers                     host has the offload engine frame from there, because the
-                                                                            port list is fixed
-D12   Completion B waits for staging position 10 behind a held    high      Each entry's payload flag is set by the handshake event of  bench run ``backpressure`` (``cpl_ready``
-      entry while 150 more beats pass; modulo 256 the position              its transfer, never by a wrapped comparison                 low while more than 256 beats pass)
-      looks 106 beats ahead and B never leaves
-D13   An unsolicited NOP-In (ITT 0xFFFFFFFF) with ping data is  high      A NOP-In with ITT 0xFFFFFFFF never retires StatSN           message model (``make model``); bench
-      handled as a control PDU and retires StatSN; the target                                                                           runs ``errors`` and ``random``
-      did not advance it, so the next response is dropped as
-      stale and its task hangs
-D14   An Asynchronous Message consumes a StatSN at the target,    medium    0x32 retires StatSN like the other responses                message model; bench run ``random``
-      but was not in the retire list, so the next response is
-      flagged as a gap and ExpStatSN on ``txf_`` lags
-D15   A record word read and written in the same cycle returns    high      Each record bank keeps its last write (word, mask, data)    retire model (``make model``); bench
-      the old data, and the read merges only updates of the                 for one cycle and merges it into the next read data         run ``commands`` (command against
-      next cycle, so a command read misses a retire and a                                                                               retire, swept over the cycles)
-      burst's record read misses a command write
-====  ===========================================================  ========  ===========================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``cpl_valid`` high with entry A, ``cpl_ready`` 0 then 1. With ready registered, A is sent twice or replaced before it is taken; a safe registered scheme halves ``dma_`` to 128 bits a cycle
+     - high
+     - A ready input drives its output register's load enable and the queue pop directly, the one exception to registered inputs. Budgets 671 ps (``dma_tready``) and 501 ps (``cpl_ready``)
+     - bench runs ``backpressure`` (ready every cycle and at random on every output) and ``workload`` (256 bits a cycle); placed timing from the ready inputs
+   * - D2
+     - A Data-In with status and 8 KiB of data follows a response on one connection; its record, read two cycles after the response's, misses the response's StatSN update; a multi-PDU resync burst does the same with one read
+     - high
+     - Every PDU retires at a fixed stage after its header digest, and every record copy in flight takes each retire and command update on its connection
+     - bench runs ``resync`` and ``random``; the retire model (``make model``)
+   * - D3
+     - A just-freed tag is reallocated and its first Data-In hits the forward register holding the old task's offset and DataSN, and is refused; a register write to a live task is hidden the same way
+     - high
+     - New-task and register writes go through the write buffer and replace any forwarded or buffered copy of the index; a free clears them
+     - bench run ``commands`` (tag reused at once, register write to a live task)
+   * - D4
+     - ``rx_tready`` is 1 in the cycle before the edge at which the synchronized reset reaches the logic, so a beat is accepted and dropped; also for ``cmd_`` and ``reg_``
+     - high
+     - Port handshake registers reset one synchronizer stage earlier than the logic behind them
+     - bench run ``reset`` (valid held through reset, access on every port in the first cycle after reset)
+   * - D5
+     - IFMarkInt 128 words puts markers 520 bytes apart; a 512-byte period strips 8 payload bytes at the second marker and passes the marker through
+     - high
+     - The spacing register holds S start to start, a power of two from 512 to 65,536 bytes; the host offers IFMarkInt = S/4 - 2 words
+     - bench run ``resync`` (S = 512 and 65,536 across a sequence wrap, markers across beats); the reference model
+   * - D6
+     - A Data-In with status and 4 KiB of data under a 32-cycle DMA stall completes 24 cycles before its last payload beat leaves; a response with sense data cannot meet 11 cycles from its last byte
+     - high
+     - Each completion entry waits for the DMA handshake of the last payload transfer issued before it and for its data digest; latency counted from the accepted beat with the last header byte; PDUs with data reported apart
+     - bench runs ``backpressure`` (DMA stall) and ``latency`` (three cases reported apart)
+   * - D7
+     - With 7,044 um2 of cells, W = 162.8 um and the task row of 8 x 16.72 + 4 x 7.5 um does not fit; a 7.5 um channel has 481 vertical tracks for about 530 nets
+     - high
+     - Channel width set at RTL freeze from W, at least 5 um; overflow leaves over the banks on M5 and M7; two rows below about 154 um
+     - floorplan script checks (row inside the core, channel at least 5 um) and the global route record in runs/
+   * - D8
+     - The lower staging macro overlapped the task-logic band by 432 um2 and left an 8 um pocket beside 256 read-data pins
+     - medium
+     - Staging macros at y 106 to 200 with ``dma_`` pins beside them; every strip under 14 um beside a macro blocked
+     - floorplan script (no overlap, no unblocked strip under 14 um) and the placed layout picture
+   * - D9
+     - A Data-In without status fails its data digest after its offset and DataSN were accepted; the later good response reports success and the host uses corrupt data
+     - high
+     - An ERROR completion (DATA_DIGEST) with its ITT, ordered before every later completion; a response of the same PDU carries a data_digest_error flag
+     - bench run ``errors`` (bad digest on a Data-In, then a good response of the same task)
+   * - D10
+     - ``rst_n`` falls near an edge, the first synchronizer register settles late, and port registers reset from it stay open for the edge at which the logic resets
+     - high
+     - Three synchronizer registers without asynchronous clear; ports reset from the second, logic from the third
+     - bench run ``reset``; sign-off crossing check of the reset synchronizer
+   * - D11
+     - A marker points 5,000 bytes ahead into a later segment without a marker; the aligner keeps nothing, so every such Data-In is lost and the connection never recovers
+     - high
+     - Each resync burst ends with a RESYNC completion giving the TCP sequence number of the first byte not processed; the host has the offload engine frame from there, because the port list is fixed
+     - bench run ``resync`` (boundary beyond the segment, incomplete PDU at the end)
+   * - D12
+     - Completion B waits for staging position 10 behind a held entry while 150 more beats pass; modulo 256 the position looks 106 beats ahead and B never leaves
+     - high
+     - Each entry's payload flag is set by the handshake event of its transfer, never by a wrapped comparison
+     - bench run ``backpressure`` (``cpl_ready`` low while more than 256 beats pass)
+   * - D13
+     - An unsolicited NOP-In (ITT 0xFFFFFFFF) with ping data is handled as a control PDU and retires StatSN; the target did not advance it, so the next response is dropped as stale and its task hangs
+     - high
+     - A NOP-In with ITT 0xFFFFFFFF never retires StatSN
+     - message model (``make model``); bench runs ``errors`` and ``random``
+   * - D14
+     - An Asynchronous Message consumes a StatSN at the target, but was not in the retire list, so the next response is flagged as a gap and ExpStatSN on ``txf_`` lags
+     - medium
+     - 0x32 retires StatSN like the other responses
+     - message model; bench run ``random``
+   * - D15
+     - A record word read and written in the same cycle returns the old data, and the read merges only updates of the next cycle, so a command read misses a retire and a burst's record read misses a command write
+     - high
+     - Each record bank keeps its last write (word, mask, data) for one cycle and merges it into the next read data
+     - retire model (``make model``); bench run ``commands`` (command against retire, swept over the cycles)
 
 3. Notes kept without a change
 ==============================

@@ -483,8 +483,8 @@ Address    Name                 Access  Content
 0x038      RESYNC_BYTES         RC      bytes dropped in resync bursts
 0x03C      COMMANDS_ISSUED      RC      commands issued
 0x040      COMMANDS_REFUSED     RC      commands refused
-0x044      COMPLETIONS          RC      completions taken on cpl_
-0x048      PAYLOAD_BEATS        RC      beats taken on dma_
+0x044      COMPLETIONS          RC      completions taken on ``cpl_``
+0x048      PAYLOAD_BEATS        RC      beats taken on ``dma_``
 0x04C      IGNORED_REQUESTS     RC      register requests ignored
 0x100      TABLE_SELECT         RW      [0] table (0 task, 1 sequence), [26:16] index
 0x104      TABLE_DATA0          RW      record bits [31:0]

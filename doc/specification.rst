@@ -446,8 +446,8 @@ the sign-off goals read.
 ==========================  ===================================================================  =============
 Figure                      Run                                                                  Target
 ==========================  ===================================================================  =============
-rx_bits_per_cycle           workload: a full beat offered every cycle, PDUs of 64 bytes or more,  at least 256
-                            DMA and host always ready
+rx_bits_per_cycle           workload: a full beat offered every cycle, PDUs of 64 bytes or       at least 256
+                            more, DMA and host always ready
 pdu_interval_cycles         minimum-size PDUs back to back                                       at most 2.0
 completion_latency_cycles   isolated header-only responses, no contention                        at most 11
 ==========================  ===================================================================  =============

@@ -1,6 +1,6 @@
-=================================================
+====================================================
 r02: placement on the outline from the first netlist
-=================================================
+====================================================
 
 The first placement used the plan's core width of 164.05 um, derived from
 7,400 um2 of cells. The netlist of r01 placed at 70% utilization against the

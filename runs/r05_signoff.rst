@@ -82,7 +82,67 @@ and read about 110 ps lower than the sign-off's 273 ps and the tree
 builder's 277 to 295 ps at SS. The cause was not found, so the sign-off's
 figures are the ones quoted elsewhere, and the difference is listed as open.
 
-3. Not run
+3. Worst paths and verdicts
+===========================
+
+The worst setup and hold path of each mode and corner is given in the
+following table, from the sign-off's slack check.
+
+=====  ======  =====  ========  ==========================================================================
+Mode   Corner  Check  Slack ps  Path
+=====  ======  =====  ========  ==========================================================================
+func   SS      setup  +44.8     cpl_ready to u_cpl.end_count[4]$_SDFF_PP0_/D
+func   SS      hold   +18.0     u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+func   TT      setup  +175.1    cpl_ready to u_cpl.end_count[4]$_SDFF_PP0_/D
+func   TT      hold   +9.5      u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+func   FF      setup  +241.3    cpl_ready to u_cpl.end_count[4]$_SDFF_PP0_/D
+func   FF      hold   +6.5      u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+shift  SS      setup  +560.1    rst_n to u_reset_sync.stage_1$_DFF_P_/D
+shift  SS      hold   +18.0     u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+shift  TT      setup  +567.5    rst_n to u_reset_sync.stage_1$_DFF_P_/D
+shift  TT      hold   +9.5      u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+shift  FF      setup  +573.1    rst_n to u_reset_sync.stage_1$_DFF_P_/D
+shift  FF      hold   +6.5      u_task.new_task_held[113]$_DFF_P_/QN to u_task.table_read_data[83]$_DFF_P_/SI
+=====  ======  =====  ========  ==========================================================================
+
+The sign-off printed one line for each check::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 49 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        14 of 14 items passed, 65 s
+    PASS  placement    4 of 4 items passed, 90 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  design       14 of 14 items passed, 119 s
+    PASS  crossings    4 of 4 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  mutants      2 of 2 items passed, 329 s
+    PASS  gatesim      22 of 22 items passed, 364 s
+    PASS  grid         7 of 7 items passed, 398 s
+    PASS  lvs          7 of 7 items passed, 470 s
+    PASS  electrical   13 of 13 items passed, 579 s
+    PASS  parasitics   3 of 3 items passed, 584 s
+    PASS  corners      11 of 11 items passed, 585 s
+    PASS  slack        36 of 36 items passed, 586 s
+    PASS  power        3 of 3 items passed, 617 s
+    PASS  macros       19 of 19 items passed, 657 s
+    PASS  rtl          7 of 7 items passed, 753 s
+    PASS  drc          3 of 3 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 809 s
+    PASS  routing      6 of 6 items passed, 1027 s
+    PASS  exceptions   3 of 3 items passed, 1356 s
+    PASS  clocks       10 of 10 items passed, 1357 s
+    PASS  constrained  19 of 19 items passed, 1357 s
+    PASS  sdc          20 of 20 items passed, 1358 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+4. Not run
 ==========
 
 The hand-off views (``make views``) were not built for this run. The power

@@ -5,7 +5,7 @@ Guadiana-IXE runs
 Every run that decided something is listed in the following table, with the
 commit it was made from. Slacks are at SS with the flow's constraints and ideal
 clocks before the clock tree. Overflow is that of the global route estimate.
-DRC is the router's count, where a run reached detailed routing.
+DRC is the sign-off's count of markers where a full sign-off ran.
 
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
 Run   Commit       Stage    Cells (registers)    WNS ps    TNS ps   Hold ps   Overflow  DRC    Area um2         Record
@@ -17,9 +17,9 @@ r02   5f91529 +    place    79,542 (18,598)      +35.2     0        +5.3 FF   0 
 r03   c47cc4c      place    72,483 synth         +36.7     0        +5.1 FF   0         n/a    13,124 cells in  ``r03_depth_place.rst``
                                                                                                a 53,531 core
 r04   c47cc4c      GDS,     90,904 placed        +42.3     0        +2.8 FF   0         197    14,039 cells     ``r04_first_signoff.rst``
-      (sign-off    full                          sign-off           sign-off            (sign-  after routing
-      c321576)     sign-off                                                             off)
+      (sign-off    full                          sign-off           sign-off                   after routing
+      c321576)     run
 r05   5106797      GDS,     72,513 synth,        +44.8     0        +6.5 FF   0         0      14,608 cells     ``r05_signoff.rst``
-      (RTL         sign-off 97,585 placed        sign-off           sign-off                   after routing
-      a788e15)     PASS
+      (RTL         PASS     97,585 placed        sign-off           sign-off                   after routing
+      a788e15)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
