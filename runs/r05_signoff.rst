@@ -142,13 +142,24 @@ The sign-off printed one line for each check::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
 
-4. Not run
+4. Views and checks of the checks
+=================================
+
+``make views`` then built the hand-off views from this layout: LEF, Liberty
+for SS, TT and FF (one session a corner), the netlist, SPEF for each corner
+and the SDC. The GDS is the layout's own ``final.gds``.
+
+The scan shift script was run once on a copy of the final netlist in which
+the scan inputs of the eleventh registers of chains 0 and 1 were swapped. It
+failed on exactly those chains::
+
+    FAIL scan chain 0: scan_out[0] follows scan_in[0] at no delay up to 1156
+    FAIL scan chain 1: scan_out[1] follows scan_in[1] at no delay up to 1156
+    PASS scan chain 2: 1155 registers, inverting
+
+5. Not run
 ==========
 
-The hand-off views (``make views``) were not built for this run. The power
-figure comes from the bench's workload run, whose activity is that of 256
-bits a cycle with PDUs of 64 bytes or more.
-
-The routed layout is ``r05_final.png`` and the congestion map of the placed
-design is ``r05_congestion.png``, both reduced copies of what ``make
-pictures`` draws.
+The power figure comes from the bench's workload run, whose activity is that
+of 256 bits a cycle with PDUs of 64 bytes or more. The views were not read
+back into a chip-level run.
