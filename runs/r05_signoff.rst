@@ -142,6 +142,25 @@ The sign-off printed one line for each check::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
 
+Five mutants survive in this run, each answered by reading the design, as
+the following table gives. Mutant 21 of an earlier draw now counts as set
+aside by the sign-off's rule.
+
+=======  =====================================================  ==========================================
+Mutant   Change                                                 Why no run catches it
+=======  =====================================================  ==========================================
+6        ``u_parser.head_age[2]`` stuck at 0                    hold entries leave at age 1 or 2, so
+                                                                an age of 4 or more is never reached
+16       record macro ``read_enable`` stuck at 1                every reader takes the data in the cycle
+                                                                after its own read of the same word, so
+                                                                only power changes
+97       task write buffer entry never cleared by the drain     needs the third entry of the write
+                                                                buffer, which port traffic does not fill
+100      parser ``pdu_end_valid`` reset from the wrong stage    needs a one-cycle reset pulse right after
+                                                                a PDU end, which no run applies
+102      ``stage_valid`` stuck at 1 beside ``flush``            ``flush`` always implies ``stage_valid``
+=======  =====================================================  ==========================================
+
 4. Views and checks of the checks
 =================================
 
