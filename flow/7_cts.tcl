@@ -17,6 +17,38 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Clock gates by their register groups
+# ----------------------------------------------------------------------------
+
+# Placement leaves each clock gate where its enable logic pulls it, up to
+# 100 um from its registers. Each gate moves to the median of the registers
+# it clocks, so that its subtree is short and the builder balances it against
+# the ungated sinks at the same depth.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        error "clock gate [$inst getName] clocks nothing"
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to their register groups"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the core clock
 # ----------------------------------------------------------------------------
 
@@ -70,16 +102,22 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets a buffer of its own just above its clock pin, which lies at
-# the top corner of the macro. The buffer is fed from the net that feeds the
-# leaf buffer nearest the pin, so the SRAM sits at the depth of the
-# registers, and the long wire is on that net rather than on the pin.
+# the top corner of the macro. The buffer is fed from the net that feeds a
+# leaf buffer of the registers, so the SRAM sits at the depth of the
+# registers, and the long wire is on that net rather than on the pin. The
+# nearest leaf is not always at the registers' depth (in r05 one SRAM landed
+# 87 ps early), so only leaves whose registers arrive within a few ps of the
+# mean qualify, and the nearest of those is taken.
 # Only buffers of the ungated tree qualify. A leaf behind a clock gate would
 # give the SRAM that gate's enable, which changes the function.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set ungated [list [list $core_clock_net ""]]
 set leaves {}
 for {set next 0} {$next < [llength $ungated]} {incr next} {
     lassign [lindex $ungated $next] net driver
-    set drives_register 0
+    set register_pins {}
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
             continue
@@ -90,17 +128,35 @@ for {set next 0} {$next < [llength $ungated]} {incr next} {
             if {$out ne "NULL"} {
                 lappend ungated [list $out $inst]
             }
-        } elseif {[[$inst getMaster] isSequential]} {
-            set drives_register 1
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend register_pins [$inst getName]/[[$load getMTerm] getName]
         }
     }
-    if {$drives_register && $driver ne ""} {
-        lappend leaves $driver
+    if {[llength $register_pins] && $driver ne ""} {
+        set sum 0.0
+        foreach name $register_pins {
+            set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+        }
+        lappend leaves [list $driver [expr {$sum / [llength $register_pins]}] [llength $register_pins]]
     }
 }
 if {![llength $leaves]} {
     error "no leaf buffers found in the clock tree"
 }
+
+# Mean late arrival at the register clock pins, ungated and gated
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+}
+set register_mean [expr {$sum / $count}]
+set leaf_tolerance 8.0
+puts [format "cts: %d ungated leaves, register mean arrival %.1f ps" [llength $leaves] $register_mean]
 
 set index 0
 foreach entry $sram_clock_pins {
@@ -110,14 +166,18 @@ foreach entry $sram_clock_pins {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     set nearest ""
-    foreach leaf $leaves {
+    foreach leaf_entry $leaves {
+        lassign $leaf_entry leaf arrival
+        set offset [expr {abs($arrival - $register_mean)}]
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $leaf]
+        # A leaf outside the tolerance counts as 100 um farther per ps
+        set cost [expr {$distance + 100 * $dbu * max(0.0, $offset - $leaf_tolerance)}]
+        if {$nearest eq "" || $cost < [lindex $nearest 0]} {
+            set nearest [list $cost $leaf $distance $arrival]
         }
     }
-    lassign $nearest distance leaf
+    lassign $nearest cost leaf distance arrival
 
     set feed_net  [[$leaf findITerm A] getNet]
     set load_pins {}
@@ -129,8 +189,8 @@ foreach entry $sram_clock_pins {
     set y [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_halo_y + 0.3}]
     insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $load_pins \
         -location [list $x $y] -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-    puts [format "cts: %s fed beside %s, %.1f um from its clock pin" [$inst getName] \
-        [$leaf getName] [expr {$distance / double($dbu)}]]
+    puts [format "cts: %s fed beside %s, %.1f um from its clock pin, leaf %+.1f ps from the mean" \
+        [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}] [expr {$arrival - $register_mean}]]
     incr index
 }
 
@@ -154,6 +214,205 @@ if {[get_full_name $driver] eq "u_sensor_if.u_clock_buffer.u_buffer/Y"} {
 }
 
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# The chains stitched after placement join neighbours that the tree may
+# clock from distant branches. The 5% derates on the part of two clock paths
+# that they do not share then cost hold buffers on most shift paths (about
+# 15,000 in r05). The chains are stitched again in the order of a walk down
+# the built tree, so that a shift path mostly joins two registers of one leaf
+# net, and otherwise two of sibling leaves.
+
+# Scan port ends: the port buffer's net at scan_in, the port buffer's input
+# at scan_out
+proc port_buffer {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set bterm  [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [port_buffer $bterm]
+    lappend scan_inputs [expr {$buffer eq "" ? [$bterm getNet] : [[$buffer findITerm Y] getNet]}]
+    set bterm  [$block findBTerm "scan_out\[$chain\]"]
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} {
+        error "scan_out\[$chain\] has no port buffer"
+    }
+    lappend scan_outputs [$buffer findITerm A]
+}
+
+# Old links off, and the buffers that served only them removed
+set scan_registers {}
+set loose_nets {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_registers $inst
+        set iterm [$inst findITerm SI]
+        lappend loose_nets [$iterm getNet]
+        $iterm disconnect
+    }
+}
+foreach iterm $scan_outputs {
+    lappend loose_nets [$iterm getNet]
+    $iterm disconnect
+}
+set removed_buffers 0
+while {[llength $loose_nets]} {
+    set net [lindex $loose_nets 0]
+    set loose_nets [lrange $loose_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || $net in $scan_inputs} {
+        continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend loose_nets $input
+    incr removed_buffers
+}
+
+# Walk down the tree: the registers on a net in a nearest-neighbour tour from
+# the last one visited, then the subtrees below it, the nearest first
+proc nearest_first {items x y} {
+    set ordered {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach item $items {
+            lassign $item name ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend ordered $item
+        lassign $item name x y
+    }
+    return $ordered
+}
+
+proc walk_tree {net} {
+    set registers {}
+    set subtrees {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [list $inst $x $y]
+        } elseif {[regexp {^(BUF|ICG)} $master]} {
+            set out [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$out getNet] ne "NULL"} {
+                lappend subtrees [list [$out getNet] $x $y]
+            }
+        }
+    }
+    foreach item [nearest_first $registers {*}$::walk_position] {
+        lassign $item inst x y
+        lappend ::scan_order $inst
+        set ::walk_position [list $x $y]
+    }
+    foreach item [nearest_first $subtrees {*}$::walk_position] {
+        walk_tree [lindex $item 0]
+    }
+}
+
+set scan_order {}
+set walk_position {0 0}
+walk_tree $core_clock_net
+if {[llength $scan_order] != [llength $scan_registers]} {
+    error "tree walk found [llength $scan_order] of [llength $scan_registers] scan registers"
+}
+
+# Equal shares of the walk, given to the ports from west to east by the mean
+# position of each share
+set total [llength $scan_order]
+set shares {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members [lrange $scan_order [expr {$chain * $total / $scan_chain_count}] \
+        [expr {($chain + 1) * $total / $scan_chain_count - 1}]]
+    set sum 0
+    foreach inst $members {
+        incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend shares [list [expr {$sum / [llength $members]}] $members]
+}
+set shares [lsort -integer -index 0 $shares]
+set ports {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend ports [list [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin] $chain]
+}
+set ports [lsort -integer -index 0 $ports]
+
+set chain_file [open $build_dir/scan_chains.txt w]
+set chains {}
+set same_leaf 0
+foreach share $shares port $ports {
+    set chain   [lindex $port 1]
+    set members [lindex $share 1]
+    set net     [lindex $scan_inputs $chain]
+    set leaf    ""
+    foreach inst $members {
+        [$inst findITerm SI] connect $net
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq $leaf} {
+            incr same_leaf
+        }
+        set leaf $clock_net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    [lindex $scan_outputs $chain] connect $net
+    if {[string match "*u_reset_sync*" [[lindex $members end] getName]]} {
+        error "chain $chain ends on a synchronizer stage"
+    }
+    lappend chains [list $chain $members]
+}
+foreach entry [lsort -integer -index 0 $chains] {
+    lassign $entry chain members
+    puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
+    foreach inst $members {
+        puts $chain_file "    [$inst getName]"
+    }
+}
+close $chain_file
+
+set links [expr {$total - $scan_chain_count}]
+puts [format "cts: %d scan registers restitched in tree order, %d buffers of the old links removed,\
+    %d of %d shift paths within one leaf net" $total $removed_buffers $same_leaf $links]
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
@@ -233,6 +492,36 @@ foreach corner {ss ff} {
     set mean($corner) [expr {$sum / [llength $register_pins]}]
     puts $report [format "%-6s %10.1f %10.1f %10.1f %10.1f" $corner $low $high $mean($corner) \
         [expr {$high - $low}]]
+}
+
+puts $report "\nClock gate groups against the register mean, SS (ps)"
+puts $report [format "%-48s %6s %8s %8s %8s" gate sinks gate earliest latest]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set times {}
+    set gate_pin [get_pins [$inst getName]/CLK]
+    lassign [clock_arrival $gate_pin clk_core ss] early late
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {[string match BUF* [[$sink getMaster] getName]]} {
+                lappend queue [[$sink findITerm Y] getNet]
+            } else {
+                lassign [clock_arrival [get_pins [$sink getName]/[[$iterm getMTerm] getName]] clk_core ss] sink_early sink_late
+                lappend times [expr {($sink_early + $sink_late) / 2.0 - $mean(ss)}]
+            }
+        }
+    }
+    puts $report [format "%-48s %6d %8.1f %8.1f %8.1f" [$inst getName] [llength $times] \
+        [expr {($early + $late) / 2.0 - $mean(ss)}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 puts $report "\nSRAM and sensor clock pins against the register mean (ps)"

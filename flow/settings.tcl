@@ -262,10 +262,11 @@ set sensor_straps     2
 
 set place_density    0.62
 set scan_chain_count 16
-# Repair margins in ps, the unit of the libraries. Detailed routing took
-# about 10 ps from the fast-corner hold slack that repair left at global
-# route (SRAM data inputs, 50 ps hold at every corner), so repair on routed
-# wires keeps 15. Before the tree the larger margin cost 80 ps of setup.
+# Repair margins in ps, the unit of the libraries. With the chains in tree
+# order, detailed routing took 3 to 6 ps from the fast-corner hold slack that
+# repair left at global route, so repair on routed wires keeps 8. A margin of
+# 15 there cost 3,900 hold buffers on shift paths whose registers share a
+# leaf net. Before the tree a larger margin cost 80 ps of setup.
 set setup_margin     0
 set hold_margin      5
-set route_hold_margin 15
+set route_hold_margin 8
