@@ -26,7 +26,7 @@ EQUIV_STAGE       ?= $(CI_STAGE)
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
+.PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views pictures clean FORCE
 
 all: finish
@@ -83,10 +83,11 @@ $(eval $(call layout_stage,6_place_repair,5_scan_stitch))
 $(eval $(call layout_stage,7_cts,6_place_repair))
 $(eval $(call layout_stage,8_global_route,7_cts))
 $(eval $(call layout_stage,9_detail_route,8_global_route))
-$(eval $(call layout_stage,10_finish,9_detail_route))
+$(eval $(call layout_stage,10_eco,9_detail_route))
+$(eval $(call layout_stage,11_finish,10_eco))
 
 # The GDS merge is an input of the last stage too
-$(STAMPS)/10_finish: flow/merge_gds.py
+$(STAMPS)/11_finish: flow/merge_gds.py
 
 floorplan:      $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap:      $(LAYOUT_DIR)/2_scan_swap.odb
@@ -97,7 +98,8 @@ place:          $(LAYOUT_DIR)/6_place_repair.odb
 cts:            $(LAYOUT_DIR)/7_cts.odb
 global_route:   $(LAYOUT_DIR)/8_global_route.odb
 route:          $(LAYOUT_DIR)/9_detail_route.odb
-finish:         $(LAYOUT_DIR)/10_finish.odb
+eco:            $(LAYOUT_DIR)/10_eco.odb
+finish:         $(LAYOUT_DIR)/11_finish.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -106,7 +108,7 @@ finish:         $(LAYOUT_DIR)/10_finish.odb
 # One session a corner, so that each timing model holds that corner alone
 VIEWS_DIR := $(BUILD)/views
 
-views: $(LAYOUT_DIR)/10_finish.odb
+views: $(LAYOUT_DIR)/11_finish.odb
 	mkdir -p $(VIEWS_DIR)/logs
 	for corner in ss tt ff; do \
 	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
@@ -115,8 +117,8 @@ views: $(LAYOUT_DIR)/10_finish.odb
 	done
 
 # Pictures of the placed and the finished layout, and the congestion map
-pictures: $(LAYOUT_DIR)/10_finish.odb
-	for stage in 6_place_repair 10_finish; do \
+pictures: $(LAYOUT_DIR)/11_finish.odb
+	for stage in 6_place_repair 11_finish; do \
 	    IXE_BUILD=$(LAYOUT_DIR) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    $(PIN) openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$$stage.log 2>&1 \
 	        || { tail -20 $(LAYOUT_DIR)/logs/picture_$$stage.log; exit 1; }; \

@@ -49,6 +49,7 @@ write_def $build_dir/9_detail_route.def
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_detail_route.spef
 set report [open $build_dir/9_detail_route.rpt w]
 puts $report [format "router violations     %9d" $violations]
 puts $report [format "worst setup slack ss  %9.1f ps" [worst_slack -max -corner ss]]

@@ -270,3 +270,9 @@ set scan_chain_count 16
 set setup_margin     0
 set hold_margin      5
 set route_hold_margin 8
+
+# The ECO on the routed database repairs what falls short of these, read on
+# extracted wires. The setup figure keeps the 35 ps goal less the 5 ps by which
+# the extraction rules here read worse than the sign-off's.
+set eco_setup_margin 30
+set eco_hold_margin  2

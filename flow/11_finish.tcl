@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# 10_finish.tcl
+# 11_finish.tcl
 # Fill, final checks, final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 
 read_timing_libraries
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(IXE_SDC)
 set_parasitic_values
@@ -33,10 +33,10 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-detailed_route -check_only -output_drc $build_dir/10_finish_drc.rpt
+detailed_route -check_only -output_drc $build_dir/11_finish_drc.rpt
 set violations 0
-if {[file exists $build_dir/10_finish_drc.rpt]} {
-    set drc_file [open $build_dir/10_finish_drc.rpt]
+if {[file exists $build_dir/11_finish_drc.rpt]} {
+    set drc_file [open $build_dir/11_finish_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
 }
@@ -45,10 +45,10 @@ if {[file exists $build_dir/10_finish_drc.rpt]} {
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-write_db  $build_dir/10_finish.odb
-write_def $build_dir/10_finish.def
-file copy -force $build_dir/10_finish.odb $build_dir/final.odb
-file copy -force $build_dir/10_finish.def $build_dir/final.def
+write_db  $build_dir/11_finish.odb
+write_def $build_dir/11_finish.def
+file copy -force $build_dir/11_finish.odb $build_dir/final.odb
+file copy -force $build_dir/11_finish.def $build_dir/final.def
 
 # Sign-off compares the netlist with the RTL, so the physical-only cells
 # are left out
@@ -81,7 +81,7 @@ puts [exec grep "^merge_gds:" $build_dir/10_merge_gds.log]
 # ----------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-set report [open $build_dir/10_finish.rpt w]
+set report [open $build_dir/11_finish.rpt w]
 puts $report [format "router violations     %9d" $violations]
 puts $report [format "worst setup slack ss  %9.1f ps" [worst_slack -max -corner ss]]
 puts $report [format "worst hold slack ss   %9.1f ps" [worst_slack -min -corner ss]]
