@@ -27,7 +27,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
-        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views pictures clean FORCE
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views pictures pin_map clean FORCE
 
 all: finish
 
@@ -123,6 +123,10 @@ pictures: $(LAYOUT_DIR)/11_finish.odb
 	    $(PIN) openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$$stage.log 2>&1 \
 	        || { tail -20 $(LAYOUT_DIR)/logs/picture_$$stage.log; exit 1; }; \
 	done
+
+# Pin map of the integration notes, written from the final DEF
+pin_map: $(LAYOUT_DIR)/11_finish.odb
+	python3 scripts/pin_map.py $(LAYOUT_DIR)/final.def doc/pin_map.rst
 
 # ----------------------------------------------------------------------------
 # Checks
