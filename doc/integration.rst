@@ -67,11 +67,11 @@ layout. Coordinates are in um from the die's south-west corner.
 =====================  ==============================  ===============================================
 Blockage               Area                            Content
 =====================  ==============================  ===============================================
-sensor keep-out        x 83.400 to 101.400,            no cells: the sensor and 3 um on every side
+sensor keep-out        x 83.400 to 101.400,            no cells over the sensor or within 3 um of it
                        y 139.290 to 155.290
 sensor routing         the keep-out less the sensor    no routing on M1 to M5 on the west, north and
-                                                       east sides; on the south strip M1, M2 and M5
-                                                       only, so that M3 and M4 reach the sensor pins
+                                                       east sides, and on M1, M2 and M5 on the south
+                                                       side, so that M3 and M4 reach the sensor pins
 sensor obstruction     x 86.400 to 98.400,             M1 to M5 obstructed by the sensor's abstract,
                        y 142.290 to 152.290            M3 open only at the pins on the south edge
 task row channels      the channel inside each of the  no cells, routing only
@@ -118,7 +118,7 @@ which costs that much of every input budget and adds it to every output.
 ----------------
 
 The port budgets are the specification's input and output delays outside the
-block. They count from the mean clock arrival at the block's registers: the
+block. They count from the mean clock arrival at the block's registers. The
 constraints set every port delay against the clock pin of the register whose
 arrival lies nearest that mean at every corner. Every input is driven by
 ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. The minimum delay is
@@ -241,21 +241,21 @@ section 9.4, where the limit is tightest.
 ---------
 
 The sensor is the analog team's black box, ``vt_sensor``. The project wrote its
-views from the sensor sheet, as the requirements give it, and hands them over
-with the block. They are listed in the following table.
+views from the sensor sheet, keeps them in ``views/vt_sensor`` and hands them
+over with the block. They are listed in the following table.
 
 ==================================  ===================================================================
 View                                Content and source figures
 ==================================  ===================================================================
-LEF abstract                        12.0 x 10.0 um, class BLOCK; clock, enable, 8-bit configuration,
-                                    10-bit code, valid, VDD and VSS, all on M3 on the south edge;
-                                    M1 to M5 obstructed over the whole footprint
+LEF abstract                        12.0 x 10.0 um block with clock, enable, 8-bit configuration,
+                                    10-bit code, valid, VDD and VSS, all on M3 on the south edge,
+                                    and M1 to M5 obstructed over the whole footprint
 Liberty at SS (0.63 V, 100 C)       clock to ``code`` and ``valid`` 280 ps, setup 150 ps and hold 30 ps
                                     on ``en`` and ``cfg`` at the clock pin, 40 ps output transition
 Liberty at TT (0.70 V, 25 C)        the same figures
 Liberty at FF (0.77 V, 0 C)         the same figures
 simulation model and its stimulus   takes the code that the testbench sets at each clock edge while
-package                             ``en`` is 1 and raises ``valid``; ignores ``cfg``
+package                             ``en`` is 1 and raises ``valid``, and ignores ``cfg``
 stub                                port list only, marked as a black box
 ==================================  ===================================================================
 
@@ -347,8 +347,9 @@ fakeram7_64x256     2      2.46 and 2.57         2.5             4.96 and 5.07
 vt_sensor           1      0                     0.4             0.40
 ==================  =====  ====================  ==============  ==============
 
-The results are given in the following table. The limit is 2% of the slow
-corner's 0.63 V (12.6 mV), the tighter reading of the target.
+The results are given in the following table, as the project's target script
+reads them from that solution. The limit is 2% of the slow corner's 0.63 V
+(12.6 mV), the tighter reading of the target.
 
 ========  ===============  =========  ============  ========
 Pin       Drop (run r06)   Of 0.63 V  Limit         Result
@@ -370,9 +371,9 @@ layout. The block's LEF and Liberty are committed under
 ===============================  ===================================================================
 View                             Content
 ===============================  ===================================================================
-GDS                              layout, merged with the kit's cells; the SRAM macros and the
-                                 sensor are abstracts only
-LEF                              abstract: outline, signal pins, M9 supply pins, obstructions
+GDS                              layout, merged with the kit's cells, with the SRAM macros and
+                                 the sensor as abstracts only
+LEF                              abstract with outline, signal pins, M9 supply pins and obstructions
 Liberty at SS, TT and FF         timing model of the block, each corner written in a session of
                                  its own, from constraints without the port driving cell
 netlist                          final netlist with scan chains, without fill and tap cells
@@ -404,5 +405,9 @@ The following is not covered by the figures in this document.
   carry the same parasitics.
 - The sign-off's DRC deck ran on 114 of the die's 570 windows, and the
   106,131 markers in rules that stock blocks also break were not judged.
+- The project's target script reads ``clk_core`` arrivals of 56.1 to 174.6 ps
+  (mean 161.8 ps) at SS on the final layout of run r06, about 105 ps below the
+  sign-off's mean of 266.8 ps. The cause has not been found, so section 4.1
+  gives the sign-off's figures, and the difference stays listed as open.
 - The hand-off views were used only in the project's own chip-level run. No
   chip has integrated them.
