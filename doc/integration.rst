@@ -172,7 +172,7 @@ records keep their contents over a reset.
 The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
-tree, so that neighbouring registers in a chain share a clock net. Their
+tree, so that most neighbouring registers in a chain share a clock net. Their
 lengths in the final layout are given in the following table.
 
 =================  =========  ==========  ===================================
