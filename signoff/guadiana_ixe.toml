@@ -110,3 +110,33 @@ reason = "completion kinds stop at 7, so bit 127 of every entry is 0 (interface,
 what   = "constant_output"
 names  = ["txf_data[31]"]
 reason = "every issued ITT has ITT[31] = 0 (interface, section 5.1)"
+
+# ----------------------------------------------------------------------------
+# Bench with the checks bound into the units
+# ----------------------------------------------------------------------------
+
+# The design's own bench may not reach inside the engine, so the checks of
+# tb/ixe_tb_checks.sv run in a second bench of the same runs.
+[[extra_bench]]
+top      = "guadiana_ixe_tb"
+files    = [
+    "views/cells/ICGx1_ASAP7_75t_L.v",
+    "views/cells/BUFx4_ASAP7_75t_L.v",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_tb_checks.sv",
+    "tb/guadiana_ixe_tb.sv",
+]
+plusargs = [
+    "+test=workload",
+    "+test=min_pdu",
+    "+test=latency",
+    "+test=resync",
+    "+test=errors",
+    "+test=backpressure",
+    "+test=commands",
+    "+test=reset",
+    "+test=registers",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+]
+timescale = "1ns/1ps"
