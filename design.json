@@ -53,6 +53,7 @@
       "+test=backpressure",
       "+test=commands",
       "+test=reset",
+      "+test=reset_pulse",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -135,6 +135,7 @@ plusargs = [
     "+test=backpressure",
     "+test=commands",
     "+test=reset",
+    "+test=reset_pulse",
     "+test=registers",
     "+test=random +seed=1",
     "+test=random +seed=2",
