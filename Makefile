@@ -150,7 +150,7 @@ scan_shift: finish
 	tclsh scripts/scan_shift.tcl
 
 check_targets: finish
-	openroad -exit scripts/check_targets.tcl
+	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
 ci: bench early check_floorplan equiv
 

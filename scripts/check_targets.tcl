@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
 # check_targets.tcl
-# Vt mix, clock insertion and sensor IR drop
+# Vt mix, clock arrival and skew, sensor IR drop
 # ----------------------------------------------------------------------------
 
 # Usage: openroad -exit scripts/check_targets.tcl, from the repository root.
-# IXE_DEF and IXE_IR_DIR may point at another layout and IR report.
+# IXE_DEF and IXE_IR_DIR may point at another layout and IR report. The
+# clock figures and their groups are written to clock_tree.txt beside the
+# record.
 
 proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -39,16 +41,22 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-# The slow corner alone, so that every arrival below is a slow one
-foreach vt $cell_vts {
-    foreach group {AO_ INVBUF_ OA_ SIMPLE_ SEQ_} {
-        foreach lib [glob $lib_dir/asap7sc7p5t_${group}${vt}_SS_nldm_*] {
-            read_liberty $lib
+
+# Standard cells first in each corner, since the first library sets the units
+set corners {ss tt ff}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach vt $cell_vts {
+        foreach group {AO_ INVBUF_ OA_ SIMPLE_ SEQ_} {
+            foreach lib [glob $lib_dir/asap7sc7p5t_${group}${vt}_${tag}_nldm_*] {
+                read_liberty -corner $corner $lib
+            }
         }
     }
-}
-foreach lib [concat $macro_libs [list $sensor_lib(ss)]] {
-    read_liberty $lib
+    foreach lib [concat $macro_libs [list views/vt_sensor/vt_sensor_${corner}.lib]] {
+        read_liberty -corner $corner $lib
+    }
 }
 read_def $def_file
 set block [ord::get_db_block]
@@ -79,59 +87,244 @@ verdict [expr {$cells > 0 && $slvt_share <= 35.0}] \
     [format "SLVT share: %.1f%% (%d of %d cells), limit 35%%" $slvt_share $slvt_cells $cells]
 
 # ----------------------------------------------------------------------------
-# Clock insertion delay and skew
+# Parasitics
 # ----------------------------------------------------------------------------
 
-# Late arrival of clk_core at every register and macro clock pin, at the
-# slow corner, on extracted wires. Clock gates are left out because their
-# output is itself a clock.
+# The timer sees the extraction only once it is read back as SPEF, so
+# extract_parasitics alone leaves every net with its pin loads. The technology
+# LEF gives the cut layers no resistance, so they take the values of
+# settings.tcl before extraction. Each corner reads the file on its own,
+# because a single read_spef reduces the wires for the first corner only and
+# the fast corner then reads 5 ps early.
+set tech [ord::get_db_tech]
+foreach {via resistance} $via_resistance {
+    [$tech findLayer $via] setResistance [expr {1000.0 * $resistance}]
+}
+
+file mkdir [file dirname $record]
+set spef_file [file dirname $record]/targets.spef
+if {[catch {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
+} message]} {
+    verdict 0 "parasitics: extraction failed: $message"
+    exit 1
+}
+
+# Every net with two or more pins must be routed and carry parasitics. A
+# driver may go without them only where its net has no second pin.
+set nets 0
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr nets
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+        $annotation -> unannotated listing partial]} {
+    verdict 0 "parasitics: cannot read the annotation report"
+    exit 1
+}
+set drivers [split [string trim $listing] \n]
+set unread [expr {[llength $drivers] != $unannotated}]
+set bare {}
+foreach name $drivers {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set net [sta::sta_to_db_net $net]
+    } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+        set net [$port getNet]
+    } else {
+        incr unread
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend bare [$net getName]
+    }
+}
+
+dict set figures nets_without_parasitics [llength $bare]
+set passed [expr {!$unread && !$partial && ![llength $bare] && ![llength $unrouted]}]
+verdict $passed [format "parasitics: %d of %d nets extracted, %d connected nets unrouted%s, %d without parasitics%s, %d partial%s" \
+    [expr {$nets - $unannotated}] $nets \
+    [llength $unrouted] [expr {[llength $unrouted] ? " ([lindex $unrouted 0] ...)" : ""}] \
+    [llength $bare] [expr {[llength $bare] ? " ([lindex $bare 0] ...)" : ""}] \
+    $partial [expr {$unread ? ", $unread report lines not understood" : ""}]]
+if {!$passed} {
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival and skew
+# ----------------------------------------------------------------------------
+
 set ::clock_tree_built 1
 if {[catch {
     set ::IXE_MODE func
     read_sdc constraints/guadiana_ixe.sdc
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } message]} {
     verdict 0 "clock clk_core: timing setup failed: $message"
     exit 1
 }
 
-set period [get_property [get_clocks clk_core] period]
-set arrival [dict create]
-set register_arrivals {}
+# Sinks are the register and SRAM clock pins on clk_core. Clock gates are left
+# out because their output is itself a clock, and so is the sensor, which is
+# on clk_sensor. A clock pin that no clock reaches fails.
+set sinks {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
-    if {"clk_core" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
     set inst [$pin instance]
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {![llength $clocks]} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    if {"clk_core" ni $clocks} continue
     set drives_clock 0
     foreach out [get_pins -of_objects $inst -filter "direction == output"] {
         if {[llength [get_property $out clocks]]} { set drives_clock 1 }
     }
     if {$drives_clock} continue
-    set time [get_property $pin arrival_max_rise]
-    dict set arrival [get_full_name $inst] $time
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst eq "NULL"} {
-        verdict 0 "clock clk_core: [get_full_name $inst] is not in the layout"
-        exit 1
+    set kind [expr {[[sta::sta_to_db_inst $inst] isBlock] ? "sram" : "register"}]
+    lappend sinks [list $pin $kind]
+}
+
+verdict [expr {![llength $unclocked] && [llength $sinks]}] \
+    [format "clock clk_core: %d register and SRAM clock pins, %d clock pins reached by no clock%s" \
+        [llength $sinks] [llength $unclocked] \
+        [expr {[llength $unclocked] ? " ([lindex $unclocked 0] ...)" : ""}]]
+if {[llength $unclocked] || ![llength $sinks]} {
+    exit 1
+}
+
+# Clock gate above each sink: the first cell on the way back to clk_core that
+# is neither a buffer nor an inverter
+proc clock_gate {pin} {
+    global gate_of_net
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[info exists gate_of_net($name)]} {
+        return $gate_of_net($name)
     }
-    if {![$db_inst isBlock]} {
-        lappend register_arrivals $time
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+        set gate ungated
+    } else {
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(BUF|INV)x} [get_property $cell ref_name]]} {
+            set gate [clock_gate [get_pins -of_objects $cell -filter "direction == input"]]
+        } else {
+            set gate [get_full_name $cell]
+        }
+    }
+    set gate_of_net($name) $gate
+}
+
+# Arrival of the rising edge at each sink in each corner, midway between the
+# early and the late derated arrival
+set arrival [dict create]
+set slow_sinks {}
+set missing {}
+foreach sink $sinks {
+    lassign $sink pin kind
+    foreach corner $corners {
+        sta::redirect_string_begin
+        report_arrival -scene $corner -digits 3 $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            lappend missing "[get_full_name $pin] at [string toupper $corner]"
+            continue
+        }
+        set time [expr {($early + $late) / 2.0}]
+        dict lappend arrival $corner,$kind $time
+        if {$corner eq "ss"} {
+            set group [expr {$kind eq "sram" ? "SRAM clock pins" : [clock_gate $pin]}]
+            dict lappend arrival ss,group,$group $time
+            lappend slow_sinks [list [get_full_name $pin] $time]
+        }
+    }
+}
+if {[llength $missing]} {
+    verdict 0 "clock clk_core: no rising arrival at [llength $missing] sinks ([lindex $missing 0] ...)"
+    exit 1
+}
+
+proc spread {times} {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    list [llength $times] $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]
+}
+
+set table_file [file dirname $record]/clock_tree.txt
+set table [open $table_file w]
+puts $table "# clk_core arrival in ps at register and SRAM clock pins, midway between"
+puts $table "# early and late, written by scripts/check_targets.tcl from $def_file"
+puts $table ""
+puts $table [format "%-6s  %-44s %6s %8s %8s %8s %8s" corner group pins min mean max skew]
+
+set skew_limit 60.0
+foreach corner $corners {
+    set tag [string toupper $corner]
+    set rows [list \
+        "registers and SRAMs" [concat [dict get $arrival $corner,register] [dict get $arrival $corner,sram]] \
+        registers [dict get $arrival $corner,register] \
+        "SRAM clock pins" [dict get $arrival $corner,sram]]
+    foreach {label times} $rows {
+        puts $table [format "%-6s  %-44s %6d %8.1f %8.1f %8.1f %8.1f" $tag $label {*}[spread $times]]
+    }
+    lassign [spread [lindex $rows 1]] count earliest - latest skew
+    set mean [lindex [spread [lindex $rows 3]] 2]
+    dict set figures clock_arrival_mean_[string tolower $tag]_ps [format %.1f $mean]
+    dict set figures clock_arrival_min_[string tolower $tag]_ps [format %.1f $earliest]
+    dict set figures clock_arrival_max_[string tolower $tag]_ps [format %.1f $latest]
+    dict set figures clock_skew_[string tolower $tag]_ps [format %.1f $skew]
+    verdict 1 [format "clock clk_core at %s: mean register arrival %.1f ps, register and SRAM arrival %.1f to %.1f ps, skew %.1f ps at %d pins" \
+        $tag $mean $earliest $latest $skew $count]
+    if {$corner eq "ss"} {
+        set ss_skew $skew
     }
 }
 
-if {![llength $register_arrivals]} {
-    verdict 0 "clock clk_core: no register clock pin has an arrival"
-    exit 1
+# Groups at the slow corner, latest first
+puts $table ""
+set groups {}
+dict for {key times} $arrival {
+    if {![string match ss,group,* $key]} continue
+    set label [string range $key 9 end]
+    lappend groups [list $label {*}[spread $times]]
 }
-set times [dict values $arrival]
-set earliest [tcl::mathfunc::min {*}$times]
-set latest [tcl::mathfunc::max {*}$times]
-set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-dict set figures clock_insertion_min_ps [format %.1f $earliest]
-dict set figures clock_insertion_mean_ps [format %.1f $mean]
-dict set figures clock_insertion_max_ps [format %.1f $latest]
-dict set figures clock_skew_ps [format %.1f [expr {$latest - $earliest}]]
-verdict [expr {$latest > 0}] [format "clock clk_core: insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps at %d sinks" \
-    $earliest $latest $mean [expr {$latest - $earliest}] [dict size $arrival]]
+foreach row [lsort -real -decreasing -index 3 $groups] {
+    lassign $row label count earliest mean latest skew
+    if {$label eq "ungated"} {
+        set label "registers without clock gate"
+    } elseif {$label ne "SRAM clock pins"} {
+        set label "registers behind $label"
+    }
+    puts $table [format "%-6s  %-44s %6d %8.1f %8.1f %8.1f %8.1f" SS $label $count $earliest $mean $latest $skew]
+}
+
+# Earliest and latest sinks at the slow corner
+set ranked [lsort -real -index 1 $slow_sinks]
+puts $table ""
+foreach sink [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
+    puts $table [format "%-6s  %-60s %8.1f" SS {*}$sink]
+}
+close $table
+
+verdict [expr {$ss_skew <= $skew_limit}] \
+    [format "clock clk_core skew at SS: %.1f ps over register and SRAM clock pins, limit %.0f ps" $ss_skew $skew_limit]
 
 # ----------------------------------------------------------------------------
 # IR drop at the sensor supply pins
@@ -204,7 +397,6 @@ foreach net {VDD VSS} {
 # Record
 # ----------------------------------------------------------------------------
 
-file mkdir [file dirname $record]
 set stream [open $record w]
 dict for {name value} $figures {
     puts $stream [format "%-28s %s" $name $value]
