@@ -20,6 +20,15 @@ EQUIV       := $(PIN) eqcheck
 # project's reset check calls it
 export FOUR_STATE_SIM := $(SIM) sim --top xcheck_tb --seed 1 -nospecify -f
 
+# Compiled simulation of the scan shift from a file list. It builds
+# obj/scan_shift_tb in the folder it runs in, and the program starts every
+# undefined bit at a random value. The kit's cell models and the netlist give
+# many harmless lint warnings.
+export SHIFT_SIM      := $(SIM) verilate --binary --timing -j $(THREADS) --build-jobs $(THREADS) \
+                         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+                         --top-module scan_shift_tb -Mdir obj -o scan_shift_tb -f
+export SHIFT_SIM_RUN  := +verilator+rand+reset+2
+
 # Slow corner libraries: standard cells first, since the first sets the units
 export FLOW_HOME ?= /opt/orfs/flow
 NLDM        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
