@@ -6,9 +6,9 @@
 # Usage: tclsh scripts/cell_models.tcl OUTPUT.v
 #
 # The platform's own Verilog models are RVT only and rest on sequential UDPs,
-# which Verilator does not take. Synthesis reads the function of every logic,
-# register and latch cell from the slow-corner Liberty instead. Clock gates
-# and physical cells have no function there and are written here.
+# which the simulator does not take. Synthesis reads the function of every
+# logic, register and latch cell from the slow-corner Liberty instead. Clock
+# gates and physical cells have no function there and are written here.
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh scripts/cell_models.tcl OUTPUT.v"

@@ -4,12 +4,14 @@
 # ----------------------------------------------------------------------------
 
 # Usage: tclsh scripts/scan_shift.tcl ?NETLIST? ?CHAIN_LIST?
-# Run from the repository root. VERILATOR may name another Verilator.
+# Run from the repository root. SHIFT_SIM is the command that builds the
+# testbench from a file list into obj/scan_shift_tb in the current folder,
+# and SHIFT_SIM_RUN holds the options of that program (the make include of
+# the tools sets both).
 
 set netlist    [lindex [concat $argv build/guadiana_ixe/layout/final.v] 0]
 set chain_list [lindex [concat [lrange $argv 1 end] build/guadiana_ixe/layout/scan_chains.txt] 0]
 set work       [file normalize build/guadiana_ixe/checks/scan_shift]
-set verilator  [expr {[info exists ::env(VERILATOR)] ? $::env(VERILATOR) : "verilator"}]
 set chains     16
 set failed     0
 
@@ -17,6 +19,11 @@ proc fail {message} {
     puts "FAIL $message"
     exit 1
 }
+
+if {![info exists ::env(SHIFT_SIM)] || $::env(SHIFT_SIM) eq ""} {
+    fail "scan shift: SHIFT_SIM names no simulator"
+}
+set run_options [expr {[info exists ::env(SHIFT_SIM_RUN)] ? $::env(SHIFT_SIM_RUN) : ""}]
 
 foreach path [list $netlist $chain_list] {
     if {![file readable $path]} { fail "scan shift: cannot read $path" }
@@ -90,12 +97,15 @@ set sources [list \
     views/vt_sensor/vt_sensor.v \
     $netlist \
     scripts/scan_shift_tb.sv]
+set stream [open $work/files.txt w]
+puts $stream [join [lmap source $sources { file normalize $source }] \n]
+close $stream
 
-# Lint warnings of the kit models and the netlist are many and harmless
-set build [list {*}$verilator --binary --timing -j 4 --build-jobs 4 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-    --top-module scan_shift_tb -Mdir $work/obj {*}$sources]
-if {[catch {exec {*}$build > $work/build.log 2>@1}]} {
+set here [pwd]
+cd $work
+set status [catch {exec {*}$::env(SHIFT_SIM) files.txt > build.log 2>@1}]
+cd $here
+if {$status || ![file executable $work/obj/scan_shift_tb]} {
     fail "scan shift: the simulation does not build, see $work/build.log"
 }
 
@@ -107,7 +117,7 @@ set plusargs {}
 for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
     lappend plusargs +length_$chain=[lindex $lengths $chain]
 }
-set status [catch {exec $work/obj/Vscan_shift_tb +verilator+rand+reset+2 {*}$plusargs 2>@1} output]
+set status [catch {exec $work/obj/scan_shift_tb {*}$run_options {*}$plusargs 2>@1} output]
 set stream [open $work/run.log w]
 puts $stream $output
 close $stream
