@@ -142,14 +142,14 @@ foreach name $drivers {
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
         set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} continue
-        set net [sta::sta_to_db_net $net]
+        set net [expr {[llength $net] ? [sta::sta_to_db_net $net] : "NULL"}]
     } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
         set net [$port getNet]
     } else {
         incr unread
         continue
     }
+    if {$net eq "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend bare [$net getName]
     }
