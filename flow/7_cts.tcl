@@ -195,6 +195,78 @@ foreach entry $sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Sensor divider on the register tree
+# ----------------------------------------------------------------------------
+
+# The builder balances the generated sensor clock at the sensor pin, and so
+# clocks the divider register that makes it about 160 ps ahead of every other
+# register on clk_core. That register moves to an ungated leaf net of matched
+# arrival like the SRAMs. The sensor clock then reaches the sensor about 75 ps
+# after the registers, which its 30 ps hold takes from the data paths into
+# the sensor and hold repair puts back outside the keep-out.
+# The registers in the fan-in of the clock buffer, through its logic
+set queue [list [[[$block findInst u_sensor_if.u_clock_buffer.u_buffer] findITerm A] getNet]]
+set seen {}
+set divider ""
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || [[$iterm getInst] getName] in $seen} {
+            continue
+        }
+        set driver [$iterm getInst]
+        lappend seen [$driver getName]
+        if {[[$driver getMaster] isSequential]} {
+            set clock_pin [get_pins [$driver getName]/CLK]
+            if {abs([get_property $clock_pin arrival_max_rise] - $register_mean) > $leaf_tolerance} {
+                set divider $driver
+            }
+        } else {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+}
+if {$divider eq ""} {
+    error "no early register drives the sensor clock buffer"
+}
+lassign [$divider getLocation] divider_x divider_y
+set nearest ""
+foreach leaf_entry $leaves {
+    lassign $leaf_entry leaf arrival
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+    set cost [expr {$distance + 100 * $dbu * max(0.0, abs($arrival - $register_mean) - $leaf_tolerance)}]
+    if {$nearest eq "" || $cost < [lindex $nearest 0]} {
+        set nearest [list $cost $leaf $distance $arrival]
+    }
+}
+lassign $nearest cost leaf distance arrival
+set divider_clock [$divider findITerm CLK]
+set old_net [$divider_clock getNet]
+$divider_clock disconnect
+$divider_clock connect [[$leaf findITerm Y] getNet]
+
+# A branch left without a sink goes
+while {[llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+    set driver [lindex [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+    }
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    puts "cts: clock buffer left without a sink removed"
+    set old_net $next_net
+}
+puts [format "cts: %s clocked from %s, %.1f um away, leaf %+.1f ps from the mean" [$divider getName] \
+    [$leaf getName] [expr {$distance / double($dbu)}] [expr {$arrival - $register_mean}]]
+
+# ----------------------------------------------------------------------------
 # Sensor clock
 # ----------------------------------------------------------------------------
 
