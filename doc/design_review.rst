@@ -8,7 +8,8 @@ Guadiana-IXE design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it, and only faults that could be
 shown were reported. A second reading of the plan added cases D9 to D12, and
-the protocol models added D13 to D15. Each finding is listed in the following
+the protocol models added D13 to D15. The bench's reset pulses added D16, and
+the closure of the signed-off layout added C1 to C4. Each finding is listed in the following
 table with its failing case, its severity, the fix taken into the
 specification, and the test or run that covers it.
 
@@ -101,6 +102,31 @@ The findings are given in the following table.
      - high
      - Each record bank keeps its last write (word, mask, data) for one cycle and merges it into the next read data
      - retire model (``make model``); bench run ``commands`` (command against retire, swept over the cycles)
+   * - D16
+     - ``rst_n`` low across one edge, 0 to 11 cycles after the end of a status PDU. The port reset ends one edge before the logic reset, so the port registers reload in-flight beats and descriptors, and a 300-byte transfer leaves as 332 bytes
+     - high
+     - The port reset holds while the second or the third synchronizer register is low (commit fbf11e6). Ports still close one edge before the logic
+     - bench run ``reset_pulse`` (one-cycle and longer pulses); runs r07
+   * - C1
+     - The r05 tree clocked one SRAM 87 ps and the sensor divider register 160 ps ahead of the registers, and its chains joined registers of distant branches, so the derates on unshared clock paths cost 15,006 hold buffers on scan inputs
+     - medium
+     - Clock gates at the median of their registers; SRAM buffers and the divider register fed from leaves within 8 ps of the register mean; hold margin on routed wires 8 ps, the measured drift to detailed routing
+     - target script's skew of register and SRAM clock pins; sign-off clock and timing checks; runs r06 and r07
+   * - C2
+     - Chains stitched by location before the tree join registers whose clock paths part near the root
+     - medium
+     - Chains stitched again after the tree in the order of a walk down it, in 16 equal shares, ports on the south edge
+     - scan shift simulation on the final netlist; sign-off hold in ``shift`` at FF; runs r06 and r07
+   * - C3
+     - The target script read clock arrivals about 110 ps below the sign-off, because its extraction never reached the timer, the cut layers had no resistance and one parasitic set served three corners
+     - medium
+     - Parasitics read back per corner with via resistance, arrival midway between early and late, and a failure on unrouted or unannotated nets
+     - target script against the sign-off's mean arrival per corner, and its failure on a cut clock net and on an unrouted layout; run r07
+   * - C4
+     - A command acting on a record one to three cycles old, a stale hold entry, a flush without a staged beat and the third write-buffer entry were not seen by the bench
+     - medium
+     - Checks bound into the units in a second bench, and the registers run fills the third write-buffer entry
+     - second bench (``[[extra_bench]]``); each check seen to fail on a broken copy of the RTL; run r07
 
 3. Notes kept without a change
 ==============================

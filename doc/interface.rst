@@ -81,19 +81,21 @@ taken in every cycle.
 ========
 
 ``rst_n`` is sampled by a three-register synchronizer on ``clk_core``. The
-second register resets the port handshake registers (``rx_tready``,
-``cmd_ready``, ``reg_ack`` and every valid output). The third resets all other
-logic. The block has one reset domain.
+port handshake registers (``rx_tready``, ``cmd_ready``, ``reg_ack`` and every
+valid output) are reset while the second or the third register is low, and
+all other logic while the third is low. The block has one reset domain. A
+pulse on ``rst_n`` that is sampled low at one rising edge is a full reset.
 
 The reset behaviour seen at the ports is as follows.
 
 - ``rx_tready``, ``cmd_ready`` and ``reg_ack`` are 0, and every valid output is
   0, from the second rising edge after ``rst_n`` is sampled low until the
-  second rising edge after it is sampled high. No transfer is accepted and
+  third rising edge after it is sampled high. No transfer is accepted and
   none is offered in that time.
 - A port closes one edge before the logic behind it enters reset, and opens
-  one edge after the logic leaves it. A beat, command or register request
-  offered in the first cycle after the ports open is accepted normally.
+  at the edge at which the logic leaves it. A beat, command or register
+  request offered in the first cycle after the ports open is accepted
+  normally.
 - The block ends every reset with empty queues, every counter at 0, every
   register at its reset value, and ``CONTROL.enable`` at 0. The task table and
   the sequence records are memories and keep their contents; software must

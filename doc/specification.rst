@@ -72,19 +72,22 @@ SS 0.63 V 100 C, and hold at SS and FF.
 
 ``rst_n`` is asynchronous and active low. It is sampled by ``ixe_reset_sync``,
 three plain registers in series on ``clk_core``, none of them a scan register.
-The second register's output is the port reset, and the third's is the logic
-reset. Every register behind them uses a synchronous reset, because no ASAP7
-scan register has an asynchronous reset.
+The port reset is active while the second or the third register is low, and
+the logic reset while the third is low. Every register behind them uses a
+synchronous reset, because no ASAP7 scan register has an asynchronous reset.
 
 The port handshake registers (``rx_tready``, ``cmd_ready``, ``reg_ack`` and
 every valid output) take the port reset, and all other control registers the
 logic reset. A port therefore closes one edge before its logic enters reset and
-opens one edge after its logic leaves it. Otherwise a transfer could be
+opens at the edge at which its logic leaves it. Otherwise a transfer could be
 accepted on the very edge at which the logic behind the port resets, and be
-lost. The port reset is taken from the second register and never from the
-first, because the first can go metastable when ``rst_n`` changes near an edge,
-and a port that saw a late value would stay open for the one edge at which its
-logic resets.
+lost. A port reset taken from the second register alone would open the ports
+one edge before the logic after a one-cycle pulse on ``rst_n``, and the port
+registers would reload traffic that the logic still held. The port reset never
+reads the first register, because it can go metastable when ``rst_n`` changes
+near an edge, and a port that saw a late value would stay open for the one
+edge at which its logic resets. A pulse of any length that is sampled low at
+one edge is a full reset.
 
 The core domain is the only reset domain. A reset clears every queue, staging
 entry, counter, configuration register and record copy in flight, and leaves
@@ -394,12 +397,17 @@ to the whole design.
 8.1 RTL freeze
 --------------
 
-The RTL is frozen at commit a788e15. Synthesis of that commit gives 72,513
+The RTL was frozen at commit a788e15. Synthesis of that commit gives 72,513
 standard cells (18,486 registers, 5.1% SLVT) and 19 macros, 27,445 um2 in
 all. Placed and repaired, before the clock tree, the standard cells and taps
 take 13,189 um2 and the macros 16,715 um2, which sets the outline of section
 5.1. After the freeze an RTL change needs a reason from a report, a review or
 a failing test, given in its commit and in the run records.
+
+One change followed the freeze (commit fbf11e6). The reset run with
+one-cycle pulses on ``rst_n`` failed, because the port reset came from the
+second synchronizer register alone (section 2.3 and run r07). The port reset
+now also holds while the third register is low. The outline is unchanged.
 
 8.2 Sizing parameter
 --------------------
