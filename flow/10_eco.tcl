@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 
 # The routed stage's extraction is read back, since extracting again here
 # drops the patches that the router added. Its rules read setup about 5 ps
-# worse and hold about 1 ps worse than the sign-off's extraction did on r05.
+# worse than the sign-off's extraction, and hold within 2 ps either way.
 read_spef $build_dir/9_detail_route.spef
 set before [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 lassign $before setup hold_ss hold_ff

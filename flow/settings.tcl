@@ -273,6 +273,8 @@ set route_hold_margin 8
 
 # The ECO on the routed database repairs what falls short of these, read on
 # extracted wires. The setup figure keeps the 35 ps goal less the 5 ps by which
-# the extraction rules here read worse than the sign-off's.
+# the extraction rules here read worse than the sign-off's. Hold into the task
+# SRAMs read 2 ps worse at sign-off than here (r07: +0.07 ps against +2.1 ps),
+# so the ECO keeps 5 ps.
 set eco_setup_margin 30
-set eco_hold_margin  2
+set eco_hold_margin  5
