@@ -130,9 +130,66 @@ because the logic has then been in reset for a cycle when the ports open.
 The specification gives no least width of ``rst_n``. This is left open, and
 mutant 100 stays until it is decided.
 
-5. Not run
+5. Mutant 100 after the port reset change
+=========================================
+
+The port reset now lasts while either the second or the third synchronizer
+register is low, and ``reset_pulse`` has one-cycle pulses from 0 to 11 cycles
+after the status PDU's last beat. All twelve runs then passed, but mutant 100
+still survived.
+
+The mutant leaves ``u_parser.pdu_end_valid`` out of the logic reset. With
+edge 1 the first rising edge after ``rst_n`` falls, it differs only when
+``rst_n`` is sampled low at edge 1 alone and the parser's ``end_now`` is 1
+after edge 2, the first cycle of the port reset. ``end_pending`` is then 1 in
+the single cycle of the logic reset, and at edge 4 the mutant sets
+``pdu_end_valid`` where the design clears it. A header event of a PDU without
+data in that cycle does the same. At edge 5 the completion unit is out of
+reset and queues the stale end. After a longer reset the unit is still in
+reset at edge 5 and drops it.
+
+From then on each completion is paired with the end of the PDU ahead of it.
+An end holds only the data digest result and the length error, and every PDU
+after the reset had good digests and lengths, so the completions did not
+change. In the run, the stale end appeared at the one-cycle pulses 8 and 9
+cycles after the status PDU's last beat.
+
+The first PDU after each reset is now a Data-In without status that fails
+its data digest, followed by the Data-In with status. A copy of the RTL in
+the build folder with only that reset removed fails the run in Verilator and
+in the simulator, with the same lines::
+
+    reset 8: rst_n low for 1 cycles, 8 cycles after the last beat of PDU 57
+    MISS cycle 2525: cpl_: ERROR 2 of PDU 60
+        expected kind 5 [123:96] 0200046 [95:64] 00000000 [63:32] 00000000 [31:0] 06204000
+        seen     kind 1 [123:96] 0000160 [95:64] e860de22 [63:32] 00070100 [31:0] 06204000
+
+The frozen RTL passes the run in both simulators, with and without the bound
+checks. The sign-off's figures before and after the change are given in the
+following table.
+
+==============================  ==============  ==============
+Figure                          before          after
+==============================  ==============  ==============
+bench runs passed               12 of 12        12 of 12
+rx_bits_per_cycle               256             256
+pdu_interval_cycles             2.00            2.00
+completion latency, cycles      9, 13, 14       9, 13, 14
+lines, branches                 99.0%, 98.3%    99.0%, 98.3%
+mutants, all                    28 of 30        28 of 30
+mutants, control                18 of 20        19 of 20
+``reset_pulse`` length, cycles  6,997           7,029
+==============================  ==============  ==============
+
+The mutation check reports mutant 100 caught by ``reset_pulse``. Mutants 6,
+16 and 102 survive for the reasons given in section 3. The bench, coverage and
+mutation checks took 78 s, 51 s and 345 s.
+
+6. Not run
 ==========
 
 The gate-level runs of the sign-off were not repeated. They run the design's
 own bench alone, which now has the ``reset_pulse`` run and the longer
-registers run.
+registers run. The lock check had no lock to compare with in this working
+copy. Of the twelve runs, only ``reset_pulse`` was repeated in the simulator
+after the last change, because no other run changed.
