@@ -27,7 +27,7 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
-        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views pictures clean FORCE
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update pictures clean FORCE
 
 all: finish
 
@@ -103,16 +103,38 @@ finish:         $(LAYOUT_DIR)/10_finish.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner, so that each timing model holds that corner alone
-VIEWS_DIR := $(BUILD)/views
+# One session a corner, so that each timing model holds that corner alone,
+# then one for the constraints of each mode
+VIEWS_DIR         := $(BUILD)/views
+COMMITTED_VIEWS   := views/$(DESIGN)
+HANDOFF_VIEWS     := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
 
-views: $(LAYOUT_DIR)/10_finish.odb
+$(STAMPS)/views: $(STAMPS)/10_finish flow/views.tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) views/vt_sensor/vt_sensor_tt.lib FORCE
+	$(call stamp)
+
+$(VIEWS_DIR)/views.done: $(STAMPS)/views | $(LAYOUT_DIR)/10_finish.odb
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	for corner in ss tt ff; do \
 	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=tt IXE_SDC_MODE=$$mode IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
+	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	touch $@
+
+views: $(VIEWS_DIR)/views.done
+
+# The abstract and the timing models are committed. After a change of the
+# layout they are copied back here, and sign-off compares them with the build.
+views-update: $(VIEWS_DIR)/views.done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(COMMITTED_VIEWS)/
 
 # Pictures of the placed and the finished layout, and the congestion map
 pictures: $(LAYOUT_DIR)/10_finish.odb
