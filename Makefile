@@ -24,10 +24,11 @@ CI_STAGE          ?= 6_place_repair
 EQUIV_STAGE       ?= $(CI_STAGE)
 
 include tools/tools.mk
+include tools/checks.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route finish \
-        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update pictures clean FORCE
+        equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check pictures clean FORCE
 
 all: finish
 
@@ -136,6 +137,35 @@ views-update: $(VIEWS_DIR)/views.done
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(COMMITTED_VIEWS)/
 
+# ----------------------------------------------------------------------------
+# Views in use
+# ----------------------------------------------------------------------------
+
+# A chip that holds the block from its abstract and timing models, placed,
+# supplied and routed, then timed at SS and FF in both modes. The flat block
+# is timed under the same port constraints, and the comparison fails on a
+# lost arc or a difference over 5 ps that flow/chip/differences.txt does not
+# explain. Any warning that the log check does not accept fails as well.
+CHECK_DIR := $(BUILD)/views_check
+CHIP_ENV   = IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CHECK=$(CHECK_DIR) IXE_THREADS=$(THREADS)
+
+views-check: $(VIEWS_DIR)/views.done
+	rm -rf $(CHECK_DIR)
+	mkdir -p $(CHECK_DIR)/logs
+	for step in chip_netlist chip_layout; do \
+	    $(CHIP_ENV) $(PNR) -exit flow/chip/$$step.tcl > $(CHECK_DIR)/logs/$$step.log 2>&1 \
+	        || { tail -20 $(CHECK_DIR)/logs/$$step.log; exit 1; }; \
+	done
+	for run in func_ss func_ff shift_ss shift_ff; do \
+	    for view in flat model routed; do \
+	        $(CHIP_ENV) IXE_CHIP_VIEW=$$view IXE_CHIP_MODE=$${run%_*} IXE_CORNER=$${run#*_} \
+	        $(PNR) -exit flow/chip/chip_timing.tcl > $(CHECK_DIR)/logs/$${view}_$$run.log 2>&1 \
+	            || { tail -20 $(CHECK_DIR)/logs/$${view}_$$run.log; exit 1; }; \
+	    done; \
+	done
+	$(call check_logs,$(VIEWS_DIR)/logs/*.log $(CHECK_DIR)/logs/*.log,$(CHECK_DIR)/accepted.txt)
+	tclsh scripts/views_compare.tcl $(CHECK_DIR)
+
 # Pictures of the placed and the finished layout, and the congestion map
 pictures: $(LAYOUT_DIR)/10_finish.odb
 	for stage in 6_place_repair 10_finish; do \
@@ -177,10 +207,10 @@ check_targets: finish
 ci: bench early check_floorplan equiv
 
 # Every check runs even after a failure, and the target fails at the end
-signoff: finish
+signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k xcheck scan_shift check_targets || status=1; \
+	$(MAKE) -k xcheck scan_shift check_targets views-check || status=1; \
 	exit $$status
 
 clean:
