@@ -49,6 +49,19 @@ lib   = { slow = "views/vt_sensor/vt_sensor_ss.lib", typical = "views/vt_sensor/
 model = ["views/vt_sensor/vt_sensor_stimulus.sv", "views/vt_sensor/vt_sensor.v"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes them, and make signoff builds them before this run
+[[rebuilt]]
+committed = "views/guadiana_ixe/guadiana_ixe.lef"
+built     = "build/guadiana_ixe/views/guadiana_ixe.lef"
+
+[[rebuilt]]
+committed = "views/guadiana_ixe/guadiana_ixe_*.lib"
+built     = "build/guadiana_ixe/views/guadiana_ixe_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan and crossings
 # ----------------------------------------------------------------------------
 
