@@ -1,11 +1,19 @@
-=============================================================
-r06: checks bound into the units, reset pulses, write buffer
-=============================================================
+=====================================================================
+r07: bench checks, the port reset fix, the divider, own clock figures
+=====================================================================
 
-This run adds to the testbench the checks that the surviving mutants of r05
-asked for, on the frozen RTL (commit a788e15). The figures come from
-``signoff run signoff/guadiana_ixe.toml --only lock,design,bench,coverage,mutants``
-on four CPUs, about 6.5 minutes in all.
+This record covers the verification gaps left by r05, the RTL change that
+one of them found, the sensor divider's place in the clock tree, the
+project's own clock figures and the scan shift simulator. It ends with the
+full sign-off of the layout of commit 423eb75 (RTL of commit fbf11e6), run
+with ``--record``, whose verdict was::
+
+    SIGNOFF PASS guadiana_ixe: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The bench figures of sections 1 to 5 come from ``signoff run
+signoff/guadiana_ixe.toml --only lock,design,bench,coverage,mutants`` on four
+CPUs, about 6.5 minutes in all.
 
 1. What was added
 =================
@@ -77,7 +85,7 @@ which shows the gap that the record check closes.
 The sign-off's figures before and after are given in the following table.
 
 ==============================  ===========================  ===========================
-Figure                          r05                          r06
+Figure                          r05                          with the checks
 ==============================  ===========================  ===========================
 bench runs                      11                           12
 rx_bits_per_cycle               256                          256
@@ -106,8 +114,8 @@ Mutant   Change                                                 Why no run catch
 The mutants are drawn on the flattened design, where the bound checks find
 no unit to bind to, so the checks cannot catch mutants 6 and 102.
 
-4. One-cycle reset pulses fail on the frozen RTL
-================================================
+4. One-cycle reset pulses and the port reset
+============================================
 
 A version of ``reset_pulse`` with one-cycle pulses fails in 12 of its 15
 one-cycle steps and in none of its 9 longer ones, in Verilator and in the
@@ -127,8 +135,15 @@ landing beat at edge 146, the edge at which the logic resets, and offered
 after it. ``rx_tready`` and ``cmd_ready`` are 1 for one cycle after that edge
 while ``CONTROL.enable`` is already 0. Pulses of two cycles or more pass,
 because the logic has then been in reset for a cycle when the ports open.
-The specification gives no least width of ``rst_n``. This is left open, and
-mutant 100 stays until it is decided.
+The specification gave no least width of ``rst_n``, and the interface requires
+that a reset end with empty queues and closed ports while ``CONTROL.enable``
+is 0, so the RTL was changed (commit fbf11e6). The port reset now lasts while
+either the second or the third synchronizer register is low. Ports still close
+one edge before the logic, and now open at the edge at which it leaves reset.
+With the change all twelve runs pass in both simulators, the one-cycle pulses
+included, and synthesis gives 72,274 cells (72,513 at the freeze). The
+specification (section 2.3 and section 8.1) and the interface specification
+(section 3) give the new rule, and the review table lists it as D16.
 
 5. Mutant 100 after the port reset change
 =========================================
@@ -164,7 +179,7 @@ in the simulator, with the same lines::
         expected kind 5 [123:96] 0200046 [95:64] 00000000 [63:32] 00000000 [31:0] 06204000
         seen     kind 1 [123:96] 0000160 [95:64] e860de22 [63:32] 00070100 [31:0] 06204000
 
-The frozen RTL passes the run in both simulators, with and without the bound
+The RTL of commit fbf11e6 passes the run in both simulators, with and without the bound
 checks. The sign-off's figures before and after the change are given in the
 following table.
 
@@ -185,11 +200,96 @@ The mutation check reports mutant 100 caught by ``reset_pulse``. Mutants 6,
 16 and 102 survive for the reasons given in section 3. The bench, coverage and
 mutation checks took 78 s, 51 s and 345 s.
 
-6. Not run
-==========
+Only ``reset_pulse`` was repeated in the simulator after this change, because
+no other run changed. The run kills mutant 100 only while the offsets of its
+pulses put a PDU end in the one cycle of the logic reset, and nothing in the
+run reports it if a change of the pipeline's latency moves that cycle.
 
-The gate-level runs of the sign-off were not repeated. They run the design's
-own bench alone, which now has the ``reset_pulse`` run and the longer
-registers run. The lock check had no lock to compare with in this working
-copy. Of the twelve runs, only ``reset_pulse`` was repeated in the simulator
-after the last change, because no other run changed.
+One case is known from reading the RTL and is built by no run. A command's
+``cmd_sn`` write can be held back a cycle by a table write to another
+connection of the same record bank, and a retire on the command's connection
+in the next cycle would then act on a ``cmd_sn`` one update old.
+
+
+6. Sensor divider on the register tree
+======================================
+
+In r06 the divider register that makes the sensor clock was still clocked
+about 160 ps ahead of every other register on ``clk_core``, because the tree
+builder balances the generated clock at the sensor pin. The clock tree stage
+now hangs that register on the nearest ungated leaf whose registers arrive
+within 8 ps of the mean, as it does the SRAMs, and removes the branch left
+without a sink. The sensor clock then reaches the sensor about 150 ps after
+the registers at SS. Setup into the sensor keeps over 700 ps, and hold repair
+covers the inputs' 30 ps hold with buffers outside the keep-out. On the r06
+placement the change took setup after detailed routing from +40.1 ps to
++72.0 ps. The path that limited r06, from ``cpl_ready`` to
+``u_cpl.end_count[4]``, no longer limits. Why it gained was not traced.
+
+7. The target script's clock figures
+====================================
+
+The target script read clock arrivals of 56 to 182 ps at SS on r05, about
+110 ps below the sign-off's mean of 273.1 ps. It ran the extraction but never
+gave its result to the timer, so every net carried its pin loads only
+(101,988 unannotated drivers before and after the extraction). Three smaller
+differences were found on the way. The technology LEF gives the cut layers no
+resistance (266.3 ps without it), the script took the late arrival where the
+sign-off's figure lies midway between early and late (293.0 ps late), and one
+parasitic read served three corners, which left TT and FF early.
+
+The script now extracts with the cut resistances of the flow's settings,
+writes the result and reads it back once for each corner, and fails on an
+unrouted net, a net without parasitics, an unread annotation report, a clock
+pin that no clock reaches or a sink without an arrival. It extracts on its own
+rather than reading the sign-off's parasitics, so that it measures any layout
+without a sign-off run. It now reports the register and SRAM clock-pin skew
+per corner, with a table by clock gate in ``build/guadiana_ixe/checks``. On r05
+its figures are given in the following table.
+
+==========================================  ===============  ===============  ============
+Figure on r05                               before           after            sign-off
+==========================================  ===============  ===============  ============
+mean register arrival, SS                   165.4 ps (late)  273.1 ps         273.13 ps
+mean register arrival, TT, FF               not given        201.0, 160.7 ps  201.00,
+                                                                              160.70 ps
+register and SRAM clock-pin skew, SS        125.1 ps         166.6 ps         not given
+==========================================  ===============  ===============  ============
+
+It failed as it should on a copy of the DEF with one leaf buffer of the clock
+cut off (60 clock pins reached by no clock) and on the placed, unrouted DEF
+(82,777 connected nets unrouted). The pending row ``clock_arrival_script`` was
+removed.
+
+8. Scan shift simulation
+========================
+
+The scan shift simulation is now built and run by the team's simulator, whose
+invocation stands in ``tools/``. It passes all 16 chains of r05 and fails on a
+copy of the netlist with two scan inputs swapped, on exactly those two chains.
+
+9. Sign-off of r07
+==================
+
+The full sign-off of the layout of commit 423eb75 passed and was recorded. Its
+main figures against r06 are given in the following table.
+
+====================================  ==============  ==============
+Figure                                r06             r07
+====================================  ==============  ==============
+synthesized cells                     72,513          72,274
+placed cells                          83,221          83,318
+cell area after routing               13,439.6 um2    13,440.4 um2
+setup slack, func, SS                 +43.0 ps        +73.1 ps
+hold slack, func and shift, FF        +6.9 ps         +0.07 ps
+sign-off clock skew, all clock pins   143.7 ps        22.5 ps
+mean register arrival, SS, TT, FF     266.8, 196.4,   278.1, 208.0,
+                                      156.4 ps        167.8 ps
+port skew, SS                         11.2 ps         9.3 ps
+clock slew, TT                        46.0 ps         43.4 ps
+power, workload at TT                 122.4 mW        122.4 mW
+====================================  ==============  ==============
+
+Hold at FF passed by 0.07 ps, on paths into the task SRAMs, where the flow's
+own extraction had read +2.1 ps, above the ECO's margin of 2 ps. The ECO's
+hold margin is now 5 ps (run r08).
