@@ -112,7 +112,7 @@ report_worst_slack -min
 
 # These do not depend on the corner and are written in the typical session
 if {$corner eq "tt"} {
-    write_abstract_lef $views_dir/${design_name}.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/${design_name}.lef
     name_generator $views_dir/${design_name}.lef "#" ""
     write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/${design_name}.v
 }
