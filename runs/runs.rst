@@ -22,4 +22,13 @@ r04   c47cc4c      GDS,     90,904 placed        +42.3     0        +2.8 FF   0 
 r05   5106797      GDS,     72,513 synth,        +44.8     0        +6.5 FF   0         0      14,608 cells     ``r05_signoff.rst``
       (RTL         PASS     97,585 placed        sign-off           sign-off                   after routing
       a788e15)
+r06   f757cb4      GDS,     72,513 synth,        +43.0     0        +6.9 FF   0         0      13,440 cells     ``r06_closure.rst``
+      (RTL         PASS     83,221 placed        sign-off           sign-off                   after routing
+      a788e15)
+r07   423eb75      GDS,     72,274 synth,        +73.1     0        +0.07 FF  0         0      13,440 cells     ``r07_closure.rst``
+      (RTL         PASS     83,318 placed        sign-off           sign-off                   after routing
+      fbf11e6)
+r08   71f917d      GDS,     72,274 synth,        +73.1     0        +10.4 FF  0         0      13,452 cells     ``r08_release.rst``
+      (RTL         PASS,    83,474 placed        sign-off           sign-off                   after routing
+      fbf11e6)     release
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
