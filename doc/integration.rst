@@ -11,8 +11,8 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-The figures in this document come from run r06, the full sign-off of the
-layout built from commit f757cb4, unless a figure names another run. Figures
+The figures in this document come from run r08, the full sign-off of the
+layout built from commit 71f917d, unless a figure names another run. Figures
 that rest on the SRAM macros or the sensor have typical-only views behind
 them and are estimates.
 
@@ -91,21 +91,33 @@ sequence row channels  the channel inside each of the  no cells, because the row
 ``clk_core`` is the only clock input. The sensor clock is divided from it
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
-mean arrival of ``clk_core`` at the block's registers, measured by the
-sign-off on extracted wires (run r06).
+mean arrival of ``clk_core`` at the block's 18,486 registers, measured by the
+sign-off on extracted wires (run r08).
 
-======  ============  =================================
-Corner  Mean arrival  Port register skew (limit 58.8 ps)
-======  ============  =================================
-SS      266.8 ps      11.2 ps
-TT      196.4 ps      8.7 ps
-FF      156.4 ps      8.1 ps
-======  ============  =================================
+======  ============  ==================  ==============  ==================
+Corner  Mean arrival  Port register skew  Register range  Register and SRAM
+                      (limit 58.8 ps)                     skew, own script
+======  ============  ==================  ==============  ==================
+SS      278.1 ps      9.3 ps              22.5 ps         24.9 ps
+TT      208.0 ps      8.9 ps              17.7 ps         18.5 ps
+FF      167.8 ps      8.8 ps              15.8 ps         15.8 ps
+======  ============  ==================  ==============  ==================
 
 The port register skew is the largest distance of a port register's clock
-arrival from the mean, over the 1,692 port registers of ``func``. Over all
-18,505 clock pins, SRAMs and clock gates included, the skew is 143.7 ps, and
-the worst clock slew is 46.0 ps at TT (limit 60 ps).
+arrival from the mean, over the 1,692 port registers of ``func``. The register
+range is the spread between the earliest and the latest register clock pin in
+the sign-off's list of clock sinks. The register and SRAM skew is the spread
+over the 18,504 register and SRAM clock pins that the project's target script
+reads from its own extraction of the layout of run r08, against its limit of
+60 ps at SS. Its mean register arrivals equal the sign-off's at every corner.
+The worst clock slew is 43.4 ps at TT (limit 60 ps), at the clock pin of
+``u_sensor_if.code_capture[2]``.
+
+The register that divides the sensor clock hangs on the register tree, so the
+sensor clock reaches the sensor about 150 ps after the registers at SS, as
+section 6 of the run record "r07: bench checks, the port reset fix, the
+divider, own clock figures" gives. Section 9.3 gives the sensor's interface
+slacks that follow from it.
 
 The chip's clock tree must treat the block's ``clk_core`` pin as a sink that
 already has this insertion delay behind it. The chip's registers on the far
@@ -143,28 +155,44 @@ Ports                  Edge   func        shift        Note
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. In run r06 the worst setup path of the whole block
-starts at a port (``cpl_ready``, +43.0 ps at SS in ``func``). The worst path to
-an output port has +144.5 ps of setup at SS (``cpl_data[14]``) and +41.3 ps of
-hold at FF (``dma_tkeep[7]``).
+queue behind it directly. The worst port paths of run r08 in ``func`` are
+given in the following table, in ps, from the sign-off's per-endpoint slacks.
+
+=============  ============================  ============================
+Check          SS                            FF
+=============  ============================  ============================
+input setup    +75.1 (``cpl_ready``)         +257.9 (``cpl_ready``)
+input hold     +45.6 (``reg_wdata[7]``)      +14.4 (``reg_wdata[27]``)
+output setup   +169.9 (``cpl_data[29]``)     +330.3 (``cpl_data[57]``)
+output hold    +88.1 (``dma_tkeep[30]``)     +43.1 (``dma_tkeep[30]``)
+=============  ============================  ============================
+
+The input path from ``cpl_ready`` ends at ``u_cpl.end_count[4]`` and is the
+worst setup path of the whole block at TT and FF. At SS the worst setup path
+lies between registers of ``u_seq.retire_write`` (+73.1 ps), 2.0 ps below the
+port path.
 
 5. Reset
 ========
 
 ``rst_n`` is asynchronous and active low, and may be asserted and released at
 any time. It is sampled by three plain registers in series on ``clk_core``,
-none of them in a scan chain. Every register behind them takes a synchronous
-reset, so ``clk_core`` must run while ``rst_n`` is low, and ``rst_n`` must stay
-low for at least two clock periods to be sampled with certainty.
+none of them in a scan chain. The port handshake registers are reset while
+the second or the third register is low, and all other logic while the third
+is low. Every register behind them takes a synchronous reset, so ``clk_core``
+must run while ``rst_n`` is low. A pulse on ``rst_n`` that is sampled low at one
+rising edge is a full reset.
 
-The ports behave as the interface specification (section 3) gives. From the
-second rising edge after ``rst_n`` is sampled low until the second rising edge
-after it is sampled high, ``rx_tready``, ``cmd_ready`` and ``reg_ack`` are 0,
-every valid output is 0, and no transfer is accepted or offered. A port closes
-one edge before the logic behind it enters reset and opens one edge after that
-logic leaves it. After reset ``CONTROL.enable`` is 0, so ``rx_tready`` and
-``cmd_ready`` stay 0 until software sets it. The task table and the sequence
-records keep their contents over a reset.
+The ports behave as the interface specification gives in its section 3. From
+the second rising edge after ``rst_n`` is sampled low until the third rising
+edge after it is sampled high, ``rx_tready``, ``cmd_ready`` and ``reg_ack`` are
+0, every valid output is 0, and no transfer is accepted or offered. A port
+closes one edge before the logic behind it enters reset, and opens at the edge
+at which that logic leaves it, so a beat, command or register request offered
+in the first cycle after the ports open is accepted normally. After reset
+``CONTROL.enable`` is 0, so ``rx_tready`` and ``cmd_ready`` stay 0 until software
+sets it. The task table and the sequence records keep their contents over a
+reset.
 
 6. Scan
 =======
@@ -173,13 +201,13 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout are given in the following table.
+lengths in the final layout of run r08 are given in the following table.
 
 =================  =========  ==========  ===================================
 Chains             Registers  Inverting   Note
 =================  =========  ==========  ===================================
-0, 1, 3 to 15      1,155      yes         odd length
-2                  1,156      no          even length
+0 to 6, 8 to 15    1,155      yes         odd length
+7                  1,156      no          even length
 all                18,481
 =================  =========  ==========  ===================================
 
@@ -192,10 +220,11 @@ block and the sensor clock keeps running at ``clk_core``/4. Every clock gate
 is open while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0,
 and ``scan_in`` is ignored.
 
-In run r06 the worst hold path from a scan input had +11.1 ps at SS
-(``scan_in[3]``) and +7.9 ps at FF (``scan_in[9]``). Setup in ``shift`` has
-more than 6.6 ns of slack on every path to an output port, and +560.0 ps on
-the ``rst_n`` bound, the worst setup path of the mode.
+In run r08 the worst hold path from a scan input had +40.8 ps at SS and
++17.5 ps at FF, both from ``scan_in[1]``. Setup in ``shift`` has more than
+6.6 ns of slack on every path to an output port (+6,607.3 ps at SS, to
+``pm_overtemp``), and +560.4 ps on the ``rst_n`` bound, the worst setup path of
+the mode.
 
 7. Overtemperature flag
 =======================
@@ -218,21 +247,22 @@ chip, measured at the block's M9 straps. The sign-off solves the grid at the
 typical supply of 0.70 V, fed by ideal sources on all 34 straps of each net,
 with the power of the workload run of the testbench at TT. Each macro draws
 the power that its view gives at that activity plus the specification's figure
-for IR analysis. The figures of run r06 are given in the following table, with
+for IR analysis. The figures of run r08 are given in the following table, with
 percentages of the 0.70 V at which the grid is solved.
 
 ==============================  ==================  =============  ==================
-Figure                          Block (run r06)     Limit          Left to the chip
+Figure                          Block (run r08)     Limit          Left to the chip
 ==============================  ==================  =============  ==================
-power, workload at TT           122.4 mW                           
+power, workload at TT           122.4 mW
 worst drop, VDD                 6.13 mV (0.88%)     3%             2.12%
 worst drop, VSS                 5.96 mV (0.85%)     3%             2.15%
 drop at the sensor's VDD pin    4.46 mV (0.64%)     2%             1.36%
 drop at the sensor's VSS pin    5.96 mV (0.85%)     2%             1.15%
 ==============================  ==================  =============  ==================
 
-The sensor's figures are also given against the slow corner's 0.63 V in
-section 9.4, where the limit is tightest.
+The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
+worst VSS drop at the sensor's VSS pin. The sensor's figures are also given
+against the slow corner's 0.63 V in section 9.4, where the limit is tightest.
 
 9. Sensor
 =========
@@ -287,38 +317,43 @@ sensor abstract, Liberty, model    0 differences from the layout's LEF       sig
 sensor supply pins                 0 faults                                  sign-off, macros
 =================================  ========================================  ==================
 
-The floorplan check was run on the final layout of run r06 and on its placed
+The floorplan check was run on the final layout of run r08 and on its placed
 stage, and passed every sensor item on both. On the final layout it fails its
-utilization item only, because that item is defined before the clock tree and
-the final layout holds fill cells. The placed stage gives 56.0%.
+utilization item only (88.2%), because that item is defined before the clock
+tree and the final layout holds fill cells. The placed stage gives 56.0%.
 
 9.3 Interface timing
 --------------------
 
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
-are captured by ``clk_core`` registers. The worst slacks of these paths in the
-sign-off's timing run (run r06, per-endpoint slacks) are given in the following
-table, in ps.
+are captured by ``clk_core`` registers. The worst slacks of these paths in
+run r08 are given in the following table, in ps. They are taken from the
+per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes for
+each mode and corner.
 
 =====  ======  ============  ============  ============  ============
 Mode   Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  ======  ============  ============  ============  ============
-func   SS      +766.9        +75.2         +743.8        +237.3
-func   FF      +873.3        +27.6         +770.8        +237.3
-shift  SS      +9,590.9      +75.2         +9,567.8      +237.3
-shift  FF      +9,697.3      +27.6         +9,594.8      +237.3
+func   SS      +772.7        +76.9         +639.6        +332.5
+func   FF      +883.4        +27.9         +729.6        +289.4
+shift  SS      +9,596.7      +76.9         +9,463.6      +332.5
+shift  FF      +9,707.4      +27.9         +9,553.6      +289.4
 =====  ======  ============  ============  ============  ============
 
-The worst input paths are ``u_sensor_if.sensor_config_launch[4]`` to
-``cfg[4]`` (setup at SS), ``sensor_config_launch[5]`` to ``cfg[5]`` (hold at SS)
-and ``sensor_config_launch[1]`` to ``cfg[1]`` (hold at FF). The worst output
-paths are ``code[5]`` (setup at SS), ``valid`` (setup at FF) and ``code[3]``
-(hold). The setup figures of ``shift`` are larger because ``clk_core`` runs at
-100 MHz there. The input paths are also listed in the sign-off's setup and hold
-path reports, in the ``clk_sensor`` group, with the same values. The output
-paths fall in the ``clk_core`` group, whose path reports list only its worst
-paths, so their figures come from the per-endpoint slacks alone.
+The worst input paths are ``u_sensor_if.sensor_config_launch[0]`` to
+``cfg[0]`` (setup at SS and FF), ``sensor_config_launch[7]`` to ``cfg[7]``
+(hold at SS) and ``sensor_config_launch[1]`` to ``cfg[1]`` (hold at FF). The
+worst output paths are ``code[0]`` (setup) and ``code[2]`` (hold) at both
+corners. Because the sensor clock arrives about 150 ps after the registers
+(section 4.1), the output paths have about 100 ps less setup slack and about
+95 ps more hold slack than in run r06, where the divider ran ahead of the
+registers. The input figures moved by less than 6 ps. The setup figures of
+``shift`` are larger because ``clk_core`` runs at 100 MHz there. The input
+paths are also listed in the sign-off's setup and hold path reports, in the
+``clk_sensor`` group, with the same values. The output paths fall in the
+``clk_core`` group, whose path reports list only its worst paths, so their
+figures come from the per-endpoint slacks alone.
 
 9.4 Supply and IR drop
 ----------------------
@@ -330,13 +365,14 @@ the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
 The drop at the sensor's supply pins is taken from the sign-off's grid
-solution of run r06, with the sources and powers of section 8: ideal sources
+solution of run r08, with the sources and powers of section 8: ideal sources
 on the 34 M9 straps of each net, the workload power at TT, the sensor at
 0.4 mW, and each 256x128, 128x64 and 64x256 macro at the power that its
 Liberty view gives at the workload's activity plus 2.0, 1.2 and 2.5 mW. The
 sign-off configuration gives these four figures in its power table as the
 power added to each instance of the macro. The macro powers used are given in
-the following table.
+the following table. Their sum is the 92.99 mW of macro power that the
+sign-off reports for run r08.
 
 ==================  =====  ====================  ==============  ==============
 Macro               Count  Liberty, mW           Added, mW       Used, mW
@@ -347,42 +383,160 @@ fakeram7_64x256     2      2.46 and 2.57         2.5             4.96 and 5.07
 vt_sensor           1      0                     0.4             0.40
 ==================  =====  ====================  ==============  ==============
 
-The results are given in the following table, as the project's target script
-reads them from that solution. The limit is 2% of the slow corner's 0.63 V
-(12.6 mV), the tighter reading of the target.
+The results are given in the following table, as read from that solution at
+the sensor instance's VDD and VSS terminals. The limit is 2% of the slow
+corner's 0.63 V (12.6 mV), the tighter reading of the target.
 
 ========  ===============  =========  ============  ========
-Pin       Drop (run r06)   Of 0.63 V  Limit         Result
+Pin       Drop (run r08)   Of 0.63 V  Limit         Result
 ========  ===============  =========  ============  ========
 VDD       4.46 mV          0.71%      12.6 mV       met
 VSS       5.96 mV          0.95%      12.6 mV       met
 ========  ===============  =========  ============  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid in run r06,
+The sensor's VSS pin is also the worst point of the whole VSS grid in run r08,
 and its drop is the figure of this section that lies nearest its limit.
 
 10. Hand-off views
 ==================
 
+10.1 Views
+----------
+
 ``make views`` builds the hand-off views from a clean checkout and the final
-layout. The block's LEF and Liberty are committed under
-``views/guadiana_ixe``. The views are listed in the following table.
+layout. The block's LEF abstract and its Liberty models are committed as
+generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
+``guadiana_ixe_ss.lib``, ``guadiana_ixe_tt.lib`` and ``guadiana_ixe_ff.lib``),
+each with a header that names the command that wrote it. ``make views-update``
+copies a new build over them after a change of the layout. Every sign-off
+rebuilds them and compares the build with the committed files, and in run r08
+the LEF was equal and the three Liberty files differed in no entry. The views
+are listed in the following table.
 
 ===============================  ===================================================================
 View                             Content
 ===============================  ===================================================================
 GDS                              layout, merged with the kit's cells, with the SRAM macros and
                                  the sensor as abstracts only
-LEF                              abstract with outline, signal pins, M9 supply pins and obstructions
-Liberty at SS, TT and FF         timing model of the block, each corner written in a session of
-                                 its own, from constraints without the port driving cell
+LEF                              abstract with outline, signal pins and M9 supply pins, in which
+                                 every layer that the block occupies is blocked over the whole
+                                 outline, with the pins cut out at the edge
+Liberty at SS, TT and FF         timing model of the block, one per corner for both modes, each
+                                 written in a session of its own, from constraints without the
+                                 port driving cell
 netlist                          final netlist with scan chains, without fill and tap cells
 SPEF at SS, TT and FF            parasitics of the final layout
-SDC for ``func`` and ``shift``   the block's constraints of section 4.2 in each mode
+SDC for ``func`` and ``shift``   ``guadiana_ixe_func.sdc`` and ``guadiana_ixe_shift.sdc``, the
+                                 block's constraints of section 4.2 in each mode, written by the
+                                 timer with every reference pin resolved
 sensor views                     the views of section 9.1
 ===============================  ===================================================================
 
-The GDS, the netlist and the SPEF are built and not committed.
+The GDS, the netlist, the SPEF and the SDC are built and not committed.
+
+One timing model per corner serves both modes. It is written from the ``func``
+constraints with the scan inputs left timed, so it also holds the arcs of
+``scan_in[15:0]`` and ``scan_out[15:0]``. The chip times ``shift`` by setting its
+own 100 MHz clock and the 3.0 ns budgets of section 4.2 on the same model.
+``scan_en`` has no arcs, because it is held constant in each mode.
+
+The model's clock-to-output arcs are written without the block's 5% OCV
+derates, while its setup and hold arcs already hold the derated clock inside
+the block. The chip must therefore derate the model's delay arcs as it derates
+its own cells. Without that derate, the output slacks of the views of run
+r05 read 17 to 27 ps better than the flat block's at SS.
+
+10.2 Chip-level check
+---------------------
+
+``make views-check`` builds a small chip around the views and compares its
+timing with the flat block's, and ``make signoff`` runs it after the sign-off.
+The chip instantiates ``guadiana_ixe`` from its LEF and Liberty only, in a die
+of 254.016 x 363.690 um with the block at 34.56, 34.56 um (R0). Every one of
+the block's 1,227 signal pins is routed to the die edge, and its 68 M9 supply
+pins are joined by straps on the layer above through V9 cuts. The chip is then
+timed at SS and FF in ``func`` and ``shift`` with the chip-side delays that the
+port budgets leave, counted from the block's mean clock arrival, with the
+driver, load, uncertainty and derates of the block's constraints. The flat
+block is its netlist and SPEF timed as its own top under the same port
+constraints. The check fails on a missing view, a log warning that it does not
+accept, a block pin that does not reach an edge, a routing violation, an arc
+timed in one view only, or a difference over 5 ps that its list of
+differences does not explain.
+
+In run r08 the chip route left no violation on any pin, all 68 supply pins
+were joined, and every figure of the model lies within 5 ps of the flat
+block's, so the list of differences is empty. The largest difference is
+4.72 ps, on the setup of the scan inputs at SS, where the model is the
+pessimistic one. The worst slacks at SS are given in the following table, in
+ps, per port group.
+
+=====  ===============  ======  ===========  ===========  ===========  ===========
+Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
+=====  ===============  ======  ===========  ===========  ===========  ===========
+func   ``rx_``          input        +166.7       +166.7        +48.7        +48.6
+func   ``dma_``         input         +76.5        +76.3        +49.2        +49.9
+func   ``cmd_``         input        +222.5       +222.6        +47.0        +47.9
+func   ``txf_``         input        +177.6       +177.7        +64.2        +64.1
+func   ``cpl_``         input         +78.4        +78.1        +56.1        +56.4
+func   ``reg_``         input        +214.8       +214.6        +48.3        +48.9
+func   ``rx_``          output       +337.8       +337.4       +148.3       +148.2
+func   ``dma_``         output       +378.7       +378.4        +49.7        +49.8
+func   ``cmd_``         output       +188.6       +188.1       +223.8       +223.6
+func   ``txf_``         output       +248.4       +248.0        +98.1        +98.1
+func   ``cpl_``         output       +126.0       +125.5       +128.6       +128.7
+func   ``reg_``         output       +164.6       +164.0       +182.8       +182.7
+func   ``pm_overtemp``  output       +152.5       +152.0       +265.4       +265.2
+func   ``clk_core``     inside        +61.7        +61.7        +26.8       no arc
+shift  ``scan_``        input      +6,652.1     +6,647.4        +40.3        +43.9
+shift  ``scan_``        output     +6,572.8     +6,573.0        +96.6        +96.5
+shift  ``clk_core``     inside     +8,885.1     +8,885.7        +26.8       no arc
+=====  ===============  ======  ===========  ===========  ===========  ===========
+
+The worst slacks at FF are given in the following table, in ps.
+
+=====  ===============  ======  ===========  ===========  ===========  ===========
+Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
+=====  ===============  ======  ===========  ===========  ===========  ===========
+func   ``rx_``          input        +374.6       +374.6        +18.3        +18.3
+func   ``dma_``         input        +348.9       +348.7        +23.0        +23.6
+func   ``cmd_``         input        +371.7       +371.8        +19.8        +20.9
+func   ``txf_``         input        +363.5       +364.7        +31.8        +31.8
+func   ``cpl_``         input        +261.4       +261.1        +29.9        +30.1
+func   ``reg_``         input        +354.3       +354.1        +17.0        +16.9
+func   ``rx_``          output       +467.3       +467.1        +72.5        +72.4
+func   ``dma_``         output       +515.7       +515.6        +20.1        +20.1
+func   ``cmd_``         output       +369.5       +369.3       +107.7       +107.6
+func   ``txf_``         output       +428.4       +428.2        +43.5        +43.5
+func   ``cpl_``         output       +307.8       +307.5        +60.3        +60.3
+func   ``reg_``         output       +348.5       +348.3        +88.2        +88.0
+func   ``pm_overtemp``  output       +336.2       +336.0       +137.3       +137.3
+func   ``clk_core``     inside       +487.5       +487.5        +10.5       no arc
+shift  ``scan_``        input      +6,789.8     +6,786.1        +17.1        +20.4
+shift  ``scan_``        output     +6,762.5     +6,762.5        +50.3        +50.1
+shift  ``clk_core``     inside     +9,311.5     +9,311.5        +10.5       no arc
+=====  ===============  ======  ===========  ===========  ===========  ===========
+
+The ``clk_core`` rows compare the model's minimum period with the flat block's
+worst path between registers. The model holds no hold check inside the block,
+so only the flat block's figure is given there.
+
+The check was seen to fail on the bad inputs of the following table, each made
+on a copy of the views of run r05 with an earlier version of the abstract
+writer.
+
+==============================================  ======================================================
+Bad input                                       Result
+==============================================  ======================================================
+arcs of ``pm_overtemp`` removed from the SS     the log check fails on two more pins without timing,
+model                                           and the comparison on ``pm_overtemp`` setup and hold
+                                                timed in one view only
+``rx_tvalid`` moved 5 um into the block in the  the chip layout stops, because the pin does not reach
+LEF                                             an edge of the block
+FF model deleted                                the chip layout stops, because the file cannot be
+                                                opened
+malformed attribute in the SS model             the timer stops with a syntax error on that line
+==============================================  ======================================================
 
 11. What was not checked
 ========================
@@ -403,11 +557,15 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows, and the
-  106,131 markers in rules that stock blocks also break were not judged.
-- The project's target script reads ``clk_core`` arrivals of 56.1 to 174.6 ps
-  (mean 161.8 ps) at SS on the final layout of run r06, about 105 ps below the
-  sign-off's mean of 266.8 ps. The cause has not been found, so section 4.1
-  gives the sign-off's figures, and the difference stays listed as open.
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r08, and
+  the 104,241 markers in rules that stock blocks also break were not judged.
+- The chip-level check times SS and FF only. The TT model is built and
+  rebuilt by the sign-off, but no chip was timed with it.
+- The chip-level check compares setup and hold only. Minimum pulse width is
+  not compared between the model and the flat block.
+- A pin moved along its own edge in the abstract is not caught by the
+  chip-level check, because the chip follows the LEF.
+- The flat block is timed as its own top, not inside the chip, so the chip's
+  wires are not part of its figures.
 - The hand-off views were used only in the project's own chip-level run. No
   chip has integrated them.
