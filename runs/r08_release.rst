@@ -192,5 +192,47 @@ shift  FF      ``clk_core``       inner   hold        10.53      no arc         
 4. Release 1.0
 ==============
 
-Release 1.0 is run from a clean checkout with an empty build folder, as
-given in the following sections once it has run.
+Release 1.0 is commit 3cddae6. It was cloned into a new working copy with
+``build/`` linked to an empty folder, and the following commands were run
+there on the whole machine, the flow pinned to four cores. The second command
+is ``signoff run signoff/guadiana_ixe.toml --release``.
+
+==============================================  ===========  ========  ======================================
+Command                                         Started      Took      Verdict
+==============================================  ===========  ========  ======================================
+``make signoff``                                23:13 UTC    28.8 min  exit 0
+``signoff run ... --release``                   23:42 UTC    22.2 min  exit 0
+==============================================  ===========  ========  ======================================
+
+``make signoff`` synthesized the RTL, built the layout through the ECO and
+finish stages, built the views, and ran the full sign-off, which ended::
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS guadiana_ixe: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` of r08,
+which this run did not write. The project's own checks then passed: the four-
+state simulation (18 outputs), the scan shift simulation (16 chains), the
+target script (skew 24.9 ps at SS, sensor pins 4.46 mV and 5.96 mV) and the
+chip-level check of the views (model and flat within 5 ps). The checkout was
+left unchanged. The release run gave::
+
+    SIGNOFF PASS guadiana_ixe: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+Its mutation check, which at a release counts the design's own bench alone,
+caught 28 of 30 mutants and 19 of 20 in control logic, with survivors 6, 16
+and 102. The figures of the release runs equal those of r08 in sections 2 and
+3. ``.ci/run`` was also run on the release commit in a clone with an empty
+``HOME`` and passed in 449 s.
+
+5. Not run
+==========
+
+The chip-level check times SS and FF only, compares no pulse width, and does
+not catch a pin moved along its own edge, because the chip follows the
+abstract. The flat block is timed as its own top, so the chip's wires are
+timed apart from it. The sign-off's DRC deck judged 114 of the die's 570
+windows.
