@@ -394,6 +394,12 @@ descriptor and transfer queues, which the estimate left out. The unit
 figures come from syntheses of each unit alone, so they do not add up exactly
 to the whole design.
 
+The sign-off's size check allows at most 1.5 times its ``cells`` setting in
+synthesized standard cells. The setting is 100,000, twice the plan's estimate,
+because the counts of the requirements are estimates and synthesis settings
+alone can move a count by half. The bar is therefore 150,000 cells, and the
+synthesized count (72,274 in run r08) lies inside it.
+
 8.1 RTL freeze
 --------------
 
