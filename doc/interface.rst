@@ -416,8 +416,10 @@ The completion latency of a status PDU without a data segment is at most 11
 cycles without contention. It is counted from the cycle in which the beat
 holding the last header byte (the last header digest byte when the header
 digest is on) is accepted, to the first cycle in which ``cpl_valid`` is 1 with
-that entry. A status PDU with a data segment waits for its data and digest, and
-its latency is measured separately from the beat with the PDU's last byte.
+that entry. A status PDU with a data segment waits for its data, its data
+digest and its payload's last handshake on ``dma_``. Its latency is counted
+from the cycle in which the beat holding the PDU's last byte is accepted, and
+is at most 11 cycles without contention.
 
 9. DMA
 ======

@@ -177,12 +177,52 @@ Cycle  Stage
 11     spare
 =====  =========================================================================
 
-A status PDU with a data segment also waits for its data, its data digest and
-its payload's departure on ``dma_``. The requirement does not say how such a PDU
-is counted. This specification counts it from the beat holding the PDU's last
-byte, because that beat decides the data digest, and the testbench reports it
-as separate figures for responses with 20 bytes of sense data and for Data-In
-with status. These figures carry no target.
+A status PDU with a data segment must also wait for its data digest and for
+the DMA handshake of its payload's last beat (section 3.4). Its latency is
+counted from the cycle in which the beat holding the PDU's last byte is
+accepted, because that beat decides the data digest, and it is at most 11
+cycles without contention (``dma_tready``, ``dma_desc_ready`` and ``cpl_ready``
+high). The budget is given in the following table for a PDU whose last payload
+beat leaves the parser seven cycles after that beat.
+
+=====  =========================================================================
+Cycle  Stage
+=====  =========================================================================
+0      beat with the PDU's last byte accepted at the port
+1      port register holds the beat
+2, 3   marker detection and compaction
+4      aligned beat register, data digest accumulated, PDU end found
+5      data digest final, last payload bytes held for realignment to lane 0
+6      PDU end registered with the digest result, payload beat in the hold queue
+7      payload output register loaded, staging bypass decided
+8      ``dma_`` beat register loaded past the staging macros, ``dma_tvalid`` and
+       ``dma_tlast`` high, handshake
+9      transfer event registered, the matching entry leaves completion staging
+10     ``cpl_`` output register loaded, ``cpl_valid`` high
+11     spare
+=====  =========================================================================
+
+The parser holds payload until its PDU's decision is queued, so the first
+payload beat is loaded into the payload output register three cycles after the
+header event at the earliest, and later beats follow one a cycle. When
+realignment to lane 0 gives the payload one beat
+more than the receive beats that follow the header's last beat, the last
+payload beat leaves the parser at cycle 8, and the completion follows at
+cycle 11. A Data-In of 72 bytes behind a 56-byte header (two AHS words, no
+digests) is such a case.
+
+Counted from the beat with the last header byte, as the latency is counted for
+a header-only PDU, the same PDU takes one cycle more for each receive beat
+between that beat and the beat with its last byte. A response with 20 bytes of
+sense data takes three beats, and its last header byte lies in the second, so
+it completes within 11 cycles by both counts. A Data-In with status whose data
+covers several beats cannot do so, because its completion must wait for the
+data digest of its last beat. The testbench reports both counts.
+
+Before release 1.1 the payload always passed the staging macros (write, read,
+landing register) and the completion waited a further cycle for the entry's
+flag, which gave 13 cycles with sense data and 14 for a Data-In with status
+(run r08).
 
 3.4 Completion order
 --------------------
@@ -194,11 +234,20 @@ digest failure on a Data-In without status, reported by its own ERROR entry,
 always reaches the host before a later response of the same task.
 
 Each staging entry holds the number of the last payload transfer issued before
-it was created and a flag, set when the DMA handshake of that transfer's last
-beat and descriptor passes. The flag is set by an equality event in the cycle
-of the handshake, not by comparing a wrapped staging position with the read
-pointer, so an entry held behind a stalled ``cpl_`` port while more than a whole
-FIFO of payload passes still leaves when the port opens.
+it was created and a waiting flag, which ends once the DMA handshakes of that
+transfer's last beat and descriptor have passed. The flag is cleared by an
+equality event, the transfer event with the entry's number, not by comparing
+a wrapped staging position with the read pointer, so an entry held behind a
+stalled ``cpl_`` port while more than a whole FIFO of payload passes still
+leaves when the port opens.
+
+The payload path registers the handshake as a transfer event in the next
+cycle. In the cycle of that event, the entry whose number it matches counts as
+passed although its flag is cleared only at the cycle's end, so the head of
+completion staging, or the assembled entry of stage 8 when staging is empty,
+can load the ``cpl_`` output register in the same cycle. A completion therefore
+appears two cycles after its payload's last handshake at the earliest, and
+never before it.
 
 The RESYNC completion of a resync burst is ordered by holding the stream. At
 the burst's last beat the aligner's compaction stage stops taking beats. The
@@ -213,7 +262,31 @@ A framed burst that ends inside the BHS, the AHS or the header digest gives a
 header event marked as truncated, which acts on no table like a failed header
 digest, and its ERROR completion carries PROTOCOL.
 
-3.5 Task table access
+3.5 Payload path
+----------------
+
+Payload beats reach the payload path in stream order, at most one a cycle,
+and each PDU's decision (send or drop) is queued before its first beat
+arrives. Every beat that is sent is written to the next staging position, in
+the even or odd macro. When staging holds no unread beat, no macro read is in
+flight and the two-beat prefetch buffer is empty, the beat is also loaded into
+the ``dma_`` beat register in the same cycle, provided that the register is
+free (``dma_tvalid`` low or ``dma_tready`` high). The read pointer then advances
+with the write pointer, so the written copy is never read, and a last beat
+pops the transfer queue entry that it pushes. Otherwise the beat waits in
+staging and leaves by the macro read, the landing register and the prefetch
+buffer, three cycles later at the earliest. Once staging has emptied, the next
+beat takes the bypass again, so beats leave in order however ``dma_tready``
+toggles.
+
+The beat is written to the macro in every case so that the macro's select,
+write enable and address never depend on ``dma_tready``. The ready input
+reaches only the beat register's load enable, the read pointer and the
+transfer queue's pop, as the interface specification requires (section 2).
+The choice between the parser's beat, the prefetch buffer and the landing beat
+is made from registers alone.
+
+3.6 Task table access
 ---------------------
 
 The task table is banked by task index bits [2:0], so consecutive tags fall in
