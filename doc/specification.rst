@@ -242,12 +242,13 @@ stalled ``cpl_`` port while more than a whole FIFO of payload passes still
 leaves when the port opens.
 
 The payload path registers the handshake as a transfer event in the next
-cycle. In the cycle of that event, the entry whose number it matches counts as
-passed although its flag is cleared only at the cycle's end, so the head of
-completion staging, or the assembled entry of stage 8 when staging is empty,
-can load the ``cpl_`` output register in the same cycle. A completion therefore
-appears two cycles after its payload's last handshake at the earliest, and
-never before it.
+cycle. In the cycle of that event, the staged entry whose number it matches
+counts as passed although its flag is cleared only at the cycle's end, so the
+head of completion staging can load the ``cpl_`` output register in the same
+cycle. The assembled entry of stage 8 still waits for its flag, which keeps
+the transfer event out of the decision to stage an entry. A completion
+therefore appears two cycles after its payload's last handshake at the
+earliest, and never before it.
 
 The RESYNC completion of a resync burst is ordered by holding the stream. At
 the burst's last beat the aligner's compaction stage stops taking beats. The
@@ -488,26 +489,39 @@ one-cycle pulses on ``rst_n`` failed, because the port reset came from the
 second synchronizer register alone (section 2.3 and run r07). The port reset
 now also holds while the third register is low. The outline is unchanged.
 
+A second change shortened the completion path of status PDUs with data for
+release 1.1 (sections 3.3 to 3.5). Run r08 gave 13 and 14 cycles from the
+beat with the PDU's last byte, against the requirement of at most 11. The
+payload now bypasses the staging macros while staging is empty, and a staged
+entry leaves in the cycle of its transfer event. Synthesis gives 72,603
+standard cells (run r09), and the outline is unchanged.
+
 8.2 Sizing parameter
 --------------------
 
 The depth is not free of throughput in this pipeline, which has no
 backpressure inside. Completion staging must have room for every PDU between
 the port and stage 8 before the port takes another, and at one PDU every two
-cycles about six are in flight. The minimum-PDU run gives the following
-intervals (run r03), so the depth is set to 7, the value nearest 50,000 cells
-among those that keep one PDU every two cycles. Synthesis at depth 7 gives
-72,483 standard cells (run r03).
+cycles about six are in flight. The shortened path of release 1.1 lets PDUs
+with data leave staging sooner but leaves the header path and its count of
+PDUs in flight unchanged, so the minimum-PDU run gives the same intervals as
+before. The intervals and cell counts of the release 1.1 RTL are given in the
+following table (run r09). The depth stays at 7, the value nearest 50,000
+cells among those that keep one PDU every two cycles.
 
-=====  ===================  =========================
-Depth  pdu_interval_cycles  Standard cells
-=====  ===================  =========================
-4      2.74                 71,870 (r01)
-5      2.20                 not synthesized
-6      2.20                 not synthesized
-7      2.00                 72,483 (r03)
-8      2.00                 72,866 (r03)
-=====  ===================  =========================
+=====  ===================  ===============  ===================================
+Depth  pdu_interval_cycles  Standard cells   Completion latency with data, from
+                                             the last byte (sense, Data-In)
+=====  ===================  ===============  ===================================
+4      2.74                 71,424           10, 11
+5      2.20                 not synthesized  10, 11
+6      2.20                 not synthesized  10, 11
+7      2.00                 72,603           10, 11
+8      2.00                 73,164           10, 11
+=====  ===================  ===============  ===================================
+
+Before release 1.1 the same run gave the same intervals, with 71,870 cells at
+depth 4 (run r01) and 72,483 at depth 7 (run r03).
 
 =====================================  ======  =========  ==============  ==============
 Unit                                   Cells   Registers  Cells, alone    Registers
