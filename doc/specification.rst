@@ -182,8 +182,9 @@ the DMA handshake of its payload's last beat (section 3.4). Its latency is
 counted from the cycle in which the beat holding the PDU's last byte is
 accepted, because that beat decides the data digest, and it is at most 11
 cycles without contention (``dma_tready``, ``dma_desc_ready`` and ``cpl_ready``
-high). The budget is given in the following table for a PDU whose last payload
-beat leaves the parser seven cycles after that beat.
+high). The budget is given in the following table for a response with 20
+bytes of sense data, whose single payload beat leaves the parser six cycles
+after that beat, together with its PDU's decision.
 
 =====  =========================================================================
 Cycle  Stage
@@ -191,51 +192,75 @@ Cycle  Stage
 0      beat with the PDU's last byte accepted at the port
 1      port register holds the beat
 2, 3   marker detection and compaction
-4      aligned beat register, data digest accumulated, PDU end found
+4      aligned beat register, data digest accumulated, PDU end found, header
+       event (the header ends one beat earlier)
 5      data digest final, last payload bytes held for realignment to lane 0
-6      PDU end registered with the digest result, payload beat in the hold queue
-7      payload output register loaded, staging bypass decided
-8      ``dma_`` beat register loaded past the staging macros, ``dma_tvalid`` and
+6      payload output register loaded, decision registered, PDU end registered
+       with the digest result, staging bypass decided, descriptor queued
+7      ``dma_`` beat register loaded past the staging macros, ``dma_tvalid`` and
        ``dma_tlast`` high, handshake
+8      ``dma_desc_valid`` high, descriptor handshake
 9      transfer event registered, the matching entry leaves completion staging
 10     ``cpl_`` output register loaded, ``cpl_valid`` high
 11     spare
 =====  =========================================================================
 
-The parser holds payload until its PDU's decision is queued, so the first
-payload beat is loaded into the payload output register three cycles after the
-header event at the earliest, and later beats follow one a cycle. When
-realignment to lane 0 gives the payload one beat
-more than the receive beats that follow the header's last beat, the last
-payload beat leaves the parser at cycle 8, and the completion follows at
-cycle 11. A Data-In of 72 bytes behind a 56-byte header (two AHS words, no
-digests) is such a case.
+The parser releases payload in the cycle after its PDU's header event, so the
+first payload beat is loaded into the payload output register two cycles after
+the header event at the earliest, in the cycle in which the decision arrives,
+and later beats follow one a cycle. The descriptor register is loaded from the
+descriptor queue a cycle after the decision, so for a payload of one beat the
+descriptor handshake, not the beat's, sets the transfer event. For a longer
+payload the last beat's handshake comes later and sets it. When realignment to
+lane 0 gives the payload one beat more than the receive beats that follow the
+header's last beat, the last payload beat leaves the parser at cycle 7, its
+handshake is at cycle 8, and the completion still follows at cycle 10. A
+Data-In of 72 bytes behind a 56-byte header (two AHS words, no digests) is
+such a case.
+
+A control response (task management, text, logout, reject, NOP-In with data
+and the others of kind CONTROL) passes its whole PDU, header included, on
+``dma_``, so its completion waits for that transfer as well. Its header beats
+wait in the parser's hold queue until the cycle after the header event. For a
+header-only response of two beats, counted as in the header-only table, the
+header event is at cycle 5, the first beat leaves the parser at cycle 7 with
+the decision and the second at cycle 8, both handshakes on ``dma_`` fall in
+cycle 9, and the completion follows at cycle 11.
 
 Counted from the beat with the last header byte, as the latency is counted for
 a header-only PDU, the same PDU takes one cycle more for each receive beat
 between that beat and the beat with its last byte. A response with 20 bytes of
 sense data takes three beats, and its last header byte lies in the second, so
-it completes within 11 cycles by both counts. A Data-In with status whose data
-covers several beats cannot do so, because its completion must wait for the
-data digest of its last beat. The testbench reports both counts.
+it completes in 10 cycles from its last byte and in 11 from its last header
+byte. A Data-In with status whose data covers several beats cannot meet 11 by
+the second count, because its completion must wait for the data digest of its
+last beat. The testbench reports both counts (run r09).
 
-Before release 1.1 the payload always passed the staging macros (write, read,
-landing register) and the completion waited a further cycle for the entry's
-flag, which gave 13 cycles with sense data and 14 for a Data-In with status
-(run r08).
+Before release 1.1 the payload always passed the staging macros, which took
+two cycles more than the bypass (macro write and read, landing register), the
+completion waited a further cycle for the entry's flag, and the parser held
+payload a cycle longer. Run r08 gave 13 cycles with sense data and 14 for a
+Data-In with status, and 12 for a header-only control response from its last
+header byte.
 
 3.4 Completion order
 --------------------
 
 A completion is never sent before the payload of its own PDU has been accepted
 by the DMA engine and its data digest checked, because the host must not see a
-command complete before its data. Completions leave in PDU order, so a data
+command complete before its data. Every PDU's entry also waits for its PDU end
+event from the parser, which carries the data digest result and the length
+check, even when its payload is dropped, so the completion of a task error on
+a PDU with a long data segment follows the PDU's last beat. Completions leave in PDU order, so a data
 digest failure on a Data-In without status, reported by its own ERROR entry,
 always reaches the host before a later response of the same task.
 
-Each staging entry holds the number of the last payload transfer issued before
-it was created and a waiting flag, which ends once the DMA handshakes of that
-transfer's last beat and descriptor have passed. The flag is cleared by an
+Each staging entry holds the number of the last payload transfer issued up to
+the cycle in which it was assembled, that cycle's decision included, and a
+waiting flag, which ends once the DMA handshakes of that transfer's last beat
+and descriptor have both passed. The flag is set at assembly unless every
+issued transfer is done by the end of that cycle, a transfer event in the same
+cycle included. The flag is cleared by an
 equality event, the transfer event with the entry's number, not by comparing
 a wrapped staging position with the read pointer, so an entry held behind a
 stalled ``cpl_`` port while more than a whole FIFO of payload passes still
@@ -252,9 +277,13 @@ earliest, and never before it.
 
 The RESYNC completion of a resync burst is ordered by holding the stream. At
 the burst's last beat the aligner's compaction stage stops taking beats. The
-report is released to the completion unit once the PDUs taken from the burst
-have left the aligner and the parser has given their header events, and it
-enters staging two cycles later, in a cycle without a PDU entry. Only then does
+report is released in the first cycle in which the aligner's spare and output
+registers are empty and the parser has no header pending or valid, so one
+cycle after the header event of the last PDU taken from the burst at the
+earliest, and it reaches the completion unit a cycle later. There it waits two
+cycles and enters staging in the next cycle without a PDU entry, so its entry
+is assembled at least three cycles after that PDU's. Its transfer number
+counts that PDU's transfer, so it also waits for that payload. Only then does
 the compaction stage take the next beat. A later burst waits about ten cycles,
 and its beats are held in the aligner's buffer and, when that is full, at the
 port. Resync bursts are rare, so this costs no measurable throughput.
@@ -266,12 +295,13 @@ digest, and its ERROR completion carries PROTOCOL.
 3.5 Payload path
 ----------------
 
-Payload beats reach the payload path in stream order, at most one a cycle,
-and each PDU's decision (send or drop) is queued before its first beat
-arrives. Every beat that is sent is written to the next staging position, in
-the even or odd macro. When staging holds no unread beat, no macro read is in
-flight and the two-beat prefetch buffer is empty, the beat is also loaded into
-the ``dma_`` beat register in the same cycle, provided that the register is
+Payload beats reach the payload path in stream order, at most one a cycle. A
+PDU's decision (send or drop) arrives no later than its first beat and is
+queued. While the queue is empty, the decision of that cycle is applied to the
+beat directly. Every beat that is sent is written to the next staging
+position, in the even or odd macro. When staging holds no unread beat, no beat
+is in the landing register and the two-beat prefetch buffer is empty, the beat
+is also loaded into the ``dma_`` beat register in the same cycle, provided that the register is
 free (``dma_tvalid`` low or ``dma_tready`` high). The read pointer then advances
 with the write pointer, so the written copy is never read, and a last beat
 pops the transfer queue entry that it pushes. Otherwise the beat waits in
@@ -282,10 +312,11 @@ toggles.
 
 The beat is written to the macro in every case so that the macro's select,
 write enable and address never depend on ``dma_tready``. The ready input
-reaches only the beat register's load enable, the read pointer and the
-transfer queue's pop, as the interface specification requires (section 2).
-The choice between the parser's beat, the prefetch buffer and the landing beat
-is made from registers alone.
+reaches the beat register's load enable, the prefetch buffer's and landing
+register's steering, the read pointer and the transfer queue's pop, as the
+interface specification requires (section 2). The source of the beat register
+is chosen from registers alone, in the order prefetch buffer, landing register,
+parser beat.
 
 3.6 Task table access
 ---------------------
@@ -493,8 +524,11 @@ A second change shortened the completion path of status PDUs with data for
 release 1.1 (sections 3.3 to 3.5). Run r08 gave 13 and 14 cycles from the
 beat with the PDU's last byte, against the requirement of at most 11. The
 payload now bypasses the staging macros while staging is empty, and a staged
-entry leaves in the cycle of its transfer event. Synthesis gives 72,603
-standard cells (run r09), and the outline is unchanged.
+entry leaves in the cycle of its transfer event. The design review of the
+change found that a header-only control response took 12 cycles
+(section 3.3), so the parser now releases payload a cycle earlier, and the
+payload path applies a decision in the cycle in which it arrives. Synthesis
+gives 72,839 standard cells (run r09), and the outline is unchanged.
 
 8.2 Sizing parameter
 --------------------
@@ -513,11 +547,11 @@ cells among those that keep one PDU every two cycles.
 Depth  pdu_interval_cycles  Standard cells   Completion latency with data, from
                                              the last byte (sense, Data-In)
 =====  ===================  ===============  ===================================
-4      2.74                 71,424           10, 11
-5      2.20                 not synthesized  10, 11
-6      2.20                 not synthesized  10, 11
-7      2.00                 72,603           10, 11
-8      2.00                 73,164           10, 11
+4      2.74                 71,748           10, 10
+5      2.20                 72,106           10, 10
+6      2.20                 72,389           10, 10
+7      2.00                 72,839           10, 10
+8      2.00                 73,302           10, 10
 =====  ===================  ===============  ===================================
 
 Before release 1.1 the same run gave the same intervals, with 71,870 cells at
