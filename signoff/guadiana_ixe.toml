@@ -154,3 +154,26 @@ plusargs = [
     "+test=random +seed=2",
 ]
 timescale = "1ns/1ps"
+
+# Completion order and latency of PDUs with data through the staging bypass
+[[extra_bench]]
+top      = "ixe_latency_tb"
+files    = [
+    "views/cells/ICGx1_ASAP7_75t_L.v",
+    "views/cells/BUFx4_ASAP7_75t_L.v",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_latency_pkg.sv",
+    "tb/ixe_latency_tb.sv",
+]
+plusargs = [
+    "+test=latency_both",
+    "+test=control_latency",
+    "+test=bypass_toggle",
+    "+test=bypass_toggle +seed=2",
+    "+test=held_last",
+    "+test=digest_bypass",
+    "+test=resync_behind",
+    "+test=reset_bypass",
+    "+test=spacing",
+]
+timescale = "1ns/1ps"
