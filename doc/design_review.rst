@@ -9,9 +9,11 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it, and only faults that could be
 shown were reported. A second reading of the plan added cases D9 to D12, and
 the protocol models added D13 to D15. The bench's reset pulses added D16, and
-the closure of the signed-off layout added C1 to C4. Each finding is listed in the following
-table with its failing case, its severity, the fix taken into the
-specification, and the test or run that covers it.
+the closure of the signed-off layout added C1 to C4. The shortened completion
+path of release 1.1 was reviewed in the same way from the requirements and the
+changed specification alone, which added L1 to L8. Each finding is listed in
+the following table with its failing case, its severity, the fix taken into
+the specification, and the test or run that covers it.
 
 2. Findings
 ===========
@@ -127,6 +129,46 @@ The findings are given in the following table.
      - medium
      - Checks bound into the units in a second bench, and the registers run fills the third write-buffer entry
      - second bench (``[[extra_bench]]``); each check seen to fail on a broken copy of the RTL; run r07
+   * - L1
+     - A header-only task management response is of kind CONTROL, so its two header beats pass on ``dma_`` and its completion waits for them. The parser held them until two cycles after the header event, which gave 12 cycles from the last header byte against 11 for every header-only response. A text response with 16 bytes of data also took 12
+     - high
+     - The parser releases payload in the cycle after the header event, and the payload path applies the decision of that cycle directly while its queue is empty (commit 7fdcbdc). Section 3.3 gives the path
+     - latency bench run ``control_latency``; run r09
+   * - L2
+     - A beat read from the macro waits in the landing register while the parser's next beat finds staging empty. The bypass condition as written let the later beat overtake it
+     - low
+     - Text only, since the RTL already requires an empty landing register. Section 3.5 names it and the order of the beat register's sources
+     - latency bench run ``bypass_toggle``
+   * - L3
+     - A RESYNC burst right behind a PDU with data, and an empty one right behind a framed PDU. The report's timing was given loosely, so whether its entry could pass the PDU's entry or its transfer could not be worked
+     - medium
+     - Text only. The report is assembled at least three cycles after the last PDU of its burst, and its transfer number counts that PDU's transfer (section 3.4)
+     - latency bench run ``resync_behind``
+   * - L4
+     - A task error drops the payload of a PDU with a long data segment. The text left open whether its completion waits for the PDU's last beat
+     - low
+     - Text only. Every PDU entry waits for its PDU end event (section 3.4)
+     - latency bench run ``digest_bypass``
+   * - L5
+     - The cycle table left out the descriptor handshake, which sets the transfer event of a one-beat payload
+     - low
+     - The table gives the descriptor register and handshake (section 3.3)
+     - latency bench runs ``latency_both`` (``dma_desc_ready`` low across the last beat) and ``held_last``
+   * - L6
+     - An entry assembled in the cycle of the transfer event that completes its transfer number. The text did not say whether it is flagged waiting
+     - low
+     - Text only. The counts at assembly include that cycle's decision and transfer event (section 3.4)
+     - latency bench run ``spacing``
+   * - L7
+     - The text said that ``dma_tready`` reaches only the beat register, the read pointer and the transfer queue, but it also steers the prefetch buffer and the landing register
+     - low
+     - Text only (section 3.5)
+     - sign-off timing from ``dma_tready``; run r09
+   * - L8
+     - The comparison with release 1.0 counted three cycles for the staging macros where the bypass saves two
+     - low
+     - Text only (section 3.3)
+     - runs r08 and r09
 
 3. Notes kept without a change
 ==============================
@@ -137,3 +179,18 @@ sensor's ``en`` and ``cfg`` is short by about 110 ps before repair, because the
 divider delays the sensor clock, and delay cells outside the keep-out are
 expected. A resync burst whose PDUs do not start in lane 0 may stall the port,
 and the no-stall rule holds for framed bursts only.
+
+The release 1.1 review also worked the following cases without a fault:
+``dma_tready`` toggling while the bypass is entered and left, the last beat
+held by ``dma_tready`` low while ``cpl_ready`` is low, a data digest failure on
+a bypassed PDU, a logic reset in mid-bypass with a PDU in the first cycle
+after it, and the staging room and counters. The latency bench runs
+``bypass_toggle``, ``held_last``, ``digest_bypass`` and ``reset_bypass`` build
+them. The review put the new paths at 250 to 350 ps of slack at SS, and the
+layout of run r09 gave 281 ps from the retire result through the decision to
+the staging write pointer and 290 ps to the ``dma_`` beat register.
+
+One corner is left open by the interface specification. A status PDU that is
+dropped for a stale StatSN and also has a bad data digest is counted in
+``DATA_ERRORS`` by the RTL but not by the bench's reference model, and no run
+builds the case.

@@ -419,7 +419,10 @@ digest is on) is accepted, to the first cycle in which ``cpl_valid`` is 1 with
 that entry. A status PDU with a data segment waits for its data, its data
 digest and its payload's last handshake on ``dma_``. Its latency is counted
 from the cycle in which the beat holding the PDU's last byte is accepted, and
-is at most 11 cycles without contention.
+is at most 11 cycles without contention. A response of kind CONTROL passes its
+whole PDU on ``dma_`` and also waits for that transfer. Without a data segment
+it completes within 11 cycles of its last header byte, like any header-only
+response.
 
 9. DMA
 ======

@@ -211,7 +211,10 @@ the header event at the earliest, in the cycle in which the decision arrives,
 and later beats follow one a cycle. The descriptor register is loaded from the
 descriptor queue a cycle after the decision, so for a payload of one beat the
 descriptor handshake, not the beat's, sets the transfer event. For a longer
-payload the last beat's handshake comes later and sets it. When realignment to
+payload the last beat's handshake comes later and sets it. A PDU whose data
+ends in the beat with its last header byte (a Data-In with status and up to
+16 bytes of data, for example) has its header event at cycle 5 of that beat,
+not 4, so it completes at cycle 11, the limit. When realignment to
 lane 0 gives the payload one beat more than the receive beats that follow the
 header's last beat, the last payload beat leaves the parser at cycle 7, its
 handshake is at cycle 8, and the completion still follows at cycle 10. A
