@@ -11,8 +11,8 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-The figures in this document come from run r08, the full sign-off of the
-layout built from commit 71f917d, unless a figure names another run. Figures
+The figures in this document come from run r09, the full sign-off of the
+layout built from commit db6fc11, unless a figure names another run. Figures
 that rest on the SRAM macros or the sensor have typical-only views behind
 them and are estimates.
 
@@ -91,27 +91,27 @@ sequence row channels  the channel inside each of the  no cells, because the row
 ``clk_core`` is the only clock input. The sensor clock is divided from it
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
-mean arrival of ``clk_core`` at the block's 18,486 registers, measured by the
-sign-off on extracted wires (run r08).
+mean arrival of ``clk_core`` at the block's 18,489 registers, measured by the
+sign-off on extracted wires (run r09).
 
 ======  ============  ==================  ==============  ==================
 Corner  Mean arrival  Port register skew  Register range  Register and SRAM
                       (limit 58.8 ps)                     skew, own script
 ======  ============  ==================  ==============  ==================
-SS      278.1 ps      9.3 ps              22.5 ps         24.9 ps
-TT      208.0 ps      8.9 ps              17.7 ps         18.5 ps
-FF      167.8 ps      8.8 ps              15.8 ps         15.8 ps
+SS      269.4 ps      13.6 ps             25.7 ps         31.9 ps
+TT      197.8 ps      12.1 ps             25.1 ps         27.1 ps
+FF      158.3 ps      11.8 ps             26.5 ps         26.5 ps
 ======  ============  ==================  ==============  ==================
 
 The port register skew is the largest distance of a port register's clock
-arrival from the mean, over the 1,692 port registers of ``func``. The register
+arrival from the mean, over the 1,711 port registers of ``func``. The register
 range is the spread between the earliest and the latest register clock pin in
 the sign-off's list of clock sinks. The register and SRAM skew is the spread
-over the 18,504 register and SRAM clock pins that the project's target script
-reads from its own extraction of the layout of run r08, against its limit of
+over the 18,507 register and SRAM clock pins that the project's target script
+reads from its own extraction of the layout of run r09, against its limit of
 60 ps at SS. Its mean register arrivals equal the sign-off's at every corner.
-The worst clock slew is 43.4 ps at TT (limit 60 ps), at the clock pin of
-``u_sensor_if.code_capture[2]``.
+The worst clock slew is 43.9 ps at TT (limit 60 ps), at the clock pin of
+``u_payload.dma_tdata[74]``.
 
 The register that divides the sensor clock hangs on the register tree, so the
 sensor clock reaches the sensor about 150 ps after the registers at SS, as
@@ -155,22 +155,22 @@ Ports                  Edge   func        shift        Note
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. The worst port paths of run r08 in ``func`` are
+queue behind it directly. The worst port paths of run r09 in ``func`` are
 given in the following table, in ps, from the sign-off's per-endpoint slacks.
 
 =============  ============================  ============================
 Check          SS                            FF
 =============  ============================  ============================
-input setup    +75.1 (``cpl_ready``)         +257.9 (``cpl_ready``)
-input hold     +45.6 (``reg_wdata[7]``)      +14.4 (``reg_wdata[27]``)
-output setup   +169.9 (``cpl_data[29]``)     +330.3 (``cpl_data[57]``)
-output hold    +88.1 (``dma_tkeep[30]``)     +43.1 (``dma_tkeep[30]``)
+input setup    +63.0 (``cpl_ready``)         +253.0 (``cpl_ready``)
+input hold     +43.0 (``rx_resync``)         +17.8 (``rx_tdata[241]``)
+output setup   +157.8 (``cmd_ready``)        +321.7 (``cpl_data[63]``)
+output hold    +95.5 (``dma_tkeep[15]``)     +45.5 (``dma_tkeep[17]``)
 =============  ============================  ============================
 
 The input path from ``cpl_ready`` ends at ``u_cpl.end_count[4]`` and is the
-worst setup path of the whole block at TT and FF. At SS the worst setup path
-lies between registers of ``u_seq.retire_write`` (+73.1 ps), 2.0 ps below the
-port path.
+worst setup path of the whole block at SS, TT and FF. At SS the worst setup
+path between registers lies in ``u_seq.retire_write`` (+87.2 ps), 24.2 ps above
+the port path.
 
 5. Reset
 ========
@@ -201,15 +201,15 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r08 are given in the following table.
+lengths in the final layout of run r09 are given in the following table.
 
-=================  =========  ==========  ===================================
-Chains             Registers  Inverting   Note
-=================  =========  ==========  ===================================
-0 to 6, 8 to 15    1,155      yes         odd length
-7                  1,156      no          even length
-all                18,481
-=================  =========  ==========  ===================================
+=====================  =========  ==========  ===================================
+Chains                 Registers  Inverting   Note
+=====================  =========  ==========  ===================================
+1 to 6, 8 to 12, 14    1,155      yes         odd length
+0, 7, 13, 15           1,156      no          even length
+all                    18,484
+=====================  =========  ==========  ===================================
 
 The scan registers (SDFH) have only a complement output, so every register
 inverts the data that it passes on. A chain of odd length therefore delivers
@@ -220,10 +220,10 @@ block and the sensor clock keeps running at ``clk_core``/4. Every clock gate
 is open while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0,
 and ``scan_in`` is ignored.
 
-In run r08 the worst hold path from a scan input had +40.8 ps at SS and
-+17.5 ps at FF, both from ``scan_in[1]``. Setup in ``shift`` has more than
-6.6 ns of slack on every path to an output port (+6,607.3 ps at SS, to
-``pm_overtemp``), and +560.4 ps on the ``rst_n`` bound, the worst setup path of
+In run r09 the worst hold path from a scan input had +36.6 ps at SS and
++26.0 ps at FF, both from ``scan_in[12]``. Setup in ``shift`` has more than
+6.5 ns of slack on every path to an output port (+6,571.8 ps at SS, to
+``cmd_ready``), and +559.6 ps on the ``rst_n`` bound, the worst setup path of
 the mode.
 
 7. Overtemperature flag
@@ -247,17 +247,17 @@ chip, measured at the block's M9 straps. The sign-off solves the grid at the
 typical supply of 0.70 V, fed by ideal sources on all 34 straps of each net,
 with the power of the workload run of the testbench at TT. Each macro draws
 the power that its view gives at that activity plus the specification's figure
-for IR analysis. The figures of run r08 are given in the following table, with
+for IR analysis. The figures of run r09 are given in the following table, with
 percentages of the 0.70 V at which the grid is solved.
 
 ==============================  ==================  =============  ==================
-Figure                          Block (run r08)     Limit          Left to the chip
+Figure                          Block (run r09)     Limit          Left to the chip
 ==============================  ==================  =============  ==================
-power, workload at TT           122.4 mW
+power, workload at TT           121.5 mW
 worst drop, VDD                 6.13 mV (0.88%)     3%             2.12%
-worst drop, VSS                 5.96 mV (0.85%)     3%             2.15%
-drop at the sensor's VDD pin    4.46 mV (0.64%)     2%             1.36%
-drop at the sensor's VSS pin    5.96 mV (0.85%)     2%             1.15%
+worst drop, VSS                 5.93 mV (0.85%)     3%             2.15%
+drop at the sensor's VDD pin    4.45 mV (0.64%)     2%             1.36%
+drop at the sensor's VSS pin    5.93 mV (0.85%)     2%             1.15%
 ==============================  ==================  =============  ==================
 
 The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
@@ -317,10 +317,10 @@ sensor abstract, Liberty, model    0 differences from the layout's LEF       sig
 sensor supply pins                 0 faults                                  sign-off, macros
 =================================  ========================================  ==================
 
-The floorplan check was run on the final layout of run r08 and on its placed
+The floorplan check was run on the final layout of run r09 and on its placed
 stage, and passed every sensor item on both. On the final layout it fails its
 utilization item only (88.2%), because that item is defined before the clock
-tree and the final layout holds fill cells. The placed stage gives 56.0%.
+tree and the final layout holds fill cells. The placed stage gives 56.1%.
 
 9.3 Interface timing
 --------------------
@@ -328,30 +328,29 @@ tree and the final layout holds fill cells. The placed stage gives 56.0%.
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
 are captured by ``clk_core`` registers. The worst slacks of these paths in
-run r08 are given in the following table, in ps. They are taken from the
+run r09 are given in the following table, in ps. They are taken from the
 per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes for
 each mode and corner.
 
 =====  ======  ============  ============  ============  ============
 Mode   Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  ======  ============  ============  ============  ============
-func   SS      +772.7        +76.9         +639.6        +332.5
-func   FF      +883.4        +27.9         +729.6        +289.4
-shift  SS      +9,596.7      +76.9         +9,463.6      +332.5
-shift  FF      +9,707.4      +27.9         +9,553.6      +289.4
+func   SS      +766.9        +74.2         +602.4        +380.4
+func   FF      +880.9        +28.7         +708.3        +316.4
+shift  SS      +9,590.9      +74.2         +9,426.4      +380.4
+shift  FF      +9,704.9      +28.7         +9,532.3      +316.4
 =====  ======  ============  ============  ============  ============
 
-The worst input paths are ``u_sensor_if.sensor_config_launch[0]`` to
-``cfg[0]`` (setup at SS and FF), ``sensor_config_launch[7]`` to ``cfg[7]``
-(hold at SS) and ``sensor_config_launch[1]`` to ``cfg[1]`` (hold at FF). The
-worst output paths are ``code[0]`` (setup) and ``code[2]`` (hold) at both
-corners. Because the sensor clock arrives about 150 ps after the registers
-(section 4.1), the output paths have about 100 ps less setup slack and about
-95 ps more hold slack than in run r06, where the divider ran ahead of the
-registers. The input figures moved by less than 6 ps. The setup figures of
-``shift`` are larger because ``clk_core`` runs at 100 MHz there. The input
-paths are also listed in the sign-off's setup and hold path reports, in the
-``clk_sensor`` group, with the same values. The output paths fall in the
+The worst input paths are ``u_sensor_if.sensor_enable_launch`` to ``en``
+(setup at SS and FF) and ``sensor_config_launch[3]`` to ``cfg[3]`` (hold at SS
+and FF). The worst output paths are ``valid`` (setup) and ``code[9]`` (hold) at
+both corners. Because the sensor clock arrives about 150 ps after the
+registers (section 4.1), the output paths have about 140 ps less setup slack
+and about 145 ps more hold slack at SS than in run r06, where the divider ran
+ahead of the registers. The input figures moved by less than 8 ps. The setup
+figures of ``shift`` are larger because ``clk_core`` runs at 100 MHz there. The
+input paths are also listed in the sign-off's setup and hold path reports, in
+the ``clk_sensor`` group, with the same values. The output paths fall in the
 ``clk_core`` group, whose path reports list only its worst paths, so their
 figures come from the per-endpoint slacks alone.
 
@@ -365,21 +364,21 @@ the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
 The drop at the sensor's supply pins is taken from the sign-off's grid
-solution of run r08, with the sources and powers of section 8: ideal sources
+solution of run r09, with the sources and powers of section 8: ideal sources
 on the 34 M9 straps of each net, the workload power at TT, the sensor at
 0.4 mW, and each 256x128, 128x64 and 64x256 macro at the power that its
 Liberty view gives at the workload's activity plus 2.0, 1.2 and 2.5 mW. The
 sign-off configuration gives these four figures in its power table as the
 power added to each instance of the macro. The macro powers used are given in
-the following table. Their sum is the 92.99 mW of macro power that the
-sign-off reports for run r08.
+the following table. Their sum is the 92.84 mW of macro power that the
+sign-off reports for run r09.
 
 ==================  =====  ====================  ==============  ==============
 Macro               Count  Liberty, mW           Added, mW       Used, mW
 ==================  =====  ====================  ==============  ==============
 fakeram_256x128     8      2.42                  2.0             4.42
 fakeregfile_128x64  8      4.70                  1.2             5.90
-fakeram7_64x256     2      2.46 and 2.57         2.5             4.96 and 5.07
+fakeram7_64x256     2      2.44                  2.5             4.94
 vt_sensor           1      0                     0.4             0.40
 ==================  =====  ====================  ==============  ==============
 
@@ -388,13 +387,13 @@ the sensor instance's VDD and VSS terminals. The limit is 2% of the slow
 corner's 0.63 V (12.6 mV), the tighter reading of the target.
 
 ========  ===============  =========  ============  ========
-Pin       Drop (run r08)   Of 0.63 V  Limit         Result
+Pin       Drop (run r09)   Of 0.63 V  Limit         Result
 ========  ===============  =========  ============  ========
-VDD       4.46 mV          0.71%      12.6 mV       met
-VSS       5.96 mV          0.95%      12.6 mV       met
+VDD       4.45 mV          0.71%      12.6 mV       met
+VSS       5.93 mV          0.94%      12.6 mV       met
 ========  ===============  =========  ============  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid in run r08,
+The sensor's VSS pin is also the worst point of the whole VSS grid in run r09,
 and its drop is the figure of this section that lies nearest its limit.
 
 10. Hand-off views
@@ -409,7 +408,7 @@ generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 ``guadiana_ixe_ss.lib``, ``guadiana_ixe_tt.lib`` and ``guadiana_ixe_ff.lib``),
 each with a header that names the command that wrote it. ``make views-update``
 copies a new build over them after a change of the layout. Every sign-off
-rebuilds them and compares the build with the committed files, and in run r08
+rebuilds them and compares the build with the committed files, and in run r09
 the LEF was equal and the three Liberty files differed in no entry. The views
 are listed in the following table.
 
@@ -464,33 +463,33 @@ accept, a block pin that does not reach an edge, a routing violation, an arc
 timed in one view only, or a difference over 5 ps that its list of
 differences does not explain.
 
-In run r08 the chip route left no violation on any pin, all 68 supply pins
+In run r09 the chip route left no violation on any pin, all 68 supply pins
 were joined, and every figure of the model lies within 5 ps of the flat
 block's, so the list of differences is empty. The largest difference is
-4.72 ps, on the setup of the scan inputs at SS, where the model is the
+3.99 ps, on the setup of the ``cmd_`` outputs at SS, where the model is the
 pessimistic one. The worst slacks at SS are given in the following table, in
 ps, per port group.
 
 =====  ===============  ======  ===========  ===========  ===========  ===========
 Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
 =====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +166.7       +166.7        +48.7        +48.6
-func   ``dma_``         input         +76.5        +76.3        +49.2        +49.9
-func   ``cmd_``         input        +222.5       +222.6        +47.0        +47.9
-func   ``txf_``         input        +177.6       +177.7        +64.2        +64.1
-func   ``cpl_``         input         +78.4        +78.1        +56.1        +56.4
-func   ``reg_``         input        +214.8       +214.6        +48.3        +48.9
-func   ``rx_``          output       +337.8       +337.4       +148.3       +148.2
-func   ``dma_``         output       +378.7       +378.4        +49.7        +49.8
-func   ``cmd_``         output       +188.6       +188.1       +223.8       +223.6
-func   ``txf_``         output       +248.4       +248.0        +98.1        +98.1
-func   ``cpl_``         output       +126.0       +125.5       +128.6       +128.7
-func   ``reg_``         output       +164.6       +164.0       +182.8       +182.7
-func   ``pm_overtemp``  output       +152.5       +152.0       +265.4       +265.2
-func   ``clk_core``     inside        +61.7        +61.7        +26.8       no arc
-shift  ``scan_``        input      +6,652.1     +6,647.4        +40.3        +43.9
-shift  ``scan_``        output     +6,572.8     +6,573.0        +96.6        +96.5
-shift  ``clk_core``     inside     +8,885.1     +8,885.7        +26.8       no arc
+func   ``rx_``          input        +312.2       +315.2        +44.9        +41.3
+func   ``dma_``         input        +135.3       +138.0        +51.7        +48.3
+func   ``cmd_``         input        +206.4       +209.5        +45.8        +43.0
+func   ``txf_``         input        +142.6       +145.7        +77.8        +74.3
+func   ``cpl_``         input         +63.5        +66.4        +81.8        +78.4
+func   ``reg_``         input        +234.6       +237.6        +69.4        +66.2
+func   ``rx_``          output       +394.0       +390.2       +100.3       +103.4
+func   ``dma_``         output       +252.9       +249.2        +55.2        +58.3
+func   ``cmd_``         output       +111.5       +107.5       +297.8       +300.1
+func   ``txf_``         output       +377.5       +373.7        +79.6        +82.6
+func   ``cpl_``         output       +125.4       +121.5        +78.3        +81.3
+func   ``reg_``         output       +136.3       +132.4       +104.8       +107.9
+func   ``pm_overtemp``  output       +164.1       +160.5       +246.4       +248.7
+func   ``clk_core``     inside        +78.1        +78.1        +27.1       no arc
+shift  ``scan_``        input      +6,657.6     +6,658.2        +30.8        +30.3
+shift  ``scan_``        output     +6,589.0     +6,585.8       +115.0       +117.5
+shift  ``clk_core``     inside     +8,902.1     +8,902.1        +27.1       no arc
 =====  ===============  ======  ===========  ===========  ===========  ===========
 
 The worst slacks at FF are given in the following table, in ps.
@@ -498,23 +497,23 @@ The worst slacks at FF are given in the following table, in ps.
 =====  ===============  ======  ===========  ===========  ===========  ===========
 Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
 =====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +374.6       +374.6        +18.3        +18.3
-func   ``dma_``         input        +348.9       +348.7        +23.0        +23.6
-func   ``cmd_``         input        +371.7       +371.8        +19.8        +20.9
-func   ``txf_``         input        +363.5       +364.7        +31.8        +31.8
-func   ``cpl_``         input        +261.4       +261.1        +29.9        +30.1
-func   ``reg_``         input        +354.3       +354.1        +17.0        +16.9
-func   ``rx_``          output       +467.3       +467.1        +72.5        +72.4
-func   ``dma_``         output       +515.7       +515.6        +20.1        +20.1
-func   ``cmd_``         output       +369.5       +369.3       +107.7       +107.6
-func   ``txf_``         output       +428.4       +428.2        +43.5        +43.5
-func   ``cpl_``         output       +307.8       +307.5        +60.3        +60.3
-func   ``reg_``         output       +348.5       +348.3        +88.2        +88.0
-func   ``pm_overtemp``  output       +336.2       +336.0       +137.3       +137.3
-func   ``clk_core``     inside       +487.5       +487.5        +10.5       no arc
-shift  ``scan_``        input      +6,789.8     +6,786.1        +17.1        +20.4
-shift  ``scan_``        output     +6,762.5     +6,762.5        +50.3        +50.1
-shift  ``clk_core``     inside     +9,311.5     +9,311.5        +10.5       no arc
+func   ``rx_``          input        +450.6       +453.3        +17.5        +14.4
+func   ``dma_``         input        +375.7       +378.1        +22.1        +19.1
+func   ``cmd_``         input        +371.6       +374.3        +20.0        +16.9
+func   ``txf_``         input        +354.2       +356.9        +35.9        +32.8
+func   ``cpl_``         input        +252.6       +255.2        +34.0        +31.0
+func   ``reg_``         input        +366.0       +368.5        +31.1        +28.2
+func   ``rx_``          output       +500.6       +497.3        +45.4        +48.0
+func   ``dma_``         output       +456.1       +452.8        +23.2        +25.9
+func   ``cmd_``         output       +322.9       +319.5       +148.2       +150.9
+func   ``txf_``         output       +490.6       +487.3        +35.1        +37.8
+func   ``cpl_``         output       +301.1       +297.8        +39.1        +41.8
+func   ``reg_``         output       +328.0       +324.7        +51.9        +54.6
+func   ``pm_overtemp``  output       +343.0       +339.8       +128.1       +130.6
+func   ``clk_core``     inside       +481.0       +480.5        +10.3       no arc
+shift  ``scan_``        input      +6,800.5     +6,799.5        +20.0        +20.0
+shift  ``scan_``        output     +6,752.0     +6,748.8        +58.7        +61.3
+shift  ``clk_core``     inside     +9,305.0     +9,304.5        +10.3       no arc
 =====  ===============  ======  ===========  ===========  ===========  ===========
 
 The ``clk_core`` rows compare the model's minimum period with the flat block's
@@ -557,8 +556,8 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r08, and
-  the 104,241 markers in rules that stock blocks also break were not judged.
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r09, and
+  the 104,233 markers in rules that stock blocks also break were not judged.
 - The chip-level check times SS and FF only. The TT model is built and
   rebuilt by the sign-off, but no chip was timed with it.
 - The chip-level check compares setup and hold only. Minimum pulse width is

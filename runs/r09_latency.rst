@@ -128,7 +128,9 @@ The project's own checks then passed on the same layout: the four-state
 simulation (18 outputs, RTL and netlist), the scan shift simulation (16
 chains of 1,155 and 1,156 registers, 18,484 in all), the target script, and
 the chip-level check of the views, where model and flat timing agree within
-5 ps. The target script gave::
+5 ps. The model and the flat block now differ by 2.3 to 4.0 ps on most port
+groups, against under 1 ps in r08, with the model optimistic by up to 3.1 ps
+on input setup and output hold. The cause was not traced. The target script gave::
 
     PASS clock clk_core at SS: mean register arrival 269.4 ps, register and SRAM arrival 258.7 to 290.6 ps, skew 31.9 ps at 18507 pins
     PASS clock clk_core skew at SS: 31.9 ps over register and SRAM clock pins, limit 60 ps
