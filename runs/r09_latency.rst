@@ -168,7 +168,30 @@ digest flag, and the next PDU's first beat clears it, so no output can
 change and no test can catch it. The protocol models were run again
 (``make model``) and passed, although the change touches nothing they state.
 
-5. Not run
+5. Release 1.1
+==============
+
+Release 1.1 is commit 05011f7. It was cloned into an empty folder, with
+``build/`` a link to an empty folder outside the checkout, and the following
+commands were run in it. The figures of both sign-off runs equal those of
+section 3 in every recorded digit.
+
+=====================================================  =========  ======  ==========================================
+Command                                                Time       Result  Verdict
+=====================================================  =========  ======  ==========================================
+``make signoff CPUS=4-7 THREADS=4``                    33.5 min   passed  SIGNOFF PASS, 30 passed, the record check
+                                                                          comparing 20 of 20 items
+``signoff run signoff/guadiana_ixe.toml --release``    23.8 min   passed  SIGNOFF PASS, 30 passed
+=====================================================  =========  ======  ==========================================
+
+After the sign-off, ``make signoff`` ran the project's own checks, which
+passed with the figures of section 3, and the checkout was left unchanged.
+The release run, which counts the design's own bench alone, caught 27 of 30
+mutants and 19 of 20 in control logic, with survivors 6, 16, 21 and 101. At
+the same time ``.ci/run`` was run on commit 05011f7 in a second clone with an
+empty ``HOME`` and passed in 565 s.
+
+6. Not run
 ==========
 
 The latency bench checks order and bounds, not the exact cycles of

@@ -32,6 +32,6 @@ r08   71f917d      GDS,     72,274 synth,        +73.1     0        +10.4 FF  0 
       (RTL         PASS,    83,474 placed        sign-off           sign-off                   after routing
       fbf11e6)     release
 r09   db6fc11      GDS,     72,820 synth,        +63.0     0        +8.3 FF   0         0      13,642 cells     ``r09_latency.rst``
-      (RTL         PASS     85,245 placed        sign-off           sign-off                   after routing
-      7fdcbdc)
+      (RTL         PASS,    85,245 placed        sign-off           sign-off                   after routing
+      7fdcbdc)     release
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
