@@ -551,11 +551,16 @@ command issue and retire on one connection      both take effect; each sees the 
                                                 retire acts in cycle 6 of the count of section
                                                 8.2; a command acts in one cycle after the one
                                                 in which ``cmd_`` takes it and before its
-                                                ``txf_`` entry is offered, which is not fixed
+                                                ``txf_`` entry is offered, which is not fixed.
+                                                A command's update counts as made from the next
+                                                cycle on even while its write waits for the
+                                                record bank
 two writers on one task bank                    PDU write-backs, new tasks and table writes
                                                 queue in order in one write buffer; reads of
                                                 the fixed PDU stage never wait
-two writers on one record bank                  retire first, command issue one cycle later
+two writers on one record bank                  the retire write first, the command's write of
+                                                ``cmd_sn`` in the next cycle in which no retire
+                                                writes that bank
 ==============================================  ===============================================
 
 11. Sensor and overtemperature flag

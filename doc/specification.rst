@@ -334,6 +334,49 @@ forward-register or buffered copy of that index, and freeing a tag clears them
 too. Otherwise a reused tag would be checked against its previous task's offset
 and DataSN.
 
+3.7 Sequence record writes
+--------------------------
+
+Each record bank is two 1R1W macros, so a bank takes one write of each half
+a cycle. The retire port writes ``exp_cmd_sn``, ``window`` and ``stat_sn`` (and
+the marker fields for a table write), and the issue port writes ``cmd_sn``.
+Both ports write the low macro, whose ``exp_cmd_sn`` and ``cmd_sn`` halves share
+one write port, so the retire write wins and the issue write waits. The write
+sources are given in the following table.
+
+========================  ===========  ===================================================
+Source                    Port         Waits while
+========================  ===========  ===================================================
+retire of a PDU           retire       never
+table write, first half   retire       a PDU is in the retire stage
+command write of cmd_sn   issue        the retire port writes the same bank
+table write, second half  issue        the retire port writes the same bank, or a command
+                                       write waits
+========================  ===========  ===================================================
+
+A command write is held in ``command_write_pending``, ``command_write_conn`` and
+``command_write_cmd_sn`` from the cycle after its command is accepted until it
+is made. Every copy of a record in flight in the aligner and the parser
+compares its connection with the two writes that are made in a cycle, the
+retire update and the issue update. The three readers in the sequence unit
+that act on a record also take the held command write as if it were made:
+the header path as it loads the retire stage, the retire stage itself
+(``current``) and the command path (``command_current``). A retire in the cycle
+after a command's accept therefore compares the PDU's ExpCmdSN with the new
+``cmd_sn``, whether the write was made in that cycle or held back. This snoop
+source needs no register of its own, because the held write's registers are
+already there, and it is chosen from registers alone, so the one-cycle retire
+loop keeps its depth. The read port's own merge takes only the writes that are
+made, since a copy read in a cycle in which the command write is held takes
+that write later, when it is made.
+
+The second half of a table write is not taken by these readers while it
+waits, so a retire on that connection in such a cycle sees the table write's
+retire fields beside the old ``cmd_sn``. Software writes a connection's record
+before its first command (interface specification, section 6.1), and a table
+write that meets traffic on its connection takes effect in a free order
+(section 10.4 there).
+
 4. Memories
 ===========
 
@@ -532,6 +575,14 @@ change found that a header-only control response took 12 cycles
 (section 3.3), so the parser now releases payload a cycle earlier, and the
 payload path applies a decision in the cycle in which it arrives. Synthesis
 gives 72,839 standard cells (run r09), and the outline is unchanged.
+
+Release 1.2 corrects the snoop of the held command write (section 3.7). In
+release 1.1 the readers of the sequence unit took only the writes that were
+made, so a retire in the cycle after a command's accept, while the command's
+write was held back by another connection's retire on the same bank, refused an
+ExpCmdSN that acknowledged that command (run r10). The RTL of release 1.1
+stays as it was. The correction is a patch to it, and the release 1.1 layout
+takes it as a functional ECO.
 
 8.2 Sizing parameter
 --------------------
