@@ -11,7 +11,9 @@ shown were reported. A second reading of the plan added cases D9 to D12, and
 the protocol models added D13 to D15. The bench's reset pulses added D16, and
 the closure of the signed-off layout added C1 to C4. The shortened completion
 path of release 1.1 was reviewed in the same way from the requirements and the
-changed specification alone, which added L1 to L8. Each finding is listed in
+changed specification alone, which added L1 to L8. The snoop of a held-back
+``cmd_sn`` write of release 1.2 was reviewed from the requirements and the
+changed specifications alone, which added M1 to M8. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -169,6 +171,46 @@ The findings are given in the following table.
      - low
      - Text only (section 3.3)
      - runs r08 and r09
+   * - M1
+     - A table write to connection X takes the retire port, and a status PDU or a command on X acts before the write's ``cmd_sn`` part is made. It compares against the new ``exp_cmd_sn`` and window beside the old ``cmd_sn``, which neither order of the two gives. In release 1.1 as well
+     - high
+     - Text only, RTL unchanged. Software writes a record only while its connection is idle, and the row of interface section 10.4 that let a table write meet a retire in a free order is withdrawn (interface sections 6.1 and 10.4, specification section 3.7)
+     - ECO bench run ``same_conn``, which prints the record left by a PDU one to three cycles after the table write; no check, since the case is now outside the interface
+   * - M2
+     - A table write's ``cmd_sn`` part and a command's write meet at the issue port in one cycle, and nothing said which goes first
+     - medium
+     - Text only. The command write goes first, and the table write's part waits while a command write is held or made (specification section 3.7)
+     - ECO bench run ``same_conn`` (table write and command on one connection, zero to three cycles apart)
+   * - M3
+     - A second command acts while the first one's write is held, on the same or another bank
+     - medium
+     - Text only. The command path takes no further command until the held write is made (specification section 3.7)
+     - ECO bench runs ``held_table`` and ``held_retire`` (the next command issues with the next CmdSN)
+   * - M4
+     - A register-port table read of C captures while C's command write is held, and returns the old ``cmd_sn`` beside the retire fields of the same cycle
+     - medium
+     - The table read's capture takes the held write (RTL patch, specification section 3.7)
+     - ECO bench run ``held_read``
+   * - M5
+     - A logic reset while a command write is held. The write is lost or made depending on the edge, and the command's ``txf_`` entry may not have been offered
+     - medium
+     - Text only. The interface says that such a command is lost, and how software rebuilds ``cmd_sn`` (interface section 3)
+     - ECO bench run ``held_reset`` (reset at each of the three edges around a held write, record written again, traffic after it)
+   * - M6
+     - The one-cycle loop claim rested on an undefined "the retire port writes the bank"; if a stale PDU's empty write counted, the issue grant would hang off the loop's compares
+     - low
+     - Text only. The port is busy when ``retire_write.valid`` is 1, a register loaded a cycle ahead (specification section 3.7)
+     - sign-off timing of the ECO layout; run r10
+   * - M7
+     - No bound on how long a held write waits, and no word on the held write's priority over the copy being read
+     - low
+     - Text only. At most three cycles, and the held write wins for ``cmd_sn`` (specification section 3.7)
+     - assertion of the ECO bench's probe on every run (at most three cycles for a command write, four for a table write's ``cmd_sn`` part)
+   * - M8
+     - "Accepted", "acts", "half" and "made" were used loosely between the two documents
+     - low
+     - Text only: decision cycle, retire part and ``cmd_sn`` part, and interface section 6.3 follows section 10.4
+     - none needed
 
 3. Notes kept without a change
 ==============================
@@ -190,7 +232,18 @@ them. The review put the new paths at 250 to 350 ps of slack at SS, and the
 layout of run r09 gave 281 ps from the retire result through the decision to
 the staging write pointer and 290 ps to the ``dma_`` beat register.
 
-One corner is left open by the interface specification. A status PDU that is
-dropped for a stale StatSN and also has a bad data digest is counted in
-``DATA_ERRORS`` by the RTL but not by the bench's reference model, and no run
-builds the case.
+A status PDU that is dropped for a stale StatSN and also has a bad data digest
+was counted in ``DATA_ERRORS`` by the RTL but not by the bench's reference
+model. The interface specification now counts it (section 5.3), because the
+host reads that counter as the count of corrupted data on the link, so the
+reference model was changed and the RTL was not. The ECO bench run
+``stale_digest`` builds the case for a Data-In with status, a SCSI Response
+with sense data and a text response.
+
+The release 1.2 review also worked the header path's copy, which takes the
+held write redundantly with the retire stage, and back-to-back retires on one
+bank, without a fault. The order of the held write in which a retire of
+another connection holds it back cannot meet a retire on the command's own
+connection in the next cycle, because two header events are always at least
+two cycles apart. The ECO bench run ``held_retire`` builds the nearest case,
+in which the hold falls in the header cycle.

@@ -100,6 +100,11 @@ The reset behaviour seen at the ports is as follows.
   register at its reset value, and ``CONTROL.enable`` at 0. The task table and
   the sequence records are memories and keep their contents; software must
   write every record it uses after a reset.
+- A command taken on ``cmd_`` whose ``txf_`` entry has not been offered when the
+  logic enters reset is dropped without a completion, and its write of
+  ``cmd_sn`` may or may not have been made. Software treats every command open
+  at a reset as lost, and takes the ``cmd_sn`` it writes back from the ``txf_``
+  entries it has received.
 - ``rx_tready`` and ``cmd_ready`` stay 0 while ``CONTROL.enable`` is 0.
 
 4. Receive stream
@@ -264,6 +269,13 @@ completion. When the PDU has its own RESPONSE completion (a Data-In with S, or
 a SCSI Response with sense data), that completion carries the
 ``data_digest_error`` flag in place of a separate ERROR entry.
 
+``DATA_ERRORS`` counts every PDU with a good header digest whose data digest
+fails, whatever else becomes of the PDU, because the host reads it as the
+count of corrupted data on the link. A status PDU dropped for a stale StatSN
+(section 6.2) is therefore counted in both ``STATSN_ERRORS`` and
+``DATA_ERRORS``. Its data is not sent on ``dma_``, and its one completion is
+the ERROR entry STATSN_STALE, with neither a DATA_DIGEST entry nor the flag.
+
 6. Command numbering and retire
 ===============================
 
@@ -271,7 +283,12 @@ a SCSI Response with sense data), that completion carries the
 -------------------
 
 Each of the 512 connections has the 128-bit record of the following table.
-Software writes a connection's record before its first command.
+Software writes a connection's record before its first command, and writes it
+again only while the connection is idle, with no command of it between
+``cmd_`` and its ``txf_`` entry or refusal and no PDU of it between ``rx_`` and
+its completion. A table write is made in two steps, the ``cmd_sn`` field last,
+so a retire or command that meets it on its connection can act on a mix of
+the old and the new record.
 
 =========  ==============  ========================================================
 Bits       Field           Meaning
@@ -322,8 +339,8 @@ Issue writes the task record, assigns the ITT, advances ``cmd_sn`` by 1 for a
 non-immediate command, and queues a ``txf_`` entry. A command that cannot be
 issued is refused with a REFUSED completion and no ``txf_`` entry. A command and
 a retire on one connection may meet in any order, and each sees the other's
-update as soon as it has been made, so a window opened by a retire is used by
-the next command on that connection.
+update from the next cycle on (section 10.4), so a window opened by a retire
+is used by the next command on that connection.
 
 7. Host command and transmit framer
 ===================================
@@ -483,7 +500,7 @@ Address    Name                 Access  Content
 0x014      SENSOR_STATUS        RO      [9:0] last code, [16] a code was taken, [17] pm_overtemp
 0x020      PDUS                 RC      PDUs received (header digest good or bad)
 0x024      HEADER_ERRORS        RC      header digest errors
-0x028      DATA_ERRORS          RC      data digest errors
+0x028      DATA_ERRORS          RC      data digest errors (section 5.3)
 0x02C      TASK_ERRORS          RC      task check errors (UNKNOWN_TASK to OVERRUN)
 0x030      STATSN_ERRORS        RC      stale StatSN
 0x034      RESYNC_BURSTS        RC      resync bursts
@@ -541,8 +558,8 @@ Requests                                        Outcome
 table write and a PDU on the same task entry    in the order of arrival at the task table: a PDU
                                                 whose header reached the table before the write
                                                 completes is checked against the old record
-table write and a retire on one connection      the later one wins for the fields both write;
-                                                the order between them is free
+table write and a retire on one connection      not allowed: software writes a record only while
+                                                its connection is idle (section 6.1)
 table read and traffic on the entry             the read returns the record as it was at some
                                                 cycle between the command and busy falling
 command issue and retire on one connection      both take effect; each sees the other's update

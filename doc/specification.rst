@@ -337,45 +337,58 @@ and DataSN.
 3.7 Sequence record writes
 --------------------------
 
-Each record bank is two 1R1W macros, so a bank takes one write of each half
+Each record bank is two 1R1W macros, so a bank takes one write of each macro
 a cycle. The retire port writes ``exp_cmd_sn``, ``window`` and ``stat_sn`` (and
 the marker fields for a table write), and the issue port writes ``cmd_sn``.
-Both ports write the low macro, whose ``exp_cmd_sn`` and ``cmd_sn`` halves share
-one write port, so the retire write wins and the issue write waits. The write
-sources are given in the following table.
+Both ports write the low macro, whose ``exp_cmd_sn`` and ``cmd_sn`` fields share
+one write port, so the retire write wins and the issue write waits. The retire
+port is busy on a bank in a cycle in which ``retire_write.valid`` is 1 for a
+connection of that bank. That register is loaded a cycle ahead, so a stale
+status PDU, which writes nothing, leaves the port free, and every wait below
+is decided from registers. The write sources are given in the following
+table.
 
-========================  ===========  ===================================================
-Source                    Port         Waits while
-========================  ===========  ===================================================
-retire of a PDU           retire       never
-table write, first half   retire       a PDU is in the retire stage
-command write of cmd_sn   issue        the retire port writes the same bank
-table write, second half  issue        the retire port writes the same bank, or a command
-                                       write waits
-========================  ===========  ===================================================
+=========================  ===========  ===================================================
+Source                     Port         Waits while
+=========================  ===========  ===================================================
+retire of a PDU            retire       never
+table write, retire part   retire       a PDU is in the retire stage
+command write of cmd_sn    issue        the retire port is busy on the same bank
+table write, cmd_sn part   issue        the retire port is busy on the same bank, or a
+                                        command write is held or made
+=========================  ===========  ===================================================
 
-A command write is held in ``command_write_pending``, ``command_write_conn`` and
-``command_write_cmd_sn`` from the cycle after its command is accepted until it
-is made. Every copy of a record in flight in the aligner and the parser
-compares its connection with the two writes that are made in a cycle, the
-retire update and the issue update. The three readers in the sequence unit
-that act on a record also take the held command write as if it were made:
-the header path as it loads the retire stage, the retire stage itself
-(``current``) and the command path (``command_current``). A retire in the cycle
-after a command's accept therefore compares the PDU's ExpCmdSN with the new
-``cmd_sn``, whether the write was made in that cycle or held back. This snoop
-source needs no register of its own, because the held write's registers are
-already there, and it is chosen from registers alone, so the one-cycle retire
-loop keeps its depth. The read port's own merge takes only the writes that are
+The command path acts on a command in its decision cycle, in which the
+command is issued or refused. An issued non-immediate command's write of
+``cmd_sn`` is held in ``command_write_pending``, ``command_write_conn`` and
+``command_write_cmd_sn`` from the next cycle until it is made, and the command
+path takes no further command until then. PDUs retire at least two cycles
+apart, and a table write's retire part takes the port only in a cycle without
+a PDU, with one table write outstanding at a time, so the retire port is busy
+on one bank for at most three cycles in a row and a command write waits at
+most three cycles.
+
+Every copy of a record in flight in the aligner and the parser compares its
+connection with the two writes that are made in a cycle, the retire update
+and the issue update. The readers in the sequence unit that act on a record
+also take the held command write as if it were made: the header path as it
+loads the retire stage, the retire stage itself (``current``), the command
+path (``command_current``) and the capture of a register-port table read. A
+retire in the cycle after a command's decision therefore compares the PDU's
+ExpCmdSN with the new ``cmd_sn``, whether the write was made in that cycle or
+held back, and a table read returns it. The held write wins over the copy
+being read for ``cmd_sn``, since it is the later write. This snoop source
+needs no register of its own, because the held write's registers are already
+there, and it is chosen from registers alone, so the one-cycle retire loop
+keeps its depth. The read port's own merge takes only the writes that are
 made, since a copy read in a cycle in which the command write is held takes
 that write later, when it is made.
 
-The second half of a table write is not taken by these readers while it
-waits, so a retire on that connection in such a cycle sees the table write's
-retire fields beside the old ``cmd_sn``. Software writes a connection's record
-before its first command (interface specification, section 6.1), and a table
-write that meets traffic on its connection takes effect in a free order
-(section 10.4 there).
+The ``cmd_sn`` part of a table write is not taken by these readers while it
+waits, so a retire or a command on that connection in such a cycle acts on
+the table write's retire fields beside the old ``cmd_sn``. Software therefore
+writes a connection's record only while the connection is idle (interface
+specification, sections 6.1 and 10.4).
 
 4. Memories
 ===========
