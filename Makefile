@@ -19,19 +19,35 @@ SENSOR_VIEWS      := views/vt_sensor/vt_sensor.lef views/vt_sensor/vt_sensor_ss.
 
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
 
+# Release 1.2 is a functional ECO on the release 1.1 layout, which make
+# rebuilds first. RELEASE=1.1 makes the views, checks and sign-off of the
+# release 1.1 layout instead.
+RELEASE           ?= 1.2
+ECO_BUILD         := build/$(DESIGN)_eco
+ECO_SRC           := $(ECO_BUILD)/src
+ECO_STAMPS        := $(ECO_BUILD)/stamps
+ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
+ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_COMPARE       := $(ECO_BUILD)/compare
+ECO_LAYOUT        := $(ECO_BUILD)/layout
+ECO_PATCHES       := eco/rtl.patch eco/tb.patch
+ECO_CONFIG        := signoff/$(DESIGN)_eco.toml
+
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
 CI_STAGE          ?= 6_place_repair
 EQUIV_STAGE       ?= $(CI_STAGE)
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
-        pictures pin_map clean FORCE
+        pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
+        eco-bench
 
-all: finish
+all: eco-finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -104,32 +120,120 @@ eco:            $(LAYOUT_DIR)/10_eco.odb
 finish:         $(LAYOUT_DIR)/11_finish.odb
 
 # ----------------------------------------------------------------------------
+# Release 1.2: functional ECO
+# ----------------------------------------------------------------------------
+
+# The RTL and the testbench of release 1.1 stay as they are. The patches of
+# eco/ are applied to a copy, which is synthesized with the same script.
+$(ECO_STAMPS)/rtl: $(RTL) eco/rtl.patch FORCE
+	$(call stamp)
+
+$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(wildcard tb/*)) $(ECO_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_STAMPS)/synth: $(ECO_STAMPS)/rtl $(SDC) $(SENSOR_VIEWS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,depth=$(COMPLETION_DEPTH) libs=$(SS_LIBS) leak=$(LEAK_PRICE))
+
+$(ECO_NETLIST): RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): NETLIST := $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(synthesize)
+
+# Registers whose next state changed, found by equivalence runs between the
+# two netlists, and their new cones as a patch of the released layout
+$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(STAMPS)/11_finish scripts/eco_cones.py tools/eco_compare.sh \
+                       tools/eco.mk FORCE
+	$(call stamp)
+
+$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(LAYOUT_DIR)/11_finish.odb
+	$(call eco_compare,$(NETLIST),$(ECO_NETLIST),$(LAYOUT_DIR)/final.v,$(ECO_COMPARE))
+
+eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
+
+define eco_stage
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) FORCE
+	$$(call stamp)
+
+$(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
+	$$(call run_eco_stage,$(1),$(LAYOUT_DIR),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT))
+endef
+
+$(eval $(call eco_stage,1_patch,compare))
+$(eval $(call eco_stage,2_repair,1_patch))
+$(eval $(call eco_stage,3_route,2_repair))
+$(eval $(call eco_stage,4_finish,3_route))
+
+$(ECO_STAMPS)/4_finish: flow/merge_gds.py
+
+eco-source:  $(ECO_SRC)/patched
+eco-synth:   $(ECO_NETLIST)
+eco-compare: $(ECO_COMPARE)/patch.json
+eco-patch:   $(ECO_LAYOUT)/1_patch.odb
+eco-repair:  $(ECO_LAYOUT)/2_repair.odb
+eco-route:   $(ECO_LAYOUT)/3_route.odb
+eco-finish:  $(ECO_LAYOUT)/4_finish.odb
+
+# ----------------------------------------------------------------------------
+# Layout of the release
+# ----------------------------------------------------------------------------
+
+ifeq ($(RELEASE),1.1)
+FINAL_BUILD       := $(BUILD)
+FINAL_STAMP       := $(STAMPS)/11_finish
+FINAL_DB          := $(LAYOUT_DIR)/11_finish.odb
+FINAL_LAYOUT      := $(LAYOUT_DIR)
+FINAL_CONFIG      := $(SIGNOFF_CONFIG)
+FINAL_RTL_DIR     := rtl
+FINAL_XCHECK_NETLIST := $(NETLIST)
+else
+FINAL_BUILD       := $(ECO_BUILD)
+FINAL_STAMP       := $(ECO_STAMPS)/4_finish
+FINAL_DB          := $(ECO_LAYOUT)/4_finish.odb
+FINAL_LAYOUT      := $(ECO_LAYOUT)
+FINAL_CONFIG      := $(ECO_CONFIG)
+FINAL_RTL_DIR     := $(ECO_SRC)/rtl
+FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
+endif
+FINAL_CHECKS      := $(FINAL_BUILD)/checks
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # One session a corner, so that each timing model holds that corner alone,
 # then one for the constraints of each mode
-VIEWS_DIR         := $(BUILD)/views
+VIEWS_DIR         := $(FINAL_BUILD)/views
 COMMITTED_VIEWS   := views/$(DESIGN)
 HANDOFF_VIEWS     := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
 
-$(STAMPS)/views: $(STAMPS)/11_finish flow/views.tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) views/vt_sensor/vt_sensor_tt.lib FORCE
+$(FINAL_BUILD)/stamps/views: $(FINAL_STAMP) flow/views.tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) views/vt_sensor/vt_sensor_tt.lib FORCE
 	$(call stamp)
 
-$(VIEWS_DIR)/views.done: $(STAMPS)/views | $(LAYOUT_DIR)/11_finish.odb
+$(VIEWS_DIR)/views.done: $(FINAL_BUILD)/stamps/views | $(FINAL_DB)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
 	for corner in ss tt ff; do \
-	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
+	    IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=$$corner IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	    IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=tt IXE_SDC_MODE=$$mode IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
+	    IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=tt IXE_SDC_MODE=$$mode IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FINAL_LAYOUT)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	touch $@
 
 views: $(VIEWS_DIR)/views.done
@@ -149,8 +253,8 @@ views-update: $(VIEWS_DIR)/views.done
 # is timed under the same port constraints, and the comparison fails on a
 # lost arc or a difference over 5 ps that flow/chip/differences.txt does not
 # explain. Any warning that the log check does not accept fails as well.
-CHECK_DIR := $(BUILD)/views_check
-CHIP_ENV   = IXE_BUILD=$(LAYOUT_DIR) IXE_VIEWS=$(VIEWS_DIR) IXE_CHECK=$(CHECK_DIR) IXE_THREADS=$(THREADS)
+CHECK_DIR := $(FINAL_BUILD)/views_check
+CHIP_ENV   = IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CHECK=$(CHECK_DIR) IXE_THREADS=$(THREADS)
 
 views-check: $(VIEWS_DIR)/views.done
 	rm -rf $(CHECK_DIR)
@@ -170,16 +274,16 @@ views-check: $(VIEWS_DIR)/views.done
 	tclsh scripts/views_compare.tcl $(CHECK_DIR)
 
 # Pictures of the placed and the finished layout, and the congestion map
-pictures: $(LAYOUT_DIR)/11_finish.odb
-	for stage in 6_place_repair 11_finish; do \
-	    IXE_BUILD=$(LAYOUT_DIR) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
-	    $(PIN) openroad -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$$stage.log 2>&1 \
-	        || { tail -20 $(LAYOUT_DIR)/logs/picture_$$stage.log; exit 1; }; \
+pictures: $(FINAL_DB)
+	for stage in $(if $(filter 1.1,$(RELEASE)),6_place_repair 11_finish,1_patch 4_finish); do \
+	    IXE_BUILD=$(FINAL_LAYOUT) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
+	    $(PIN) openroad -exit flow/layout_picture.tcl > $(FINAL_LAYOUT)/logs/picture_$$stage.log 2>&1 \
+	        || { tail -20 $(FINAL_LAYOUT)/logs/picture_$$stage.log; exit 1; }; \
 	done
 
 # Pin map of the integration notes, written from the final DEF
-pin_map: $(LAYOUT_DIR)/11_finish.odb
-	python3 scripts/pin_map.py $(LAYOUT_DIR)/final.def doc/pin_map.rst
+pin_map: $(FINAL_DB)
+	python3 scripts/pin_map.py $(FINAL_LAYOUT)/final.def doc/pin_map.rst
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -202,21 +306,30 @@ early: $(LAYOUT_DIR)/$(CI_STAGE).odb
 check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
 	IXE_BUILD=$(LAYOUT_DIR) IXE_DEF=$(LAYOUT_DIR)/$(CI_STAGE).def openroad -exit scripts/check_floorplan.tcl
 
-xcheck: $(NETLIST)
-	tclsh scripts/xcheck.tcl rtl $(NETLIST)
+# Four-state check of the release's RTL and of a netlist: the synthesized one
+# of release 1.1, the ECO layout's of release 1.2
+xcheck: $(FINAL_DB)
+	IXE_RTL_DIR=$(FINAL_RTL_DIR) IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/xcheck.tcl rtl $(FINAL_XCHECK_NETLIST)
 
-scan_shift: finish
-	tclsh scripts/scan_shift.tcl
+# The ECO adds and removes no register, so the chains of release 1.1 stand
+scan_shift: $(FINAL_DB)
+	IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/scan_shift.tcl $(FINAL_LAYOUT)/final.v $(LAYOUT_DIR)/scan_chains.txt
 
-check_targets: finish
+check_targets: $(FINAL_DB)
+	IXE_BUILD=$(FINAL_LAYOUT) IXE_DEF=$(FINAL_LAYOUT)/final.def IXE_CHECKS=$(FINAL_CHECKS) \
+	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-ci: bench early check_floorplan equiv
+# The bench of the patched copy, with the runs of the test patch
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+ci: bench early check_floorplan equiv eco-bench
 
 # Every check runs even after a failure, and the target fails at the end
-signoff: finish views
+signoff: $(FINAL_DB) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(FINAL_CONFIG) || status=1; \
 	$(MAKE) -k xcheck scan_shift check_targets views-check || status=1; \
 	exit $$status
 

@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Usage: openroad -exit scripts/check_targets.tcl, from the repository root.
-# IXE_DEF and IXE_IR_DIR may point at another layout and IR report. The
-# clock figures and their groups are written to clock_tree.txt beside the
-# record.
+# IXE_DEF, IXE_IR_DIR and IXE_CHECKS may point at another layout, IR report
+# and results folder. The clock figures and their groups are written to
+# clock_tree.txt beside the record.
 
 proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -14,7 +14,7 @@ proc setting {name default} {
 
 set def_file [setting IXE_DEF build/guadiana_ixe/layout/final.def]
 set ir_dir   [setting IXE_IR_DIR build/signoff/guadiana_ixe/ir]
-set record   build/guadiana_ixe/checks/targets.txt
+set record   [setting IXE_CHECKS build/guadiana_ixe/checks]/targets.txt
 set figures  {}
 set failed   0
 

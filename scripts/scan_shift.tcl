@@ -7,11 +7,12 @@
 # Run from the repository root. SHIFT_SIM is the command that builds the
 # testbench from a file list into obj/scan_shift_tb in the current folder,
 # and SHIFT_SIM_RUN holds the options of that program (the make include of
-# the tools sets both).
+# the tools sets both). IXE_CHECKS may name another folder for the results.
 
 set netlist    [lindex [concat $argv build/guadiana_ixe/layout/final.v] 0]
 set chain_list [lindex [concat [lrange $argv 1 end] build/guadiana_ixe/layout/scan_chains.txt] 0]
-set work       [file normalize build/guadiana_ixe/checks/scan_shift]
+set checks     [expr {[info exists ::env(IXE_CHECKS)] ? $::env(IXE_CHECKS) : "build/guadiana_ixe/checks"}]
+set work       [file normalize $checks/scan_shift]
 set chains     16
 set failed     0
 

@@ -7,10 +7,13 @@
 # Run from the repository root. DESIGN is rtl or a netlist, by default both
 # rtl and the synthesized netlist. COMMAND is the four-state simulator with
 # its options, given a file list whose top is xcheck_tb (the make include of
-# the tools sets it).
+# the tools sets it). IXE_RTL_DIR and IXE_CHECKS may name another RTL folder
+# (a patched copy) and another folder for the results.
 
+set checks   [expr {[info exists ::env(IXE_CHECKS)] ? $::env(IXE_CHECKS) : "build/guadiana_ixe/checks"}]
+set rtl_dir  [expr {[info exists ::env(IXE_RTL_DIR)] ? $::env(IXE_RTL_DIR) : "rtl"}]
 set designs  [expr {[llength $argv] ? $argv : {rtl build/guadiana_ixe/synth/guadiana_ixe.v}}]
-set work     [file normalize build/guadiana_ixe/checks/xcheck]
+set work     [file normalize $checks/xcheck]
 set outputs  {rx_tready dma_tvalid dma_tlast dma_desc_valid cmd_ready txf_valid cpl_valid reg_ack pm_overtemp}
 set failed   0
 
@@ -36,8 +39,8 @@ foreach design $designs {
     # Packages are compiled ahead of the modules that import them
     if {$design eq "rtl"} {
         set name rtl
-        set packages [lsort [glob -nocomplain rtl/*_pkg.sv]]
-        set modules  [lsort [glob -nocomplain rtl/*.sv]]
+        set packages [lsort [glob -nocomplain $rtl_dir/*_pkg.sv]]
+        set modules  [lsort [glob -nocomplain $rtl_dir/*.sv]]
         set sources  [concat $packages [lmap file $modules { expr {$file in $packages ? [continue] : $file} }]]
         lappend sources {*}[lsort [glob -nocomplain views/cells/*.v]]
     } else {
