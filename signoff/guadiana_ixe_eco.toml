@@ -3,9 +3,33 @@
 # Sign-off configuration of the release 1.2 ECO layout
 # ----------------------------------------------------------------------------
 
-include = "signoff/guadiana_ixe.limits.toml"
+include = ["signoff/guadiana_ixe.limits.toml", "signoff/guadiana_ixe_eco_frozen.toml"]
 design  = "eco/design.json"
 patience = 4
+
+# ----------------------------------------------------------------------------
+# ECO figures
+# ----------------------------------------------------------------------------
+
+# The patch's cone as synthesized holds 2,747 cells (patch.txt of the endpoint
+# comparison), so cells added and removed may be twice that. No released cell
+# may move. The bound on rerouted nets is the figure of run r10 (4,060) with a
+# fifth more.
+[[goal]]
+figure = "cells_added"
+max    = 5494
+
+[[goal]]
+figure = "cells_removed"
+max    = 5494
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4900
 
 # The patched RTL's netlist, so that equivalence proves the ECO layout equal
 # to it
@@ -181,10 +205,11 @@ plusargs = [
 ]
 timescale = "1ns/1ps"
 
-# Held cmd_sn writes against a retire on their own connection, and stale
-# status PDUs with a bad data digest. The probe is bound into the sequence
-# unit. A flat netlist has no such unit, so there the held runs take the order
-# of each trial from its outcome and confirm no hold-back.
+# Held cmd_sn writes against retires, table reads, table writes and resets on
+# their own connection, and stale status PDUs with a bad data digest. The
+# probe is bound into the sequence unit and bounds the wait of a held write. A
+# flat netlist has no such unit, so there the held runs take the order of each
+# trial from its outcome.
 [[extra_bench]]
 top      = "ixe_eco_tb"
 files    = [
@@ -199,5 +224,8 @@ plusargs = [
     "+test=held_table",
     "+test=held_retire",
     "+test=stale_digest",
+    "+test=held_read",
+    "+test=held_reset",
+    "+test=same_conn",
 ]
 timescale = "1ns/1ps"
