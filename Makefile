@@ -45,7 +45,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench
+        eco-bench eco-frozen
 
 all: eco-finish
 
@@ -175,6 +175,12 @@ $(eval $(call eco_stage,3_route,2_repair))
 $(eval $(call eco_stage,4_finish,3_route))
 
 $(ECO_STAMPS)/4_finish: flow/merge_gds.py
+
+# The sign-off's frozen-layout table lists the cells that the ECO removed. It
+# is committed, and written again here after the ECO changes.
+eco-frozen: $(ECO_LAYOUT)/4_finish.odb
+	python3 scripts/eco_frozen.py --start $(LAYOUT_DIR)/final.def --final $(ECO_LAYOUT)/final.def \
+	    --start-name $(LAYOUT_DIR)/final.def --out signoff/$(DESIGN)_eco_frozen.toml
 
 eco-source:  $(ECO_SRC)/patched
 eco-synth:   $(ECO_NETLIST)
@@ -320,9 +326,10 @@ check_targets: $(FINAL_DB)
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# The bench of the patched copy, with the runs of the test patch
+# The bench of the patched copy, and its coverage run, which also runs the
+# further bench tops and with them the runs of the test patch
 eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --only lock,design,bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
 
 ci: bench early check_floorplan equiv eco-bench
 

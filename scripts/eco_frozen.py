@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# eco_frozen.py
+# Frozen-layout table of an ECO from its start and final DEF
+# ----------------------------------------------------------------------------
+"""Writes the sign-off's [frozen] table for an ECO layout.
+
+The cells of the start layout that the ECO removed are listed by name as
+exceptions, with the filler cells, which the ECO takes out and places again.
+A start cell that the final layout holds at another place or orientation
+stops the script, since an ECO may move none.
+"""
+
+import argparse
+import re
+import sys
+
+
+def components(path):
+    """Instance name to (master, placement) from the COMPONENTS section."""
+    cells = {}
+    with open(path) as handle:
+        text = handle.read()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    for entry in text[start:end].split(";")[1:]:
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        placement = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
+        cells[name] = (words[2], placement.groups()[1:] if placement else None)
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="DEF of the released layout")
+    parser.add_argument("--final", required=True, help="DEF of the ECO layout")
+    parser.add_argument("--start-name", required=True, help="the start layout's path as the configuration names it")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    start = components(arguments.start)
+    final = components(arguments.final)
+    filler = re.compile(r"^FILLER_")
+
+    removed = sorted(name for name in start if name not in final and not filler.match(name))
+    added = [name for name in final if name not in start and not filler.match(name)]
+    moved = sorted(name for name, (master, place) in start.items()
+                   if name in final and not filler.match(name) and final[name][1] != place)
+    if moved:
+        sys.exit(f"eco_frozen: {len(moved)} start cells moved, such as {', '.join(moved[:5])}")
+
+    with open(arguments.out, "w") as out:
+        out.write("# " + "-" * 76 + "\n")
+        out.write("# guadiana_ixe_eco_frozen.toml\n")
+        out.write("# Frozen layout of the release 1.2 ECO\n")
+        out.write("# " + "-" * 76 + "\n\n")
+        out.write("# Written by scripts/eco_frozen.py from the start and final DEF\n")
+        out.write(f"# ({len(removed)} cells removed, {len(added)} added). Do not edit.\n\n")
+        out.write("[frozen]\n")
+        out.write(f'start  = "{arguments.start_name}"\n')
+        out.write('keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]\n')
+        out.write("except = [\n")
+        out.write('    "FILLER_*",\n')
+        for name in removed:
+            out.write(f'    "{name}",\n')
+        out.write("]\n")
+        out.write('reason = "the gates of the changed cones that the ECO swept, and the filler cells, '
+                  'which it takes out and places again around the new cells"\n')
+    print(f"eco_frozen: {len(removed)} removed, {len(added)} added, 0 moved")
+
+
+if __name__ == "__main__":
+    main()
