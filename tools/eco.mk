@@ -10,16 +10,16 @@ ECO_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
               views/vt_sensor/vt_sensor.lef
 
-# Changed endpoints and the netlist patch: $(1) released netlist, $(2)
-# patched netlist, $(3) netlist of the released layout, $(4) output folder.
-# Each round is a register-by-register equivalence run.
+# Changed endpoints and the netlist patch: $(1) netlist of the released
+# layout, $(2) patched netlist, $(3) output folder. Each round is a
+# register-by-register equivalence run.
 define eco_compare
 	ECO_LIBERTY='$(abspath $(SS_LIBS))' ECO_LEF='$(abspath $(ECO_LEFS))' \
 	EQUIV='$(EQUIV)' ECO_THREADS=$(THREADS) ECO_WALL=$(EQUIV_WALL) \
-	tools/eco_compare.sh $(1) $(2) $(3) $(4) > $(4).log 2>&1 \
-	    || { tail -20 $(4).log; exit 1; }
-	grep '^eco compare:' $(4).log
-	head -5 $(4)/patch.txt
+	tools/eco_compare.sh $(1) $(2) $(3) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+	grep '^eco compare:' $(3).log
+	head -5 $(3)/patch.txt
 endef
 
 # ECO layout stage $(1), on the released layout folder $(2), the patch $(3),

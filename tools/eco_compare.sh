@@ -4,22 +4,26 @@
 # Changed endpoints of the patched netlist, by equivalence
 # ----------------------------------------------------------------------------
 #
-# Usage: eco_compare.sh RELEASED PATCHED LAYOUT_NETLIST OUT_DIR
-# ECO_LIBERTY and ECO_LEF hold the libraries, EQUIV the equivalence command,
-# ECO_THREADS and ECO_WALL its threads and time limit.
+# Usage: eco_compare.sh LAYOUT_NETLIST PATCHED OUT_DIR
+# LAYOUT_NETLIST is the netlist of the released layout, PATCHED that of the
+# patched RTL. ECO_LIBERTY and ECO_LEF hold the libraries, EQUIV the
+# equivalence command, ECO_THREADS and ECO_WALL its threads and time limit.
 #
 # eqcheck lists at most the differences that one sweep finds, and stops. The
-# released netlist is therefore patched with the cones of the endpoints found
-# so far and compared again, until the patched released netlist is proved
-# equal to the patched RTL's netlist, register by register.
+# layout's netlist is therefore patched with the cones of the endpoints found
+# so far and compared again, until the patched layout netlist is proved equal
+# to the patched RTL's netlist, register by register. The layout's netlist is
+# used, not the released synthesis, because layout repair restructures gates
+# that keep their names. Scan outputs are compared nowhere, and scan_en is
+# held at 0.
 set -euo pipefail
 
 released=$(realpath "$1")
 patched=$(realpath "$2")
-layout_netlist=$(realpath "$3")
-out=$4
+out=$3
 limit=${ECO_ROUNDS:-30}
 scripts=$(pwd)/scripts
+tools=$(pwd)/tools
 
 rm -rf "$out"
 mkdir -p "$out/in"
@@ -29,7 +33,9 @@ cd "$out"
 # Registers keep their names, but synthesis appends a suffix for the kind of
 # register it built, which can differ between the two runs
 strip_suffix() {
-    sed -E 's/^(\s+\S+\s+\\\S+)\$_[A-Z0-9_]+_ /\1 /' "$1" > "$2"
+    tclsh "$tools/drop_ports.tcl" "$1" "$2.ports" scan_out
+    sed -E 's/^(\s+\S+\s+\\\S+)\$_[A-Z0-9_]+_ /\1 /' "$2.ports" > "$2"
+    rm "$2.ports"
 }
 strip_suffix "$patched" in/patched.v
 
@@ -63,7 +69,7 @@ cone_arguments=()
 for lef in $ECO_LEF; do cone_arguments+=(--lef "$lef"); done
 for liberty in $ECO_LIBERTY; do cone_arguments+=(--liberty "$liberty"); done
 
-# Round 0 compares the released netlist itself
+# Round 0 compares the layout's netlist itself
 strip_suffix "$released" in/candidate.v
 : > changed.txt
 for round in $(seq 0 "$limit"); do
@@ -91,7 +97,7 @@ for round in $(seq 0 "$limit"); do
         exit 1
     fi
     python3 "$scripts/eco_cones.py" --released "$released" --patched "$patched" \
-        --changed changed.txt --layout-netlist "$layout_netlist" "${cone_arguments[@]}" \
+        --changed changed.txt "${cone_arguments[@]}" \
         --out patch.json --hybrid in/hybrid.v --report patch.txt
     strip_suffix in/hybrid.v in/candidate.v
 done
