@@ -157,7 +157,7 @@ $(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(STAMPS)/11_finish scripts/eco_cones
 	$(call stamp)
 
 $(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(LAYOUT_DIR)/11_finish.odb
-	$(call eco_compare,$(NETLIST),$(ECO_NETLIST),$(LAYOUT_DIR)/final.v,$(ECO_COMPARE))
+	$(call eco_compare,$(LAYOUT_DIR)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
 
 eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
 

@@ -4,14 +4,14 @@
 # ----------------------------------------------------------------------------
 """Netlist patch that turns the released netlist into the patched one.
 
-The changed endpoints (register, clock gate and macro inputs) come from the
+The released netlist is the one written from the released layout. The
+changed endpoints (register, clock gate and macro inputs) come from the
 equivalence rounds. For each, the patch holds the gates of its cone in the
-patched netlist that have no equal in the released netlist, down to ports,
-registers and macros. Equal means the same canonical and-inverter graph of
-the cells' Liberty functions, so a net of the released netlist that computes
-exactly the same function is taken from the layout by its driver's instance
-name. The released netlist with the patch and its dead gates swept is written
-for the next equivalence round.
+patched netlist that have no equal in the layout, down to ports, registers
+and macros. Equal means the same canonical and-inverter graph of the cells'
+Liberty functions, so a layout net that computes exactly the same function is
+taken by its driver's instance name. The layout's netlist with the patch and
+its dead gates swept is written for the next equivalence round.
 """
 
 import argparse
@@ -468,10 +468,9 @@ def endpoint_key(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--released", required=True, help="netlist of the released RTL")
+    parser.add_argument("--released", required=True, help="netlist written from the released layout")
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--changed", required=True, help="changed endpoints, one a line")
-    parser.add_argument("--layout-netlist", required=True, help="netlist written from the layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True, help="patch description (JSON)")
@@ -484,20 +483,16 @@ def main():
     graph = Graph()
     released = Cones(Netlist(arguments.released), directions, functions, graph)
     patched = Cones(Netlist(arguments.patched), directions, functions, graph)
-    layout_cells = set()
-    with open(arguments.layout_netlist) as layout:
-        for line in layout:
-            match = re.match(r"^\s*[A-Za-z]\w*\s+\\?(\S+)\s*\(", line)
-            if match and match.group(1) not in ("module",):
-                layout_cells.add(match.group(1))
+    layout_cells = set(released.netlist.instances)
     layout_name = {register_key(name): name for name in released.netlist.instances}
 
+    # The released netlist is the layout's, so it also has the scan pins of
+    # its registers, which the patched netlist lacks
     old_points = released.endpoints()
     new_points = patched.endpoints()
-    if set(old_points) != set(new_points):
-        only_old = sorted(set(old_points) - set(new_points))
-        only_new = sorted(set(new_points) - set(old_points))
-        raise SystemExit(f"eco_cones: endpoints differ: released only {only_old[:10]}, patched only {only_new[:10]}")
+    missing = sorted(set(new_points) - set(old_points))
+    if missing:
+        raise SystemExit(f"eco_cones: endpoints of the patched netlist missing in the layout: {missing[:10]}")
 
     # A clock gate's enable is one point, whichever of its inputs or its
     # latch the equivalence report names
@@ -516,8 +511,9 @@ def main():
         if point not in new_points:
             raise SystemExit(f"eco_cones: endpoint {point} is not in the patched netlist")
 
-    # Nets of the released netlist by function, driven by gates that the
-    # layout still holds
+    # Nets of the released layout by function. Layout repair may have
+    # restructured its gates, so a gate is taken by the function that it
+    # computes in the layout, never by its name alone.
     reusable = {}
     for net, (instance, pin) in released.driver.items():
         if instance in layout_cells and not is_leaf_cell(released.netlist.instances[instance][0], directions):
