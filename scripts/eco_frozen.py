@@ -5,9 +5,10 @@
 """Writes the sign-off's [frozen] table for an ECO layout.
 
 The cells of the start layout that the ECO removed are listed by name as
-exceptions, with the filler cells, which the ECO takes out and places again.
-A start cell that the final layout holds at another place or orientation
-stops the script, since an ECO may move none.
+exceptions. Filler cells, which the ECO takes out and places again, are not
+compared by the sign-off and need no entry. A start cell that the final
+layout holds at another place or orientation stops the script, since an ECO
+may move none.
 """
 
 import argparse
@@ -62,12 +63,10 @@ def main():
         out.write(f'start  = "{arguments.start_name}"\n')
         out.write('keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]\n')
         out.write("except = [\n")
-        out.write('    "FILLER_*",\n')
         for name in removed:
             out.write(f'    "{name}",\n')
         out.write("]\n")
-        out.write('reason = "the gates of the changed cones that the ECO swept, and the filler cells, '
-                  'which it takes out and places again around the new cells"\n')
+        out.write('reason = "gates of the changed cones, and buffers on them, that the ECO swept as dead"\n')
     print(f"eco_frozen: {len(removed)} removed, {len(added)} added, 0 moved")
 
 

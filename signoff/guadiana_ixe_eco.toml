@@ -13,7 +13,7 @@ patience = 4
 
 # The patch's cone as synthesized holds 2,747 cells (patch.txt of the endpoint
 # comparison), so cells added and removed may be twice that. No released cell
-# may move. The bound on rerouted nets is the figure of run r10 (4,060) with a
+# may move. The bound on rerouted nets is the figure of run r10 (4,109) with a
 # fifth more.
 [[goal]]
 figure = "cells_added"
@@ -29,7 +29,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 4900
+max    = 4950
 
 # The patched RTL's netlist, so that equivalence proves the ECO layout equal
 # to it

@@ -4,13 +4,12 @@
 # ----------------------------------------------------------------------------
 
 # Written by scripts/eco_frozen.py from the start and final DEF
-# (1576 cells removed, 2868 added). Do not edit.
+# (1575 cells removed, 2904 added). Do not edit.
 
 [frozen]
 start  = "build/guadiana_ixe/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "FILLER_*",
     "_077446_",
     "_077448_",
     "_077459_",
@@ -1273,7 +1272,6 @@ except = [
     "rebuffer1878",
     "rebuffer1969",
     "rebuffer250",
-    "rebuffer252",
     "rebuffer271",
     "rebuffer272",
     "rebuffer283",
@@ -1588,4 +1586,4 @@ except = [
     "remap15519",
     "remap15520",
 ]
-reason = "the gates of the changed cones that the ECO swept, and the filler cells, which it takes out and places again around the new cells"
+reason = "gates of the changed cones, and buffers on them, that the ECO swept as dead"
