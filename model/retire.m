@@ -6,16 +6,22 @@
 const
   CONNS:      2;
   VALUE_MOD:  2;
-  WAIT_LIMIT: 4;
+  WAIT_LIMIT: 2;
+  TABLE_CONN: 1;
+
+  -- Set to false for release 1.1, where the retire, header and command
+  -- snoops see a held command write only once it reaches the bank.
+  HELD_WRITE_SNOOPED: true;
 
 type
   conn_t:  0..CONNS-1;
   value_t: 0..VALUE_MOD-1;
 
+  -- stat_sn, exp_cmd_sn and window are written together, so one counter
+  -- stands for the three
   fields_t: record
-    stat_sn:    value_t;
-    exp_window: value_t;
-    cmd_sn:     value_t;
+    retire_sn: value_t;
+    cmd_sn:    value_t;
   end;
 
   beat_t: record
@@ -39,13 +45,15 @@ type
     fields: fields_t;
   end;
 
-  input_t:       enum { IDLE, BEAT, HEADER, LAST, HEADER_LAST, FIRST_FRAMED, FIRST_RESYNC };
+  -- a data beat carries nothing the pipeline reads, so it is an idle cycle here
+  input_t:       enum { IDLE, HEADER, LAST, HEADER_LAST, FIRST_FRAMED, FIRST_RESYNC };
   issue_state_t: enum { ISSUE_IDLE, ISSUE_READ, ISSUE_WRITE };
 
 var
   -- bank of two records, one read and one write port
   memory:       array [conn_t] of fields_t;
   golden:       array [conn_t] of fields_t;
+  retire_write: write_t;
   last_write:   write_t;
 
   -- receive pipeline
@@ -59,17 +67,23 @@ var
   stage_6:      copy_t;
 
   -- command path
-  command_valid: boolean;
-  command_conn:  conn_t;
-  command_wait:  0..WAIT_LIMIT;
-  issue_state:   issue_state_t;
-  issue_read:    copy_t;
-  issue_write:   copy_t;
+  command_valid:         boolean;
+  command_conn:          conn_t;
+  command_wait:          0..WAIT_LIMIT;
+  issue_state:           issue_state_t;
+  command_record:        copy_t;
+  command_write_pending: boolean;
+  command_write_conn:    conn_t;
+  command_write_cmd_sn:  value_t;
+
+  -- register port table write
+  table_write_pending: boolean;
+  table_write_second:  boolean;
+  table_write_conn:    conn_t;
 
   -- offload engine stream
   in_burst:      boolean;
   resync:        boolean;
-  beat_index:    0..2;
   pdus:          0..2;
   since_header:  0..2;
 
@@ -89,14 +103,28 @@ begin
   copy.valid := false;
 end;
 
+procedure clear_write(var update: write_t);
+begin
+  undefine update;
+  update.valid := false;
+end;
+
+procedure command_update(var update: write_t; conn: conn_t; cmd_sn: value_t);
+begin
+  undefine update;
+  update.valid := true;
+  update.retire := false;
+  update.conn := conn;
+  update.fields.cmd_sn := cmd_sn;
+end;
+
 -- every copy of the connection takes the fields the write changed
 procedure snoop(var copy: copy_t; update: write_t);
 begin
   if copy.valid & update.valid then
     if copy.conn = update.conn then
       if update.retire then
-        copy.fields.stat_sn := update.fields.stat_sn;
-        copy.fields.exp_window := update.fields.exp_window;
+        copy.fields.retire_sn := update.fields.retire_sn;
       else
         copy.fields.cmd_sn := update.fields.cmd_sn;
       end;
@@ -107,11 +135,24 @@ end;
 procedure apply_write(var target: fields_t; update: write_t);
 begin
   if update.retire then
-    target.stat_sn := update.fields.stat_sn;
-    target.exp_window := update.fields.exp_window;
+    target.retire_sn := update.fields.retire_sn;
   else
     target.cmd_sn := update.fields.cmd_sn;
   end;
+end;
+
+-- bank word once the writes in flight are made, against the golden record
+function settled(c: conn_t): boolean;
+var record_now: fields_t;
+begin
+  record_now := memory[c];
+  if retire_write.valid & retire_write.conn = c then
+    apply_write(record_now, retire_write);
+  end;
+  if command_write_pending & command_write_conn = c then
+    record_now.cmd_sn := command_write_cmd_sn;
+  end;
+  return record_now = golden[c];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -119,83 +160,93 @@ end;
 -- ----------------------------------------------------------------------------
 
 ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
-        status: boolean; window_change: boolean do
+        table_request: boolean; change: boolean do
   rule "clock"
     -- offload engine stream
     (input = IDLE |
      ((input = FIRST_FRAMED | input = FIRST_RESYNC) & !in_burst) |
-     (input = BEAT & in_burst) |
-     ((input = HEADER | input = HEADER_LAST) & in_burst & beat_index >= 1 &
+     ((input = HEADER | input = HEADER_LAST) & in_burst &
       ((!resync & pdus = 0) | (resync & pdus < 2 & since_header = 2))) |
      (input = LAST & in_burst & (resync | pdus = 1))) &
     (conn = 0 | input = FIRST_FRAMED | input = FIRST_RESYNC) &
-    -- host command
+    -- host command and register port
     (arrival | arrival_conn = 0) & (!arrival | !command_valid) &
+    (!table_request | !table_write_pending) &
     -- retire content
-    ((status & window_change) | stage_6.valid)
+    (change | stage_6.valid)
   ==>
-  var retire_write: write_t;
-      issue_now:    write_t;
-      data:         copy_t;
-      fork:         copy_t;
-      next_burst:   copy_t;
-      expected:     fields_t;
-      read_busy:    boolean;
+  var issue_update:    write_t;
+      held_write:      write_t;
+      next_retire:     write_t;
+      current:         copy_t;
+      command_current: copy_t;
+      next_burst:      copy_t;
+      fork:            copy_t;
+      command_idle:    boolean;
+      command_go:      boolean;
+      table_go:        boolean;
+      accept:          boolean;
+      read_busy:       boolean;
   begin
-    clear_copy(data);
-    undefine retire_write;
-    retire_write.valid := false;
-    undefine issue_now;
-    issue_now.valid := false;
+    command_idle := issue_state = ISSUE_IDLE;
 
-    -- retire at cycle 6
-    if stage_6.valid then
-      assert stage_6.fields = golden[stage_6.conn] "retire saw a stale record";
-      if status | window_change then
-        retire_write.valid := true;
-        retire_write.retire := true;
-        retire_write.conn := stage_6.conn;
-        retire_write.fields := stage_6.fields;
-        if status then
-          retire_write.fields.stat_sn := (stage_6.fields.stat_sn + 1) % VALUE_MOD;
-        end;
-        if window_change then
-          retire_write.fields.exp_window := (stage_6.fields.exp_window + 1) % VALUE_MOD;
-        end;
-      end;
+    -- bank write port: retire, then the command write, then a table write
+    clear_write(issue_update);
+    command_go := command_write_pending & !retire_write.valid;
+    table_go := table_write_pending & table_write_second & !retire_write.valid &
+                !command_write_pending;
+    if command_go then
+      command_update(issue_update, command_write_conn, command_write_cmd_sn);
+    elsif table_go then
+      command_update(issue_update, table_write_conn, 0);
+      golden[table_write_conn].cmd_sn := 0;
     end;
 
-    -- command decision or delayed write
-    if issue_state = ISSUE_WRITE then
-      assert !retire_write.valid "retire and a delayed command write in one cycle";
-      issue_now.valid := true;
-      issue_now.retire := false;
-      issue_now.conn := issue_write.conn;
-      issue_now.fields := issue_write.fields;
-      clear_copy(issue_write);
-      issue_state := ISSUE_IDLE;
-    elsif issue_state = ISSUE_READ then
-      data := issue_read;
-      snoop(data, last_write);
-      snoop(data, retire_write);
-      expected := golden[data.conn];
-      if retire_write.valid & retire_write.conn = data.conn then
-        apply_write(expected, retire_write);
+    -- held command write
+    clear_write(held_write);
+    if HELD_WRITE_SNOOPED & command_write_pending & !command_go then
+      command_update(held_write, command_write_conn, command_write_cmd_sn);
+    end;
+
+    -- retire stage, or the first half of a table write
+    clear_write(next_retire);
+    if stage_6.valid then
+      current := stage_6;
+      snoop(current, retire_write);
+      snoop(current, issue_update);
+      snoop(current, held_write);
+      assert current.fields.cmd_sn = golden[current.conn].cmd_sn "retire missed an accepted command";
+      assert current.fields = golden[current.conn] "retire saw a stale record";
+      if change then
+        next_retire.valid := true;
+        next_retire.retire := true;
+        next_retire.conn := current.conn;
+        next_retire.fields.retire_sn := (current.fields.retire_sn + 1) % VALUE_MOD;
       end;
-      assert data.fields = expected "command read saw a stale record";
-      data.fields.cmd_sn := (data.fields.cmd_sn + 1) % VALUE_MOD;
-      -- retire owns the write port, so the command write waits a cycle
-      if retire_write.valid then
-        issue_write := data;
-        issue_state := ISSUE_WRITE;
-      else
-        issue_now.valid := true;
-        issue_now.retire := false;
-        issue_now.conn := data.conn;
-        issue_now.fields := data.fields;
+    elsif table_write_pending & !table_write_second then
+      next_retire.valid := true;
+      next_retire.retire := true;
+      next_retire.conn := table_write_conn;
+      next_retire.fields.retire_sn := 0;
+      table_write_second := true;
+    end;
+
+    -- command path
+    accept := false;
+    if issue_state = ISSUE_WRITE then
+      if command_go then
         issue_state := ISSUE_IDLE;
       end;
-      clear_copy(issue_read);
+    elsif issue_state = ISSUE_READ then
+      command_current := command_record;
+      snoop(command_current, last_write);
+      snoop(command_current, retire_write);
+      snoop(command_current, issue_update);
+      snoop(command_current, held_write);
+      assert command_current.fields = golden[command_current.conn] "command read saw a stale record";
+      accept := true;
+      clear_copy(command_record);
+      issue_state := ISSUE_WRITE;
     end;
 
     -- aligner read data, cycle 2 of the burst
@@ -204,7 +255,7 @@ ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
       next_burst := aligner_read;
       snoop(next_burst, last_write);
       snoop(next_burst, retire_write);
-      snoop(next_burst, issue_now);
+      snoop(next_burst, issue_update);
     end;
 
     -- read port requests
@@ -218,40 +269,38 @@ ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
       clear_copy(aligner_read);
     end;
 
-    if command_valid & issue_state = ISSUE_IDLE & !issue_now.valid then
+    if command_valid & command_idle then
       if read_busy then
         command_wait := command_wait + 1;
       else
-        issue_read.valid := true;
-        issue_read.conn := command_conn;
-        issue_read.fields := memory[command_conn];
+        command_record.valid := true;
+        command_record.conn := command_conn;
+        command_record.fields := memory[command_conn];
         issue_state := ISSUE_READ;
         command_valid := false;
         undefine command_conn;
         command_wait := 0;
       end;
-    elsif command_valid then
-      command_wait := command_wait + 1;
     end;
 
-    -- write port
+    -- bank write
     if retire_write.valid then
       apply_write(memory[retire_write.conn], retire_write);
-      apply_write(golden[retire_write.conn], retire_write);
     end;
-    if issue_now.valid then
-      assert !retire_write.valid "two writes in one cycle";
-      apply_write(memory[issue_now.conn], issue_now);
-      apply_write(golden[issue_now.conn], issue_now);
+    if issue_update.valid then
+      apply_write(memory[issue_update.conn], issue_update);
     end;
 
     -- copies in flight take this cycle's updates
     snoop(burst, retire_write);
-    snoop(burst, issue_now);
+    snoop(burst, issue_update);
     snoop(stage_4, retire_write);
-    snoop(stage_4, issue_now);
+    snoop(stage_4, issue_update);
+
+    -- header path
     snoop(stage_5, retire_write);
-    snoop(stage_5, issue_now);
+    snoop(stage_5, issue_update);
+    snoop(stage_5, held_write);
 
     -- fork a copy for each PDU from its burst copy
     clear_copy(fork);
@@ -271,11 +320,40 @@ ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
     -- bank write register, merged into the next cycle's read data
     if retire_write.valid then
       last_write := retire_write;
-    elsif issue_now.valid then
-      last_write := issue_now;
     else
-      undefine last_write;
-      last_write.valid := false;
+      last_write := issue_update;
+    end;
+    if !aligner_read.valid & issue_state != ISSUE_READ then
+      clear_write(last_write);
+    end;
+
+    -- retire and issue results
+    retire_write := next_retire;
+    if next_retire.valid then
+      apply_write(golden[next_retire.conn], next_retire);
+    end;
+
+    if command_go then
+      command_write_pending := false;
+      undefine command_write_conn;
+      undefine command_write_cmd_sn;
+    end;
+    if accept then
+      command_write_pending := true;
+      command_write_conn := command_current.conn;
+      command_write_cmd_sn := (command_current.fields.cmd_sn + 1) % VALUE_MOD;
+      golden[command_write_conn].cmd_sn := command_write_cmd_sn;
+    end;
+
+    if table_go then
+      table_write_pending := false;
+      table_write_second := false;
+      undefine table_write_conn;
+    end;
+    if table_request then
+      table_write_pending := true;
+      table_write_second := false;
+      table_write_conn := TABLE_CONN;
     end;
 
     -- shift
@@ -297,28 +375,28 @@ ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
       end;
     end;
 
-    -- stream position
+    -- stream position, with header spacing counted in cycles
     if input = FIRST_FRAMED | input = FIRST_RESYNC then
       in_burst := true;
       resync := input = FIRST_RESYNC;
-      beat_index := 1;
       pdus := 0;
-      since_header := 2;
-    elsif input != IDLE then
-      if beat_index < 2 then
-        beat_index := beat_index + 1;
+      undefine since_header;
+      if resync then
+        since_header := 2;
       end;
-      if stage_1.header_end then
+    elsif in_burst then
+      if input = HEADER | input = HEADER_LAST then
         pdus := pdus + 1;
+      end;
+      if resync & (input = HEADER | input = HEADER_LAST) then
         since_header := 1;
-      elsif since_header < 2 then
+      elsif resync & since_header < 2 then
         since_header := since_header + 1;
       end;
     end;
     if stage_1.valid & stage_1.last then
       in_burst := false;
       undefine resync;
-      undefine beat_index;
       undefine pdus;
       undefine since_header;
     end;
@@ -337,7 +415,7 @@ ruleset input: input_t; conn: conn_t; arrival: boolean; arrival_conn: conn_t;
 end;
 
 invariant "no update lost"
-  forall c: conn_t do memory[c] = golden[c] endforall;
+  forall c: conn_t do settled(c) endforall;
 
 invariant "command read not starved"
   command_wait < WAIT_LIMIT;
@@ -345,13 +423,12 @@ invariant "command read not starved"
 startstate "reset"
 begin
   for c: conn_t do
-    memory[c].stat_sn := 0;
-    memory[c].exp_window := 0;
+    memory[c].retire_sn := 0;
     memory[c].cmd_sn := 0;
   end;
   golden := memory;
-  undefine last_write;
-  last_write.valid := false;
+  clear_write(retire_write);
+  clear_write(last_write);
 
   clear_beat(stage_1);
   clear_beat(stage_2);
@@ -366,12 +443,17 @@ begin
   undefine command_conn;
   command_wait := 0;
   issue_state := ISSUE_IDLE;
-  clear_copy(issue_read);
-  clear_copy(issue_write);
+  clear_copy(command_record);
+  command_write_pending := false;
+  undefine command_write_conn;
+  undefine command_write_cmd_sn;
+
+  table_write_pending := false;
+  table_write_second := false;
+  undefine table_write_conn;
 
   in_burst := false;
   undefine resync;
-  undefine beat_index;
   undefine pdus;
   undefine since_header;
 end;
