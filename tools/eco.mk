@@ -31,3 +31,21 @@ define run_eco_stage
 	$(PNR) -exit flow/eco/$(1).tcl > $(4)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(4)/logs/$(1).log; exit 1; }
 endef
+
+# Equivalence of the ECO layout's netlist $(1) with the patched netlist $(2),
+# register by register, in the real folder $(3). Both lose the scan outputs
+# and the suffix that synthesis gives a register's name, and scan_en is held
+# at 0. Only exit 0 passes.
+define eco_equivalence
+	test -n "$(realpath $(dir $(3)))"
+	rm -rf $(3) && mkdir -p $(3)/in
+	for side in layout:$(1) patched:$(2); do \
+	    tclsh tools/drop_ports.tcl $${side#*:} $(3)/in/$${side%%:*}.ports.v scan_out || exit 1; \
+	    sed -E 's/^(\s+\S+\s+\\\S+)\$$_[A-Z0-9_]+_ /\1 /' $(3)/in/$${side%%:*}.ports.v > $(3)/in/$${side%%:*}.v; \
+	    rm $(3)/in/$${side%%:*}.ports.v; \
+	done
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(abspath $(SS_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+	    tools/eco_equiv.yaml > $(3)/job.yaml
+	cd $(3) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -1 $(3)/eqcheck.log; exit $$status
+endef
