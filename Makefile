@@ -45,7 +45,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-frozen
+        eco-bench eco-frozen eco-equiv
 
 all: eco-finish
 
@@ -182,6 +182,10 @@ eco-frozen: $(ECO_LAYOUT)/4_finish.odb
 	python3 scripts/eco_frozen.py --start $(LAYOUT_DIR)/final.def --final $(ECO_LAYOUT)/final.def \
 	    --start-name $(LAYOUT_DIR)/final.def --out signoff/$(DESIGN)_eco_frozen.toml
 
+# The project's own equivalence of the ECO layout with the patched netlist
+eco-equiv: $(ECO_LAYOUT)/4_finish.odb
+	$(call eco_equivalence,$(ECO_LAYOUT)/final.v,$(ECO_NETLIST),$(realpath $(ECO_BUILD))/equiv)
+
 eco-source:  $(ECO_SRC)/patched
 eco-synth:   $(ECO_NETLIST)
 eco-compare: $(ECO_COMPARE)/patch.json
@@ -279,13 +283,16 @@ views-check: $(VIEWS_DIR)/views.done
 	$(call check_logs,$(VIEWS_DIR)/logs/*.log $(CHECK_DIR)/logs/*.log,$(CHECK_DIR)/accepted.txt)
 	tclsh scripts/views_compare.tcl $(CHECK_DIR)
 
-# Pictures of the placed and the finished layout, and the congestion map
+# Pictures of the finished layout, with the placed layout and its congestion
+# map for release 1.1 and the map of added and removed cells for the ECO
 pictures: $(FINAL_DB)
-	for stage in $(if $(filter 1.1,$(RELEASE)),6_place_repair 11_finish,1_patch 4_finish); do \
+	for stage in $(if $(filter 1.1,$(RELEASE)),6_place_repair 11_finish,4_finish); do \
 	    IXE_BUILD=$(FINAL_LAYOUT) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    $(PIN) openroad -exit flow/layout_picture.tcl > $(FINAL_LAYOUT)/logs/picture_$$stage.log 2>&1 \
 	        || { tail -20 $(FINAL_LAYOUT)/logs/picture_$$stage.log; exit 1; }; \
 	done
+	$(if $(filter 1.1,$(RELEASE)),,python3 scripts/eco_picture.py --start $(LAYOUT_DIR)/final.def \
+	    --final $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/eco_cells.svg)
 
 # Pin map of the integration notes, written from the final DEF
 pin_map: $(FINAL_DB)
@@ -337,7 +344,7 @@ ci: bench early check_floorplan equiv eco-bench
 signoff: $(FINAL_DB) views
 	status=0; \
 	signoff run $(FINAL_CONFIG) || status=1; \
-	$(MAKE) -k xcheck scan_shift check_targets views-check || status=1; \
+	$(MAKE) -k xcheck scan_shift check_targets views-check $(if $(filter 1.1,$(RELEASE)),,eco-equiv) || status=1; \
 	exit $$status
 
 clean:

@@ -13,8 +13,9 @@ patience = 4
 
 # The patch's cone as synthesized holds 2,747 cells (patch.txt of the endpoint
 # comparison), so cells added and removed may be twice that. No released cell
-# may move. The bound on rerouted nets is the figure of run r10 (4,109) with a
-# fifth more.
+# may move. The bound on rerouted nets is the sign-off's figure of run r10
+# (6,279) with a fifth more. The ECO gave new wires to 4,109 nets whose pins
+# changed, and the router moved the wires of neighbouring nets as well.
 [[goal]]
 figure = "cells_added"
 max    = 5494
@@ -29,7 +30,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 4950
+max    = 7540
 
 # The patched RTL's netlist, so that equivalence proves the ECO layout equal
 # to it
