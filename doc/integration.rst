@@ -11,10 +11,11 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-The figures in this document come from run r09, the full sign-off of the
-layout built from commit db6fc11, unless a figure names another run. Figures
-that rest on the SRAM macros or the sensor have typical-only views behind
-them and are estimates.
+The figures in this document come from run r10, the full sign-off of the
+release 1.2 ECO layout, which is the layout of release 1.1 with the ECO of the
+sequence unit, with the layout and views of commit 093c04e. A figure that
+names another run comes from that run. Figures that rest on the SRAM macros
+or the sensor have typical-only views behind them and are estimates.
 
 2. Outline and pins
 ===================
@@ -92,15 +93,15 @@ sequence row channels  the channel inside each of the  no cells, because the row
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
 mean arrival of ``clk_core`` at the block's 18,489 registers, measured by the
-sign-off on extracted wires (run r09).
+sign-off on extracted wires (run r10).
 
 ======  ============  ==================  ==============  ==================
 Corner  Mean arrival  Port register skew  Register range  Register and SRAM
                       (limit 58.8 ps)                     skew, own script
 ======  ============  ==================  ==============  ==================
-SS      269.4 ps      13.6 ps             25.7 ps         31.9 ps
-TT      197.8 ps      12.1 ps             25.1 ps         27.1 ps
-FF      158.3 ps      11.8 ps             26.5 ps         26.5 ps
+SS      269.6 ps      13.4 ps             25.8 ps         31.9 ps
+TT      197.9 ps      12.0 ps             25.1 ps         27.1 ps
+FF      158.4 ps      11.7 ps             26.5 ps         26.5 ps
 ======  ============  ==================  ==============  ==================
 
 The port register skew is the largest distance of a port register's clock
@@ -108,7 +109,7 @@ arrival from the mean, over the 1,711 port registers of ``func``. The register
 range is the spread between the earliest and the latest register clock pin in
 the sign-off's list of clock sinks. The register and SRAM skew is the spread
 over the 18,507 register and SRAM clock pins that the project's target script
-reads from its own extraction of the layout of run r09, against its limit of
+reads from its own extraction of the layout of run r10, against its limit of
 60 ps at SS. Its mean register arrivals equal the sign-off's at every corner.
 The worst clock slew is 43.9 ps at TT (limit 60 ps), at the clock pin of
 ``u_payload.dma_tdata[74]``.
@@ -155,21 +156,21 @@ Ports                  Edge   func        shift        Note
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. The worst port paths of run r09 in ``func`` are
+queue behind it directly. The worst port paths of run r10 in ``func`` are
 given in the following table, in ps, from the sign-off's per-endpoint slacks.
 
 =============  ============================  ============================
 Check          SS                            FF
 =============  ============================  ============================
-input setup    +63.0 (``cpl_ready``)         +253.0 (``cpl_ready``)
-input hold     +43.0 (``rx_resync``)         +17.8 (``rx_tdata[241]``)
-output setup   +157.8 (``cmd_ready``)        +321.7 (``cpl_data[63]``)
-output hold    +95.5 (``dma_tkeep[15]``)     +45.5 (``dma_tkeep[17]``)
+input setup    +64.2 (``cpl_ready``)         +253.5 (``cpl_ready``)
+input hold     +44.0 (``rx_resync``)         +18.0 (``rx_tdata[241]``)
+output setup   +155.8 (``cmd_ready``)        +321.3 (``cpl_data[63]``)
+output hold    +93.8 (``dma_tkeep[15]``)     +45.0 (``dma_tkeep[17]``)
 =============  ============================  ============================
 
 The input path from ``cpl_ready`` ends at ``u_cpl.end_count[4]`` and is the
 worst setup path of the whole block at SS, TT and FF. At SS the worst setup
-path between registers lies in ``u_seq.retire_write`` (+87.2 ps), 24.2 ps above
+path between registers lies in ``u_seq.retire_write`` (+73.6 ps), 9.4 ps above
 the port path.
 
 5. Reset
@@ -201,7 +202,7 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r09 are given in the following table.
+lengths in the final layout of run r10 are given in the following table.
 
 =====================  =========  ==========  ===================================
 Chains                 Registers  Inverting   Note
@@ -220,9 +221,9 @@ block and the sensor clock keeps running at ``clk_core``/4. Every clock gate
 is open while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0,
 and ``scan_in`` is ignored.
 
-In run r09 the worst hold path from a scan input had +36.6 ps at SS and
-+26.0 ps at FF, both from ``scan_in[12]``. Setup in ``shift`` has more than
-6.5 ns of slack on every path to an output port (+6,571.8 ps at SS, to
+In run r10 the worst hold path from a scan input had +38.1 ps at SS and
++26.4 ps at FF, both from ``scan_in[12]``. Setup in ``shift`` has more than
+6.5 ns of slack on every path to an output port (+6,569.8 ps at SS, to
 ``cmd_ready``), and +559.6 ps on the ``rst_n`` bound, the worst setup path of
 the mode.
 
@@ -247,13 +248,13 @@ chip, measured at the block's M9 straps. The sign-off solves the grid at the
 typical supply of 0.70 V, fed by ideal sources on all 34 straps of each net,
 with the power of the workload run of the testbench at TT. Each macro draws
 the power that its view gives at that activity plus the specification's figure
-for IR analysis. The figures of run r09 are given in the following table, with
+for IR analysis. The figures of run r10 are given in the following table, with
 percentages of the 0.70 V at which the grid is solved.
 
 ==============================  ==================  =============  ==================
-Figure                          Block (run r09)     Limit          Left to the chip
+Figure                          Block (run r10)     Limit          Left to the chip
 ==============================  ==================  =============  ==================
-power, workload at TT           121.5 mW
+power, workload at TT           121.6 mW
 worst drop, VDD                 6.13 mV (0.88%)     3%             2.12%
 worst drop, VSS                 5.93 mV (0.85%)     3%             2.15%
 drop at the sensor's VDD pin    4.45 mV (0.64%)     2%             1.36%
@@ -306,21 +307,23 @@ the centre of the 182.682 x 292.410 um core within 0.03 um, inside the middle
 third (x 60.89 to 121.79 and y 97.47 to 194.94 um in the core). The results of
 the checks on the placement are given in the following table.
 
-=================================  ========================================  ==================
+=================================  ========================================  ========================
 Check                              Result                                    Source
-=================================  ========================================  ==================
-sensor in the middle third         centre at 91.32, 146.21 um in the core    floorplan check
-no cell within 3 um                0 cells                                   floorplan check
-no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         floorplan check
+=================================  ========================================  ========================
+sensor in the middle third         centre at 91.32, 146.21 um in the core    floorplan check, run r10
+no cell within 3 um                0 cells                                   floorplan check, run r10
+no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         floorplan check, run r10
 macro inside, on grid, no overlap  0 faults on every macro                   sign-off, macros
 sensor abstract, Liberty, model    0 differences from the layout's LEF       sign-off, macros
 sensor supply pins                 0 faults                                  sign-off, macros
-=================================  ========================================  ==================
+=================================  ========================================  ========================
 
-The floorplan check was run on the final layout of run r09 and on its placed
-stage, and passed every sensor item on both. On the final layout it fails its
-utilization item only (88.2%), because that item is defined before the clock
-tree and the final layout holds fill cells. The placed stage gives 56.1%.
+The floorplan check was run on the final layout of run r10 and passed every
+sensor item. It fails its utilization item (88.2%), because that item is
+defined before the clock tree and the final layout holds fill cells, and its
+scan chain item, because the chain list stays with the release 1.1 layout,
+whose chains the ECO keeps. The placed stage of run r09 gave 56.1%, and the
+ECO moved no released cell.
 
 9.3 Interface timing
 --------------------
@@ -328,14 +331,14 @@ tree and the final layout holds fill cells. The placed stage gives 56.1%.
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
 are captured by ``clk_core`` registers. The worst slacks of these paths in
-run r09 are given in the following table, in ps. They are taken from the
+run r10 are given in the following table, in ps. They are taken from the
 per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes for
 each mode and corner.
 
 =====  ======  ============  ============  ============  ============
 Mode   Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  ======  ============  ============  ============  ============
-func   SS      +766.9        +74.2         +602.4        +380.4
+func   SS      +766.8        +74.2         +602.4        +380.4
 func   FF      +880.9        +28.7         +708.3        +316.4
 shift  SS      +9,590.9      +74.2         +9,426.4      +380.4
 shift  FF      +9,704.9      +28.7         +9,532.3      +316.4
@@ -364,14 +367,14 @@ the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
 The drop at the sensor's supply pins is taken from the sign-off's grid
-solution of run r09, with the sources and powers of section 8: ideal sources
+solution of run r10, with the sources and powers of section 8: ideal sources
 on the 34 M9 straps of each net, the workload power at TT, the sensor at
 0.4 mW, and each 256x128, 128x64 and 64x256 macro at the power that its
 Liberty view gives at the workload's activity plus 2.0, 1.2 and 2.5 mW. The
 sign-off configuration gives these four figures in its power table as the
 power added to each instance of the macro. The macro powers used are given in
 the following table. Their sum is the 92.84 mW of macro power that the
-sign-off reports for run r09.
+sign-off reports for run r10.
 
 ==================  =====  ====================  ==============  ==============
 Macro               Count  Liberty, mW           Added, mW       Used, mW
@@ -387,13 +390,13 @@ the sensor instance's VDD and VSS terminals. The limit is 2% of the slow
 corner's 0.63 V (12.6 mV), the tighter reading of the target.
 
 ========  ===============  =========  ============  ========
-Pin       Drop (run r09)   Of 0.63 V  Limit         Result
+Pin       Drop (run r10)   Of 0.63 V  Limit         Result
 ========  ===============  =========  ============  ========
 VDD       4.45 mV          0.71%      12.6 mV       met
 VSS       5.93 mV          0.94%      12.6 mV       met
 ========  ===============  =========  ============  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid in run r09,
+The sensor's VSS pin is also the worst point of the whole VSS grid in run r10,
 and its drop is the figure of this section that lies nearest its limit.
 
 10. Hand-off views
@@ -408,7 +411,7 @@ generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 ``guadiana_ixe_ss.lib``, ``guadiana_ixe_tt.lib`` and ``guadiana_ixe_ff.lib``),
 each with a header that names the command that wrote it. ``make views-update``
 copies a new build over them after a change of the layout. Every sign-off
-rebuilds them and compares the build with the committed files, and in run r09
+rebuilds them and compares the build with the committed files, and in run r10
 the LEF was equal and the three Liberty files differed in no entry. The views
 are listed in the following table.
 
@@ -463,33 +466,45 @@ accept, a block pin that does not reach an edge, a routing violation, an arc
 timed in one view only, or a difference over 5 ps that its list of
 differences does not explain.
 
-In run r09 the chip route left no violation on any pin, all 68 supply pins
+In run r10 the chip route left no violation on any pin, all 68 supply pins
 were joined, and every figure of the model lies within 5 ps of the flat
 block's, so the list of differences is empty. The largest difference is
-3.99 ps, on the setup of the ``cmd_`` outputs at SS, where the model is the
-pessimistic one. The worst slacks at SS are given in the following table, in
-ps, per port group.
+4.00 ps, on the setup of the ``cmd_`` outputs at SS, where the model is the
+pessimistic one. Over the port groups of ``func`` the two differ by 2.3 to
+4.0 ps, and the model is optimistic by up to 3.1 ps on input setup and output
+hold.
+
+The root clock buffer stands about 100 um from the ``clk_core`` pin. The model
+therefore carries the pin-to-root wire, with the buffer's input, as one lumped
+load of 13.8 fF on its clock pin, where the flat timing sees the resistance of
+the wire shield part of it. With a lumped load in place of the wire, the flat
+timing gives the model's driver delay exactly, and a chip timed on the model
+sees the block's clock about 3.7 to 3.9 ps late at SS with a
+``BUFx4_ASAP7_75t_L`` driver.
+
+The worst slacks at SS are given in the following table, in ps, per port
+group.
 
 =====  ===============  ======  ===========  ===========  ===========  ===========
 Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
 =====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +312.2       +315.2        +44.9        +41.3
-func   ``dma_``         input        +135.3       +138.0        +51.7        +48.3
-func   ``cmd_``         input        +206.4       +209.5        +45.8        +43.0
-func   ``txf_``         input        +142.6       +145.7        +77.8        +74.3
-func   ``cpl_``         input         +63.5        +66.4        +81.8        +78.4
-func   ``reg_``         input        +234.6       +237.6        +69.4        +66.2
-func   ``rx_``          output       +394.0       +390.2       +100.3       +103.4
-func   ``dma_``         output       +252.9       +249.2        +55.2        +58.3
-func   ``cmd_``         output       +111.5       +107.5       +297.8       +300.1
-func   ``txf_``         output       +377.5       +373.7        +79.6        +82.6
-func   ``cpl_``         output       +125.4       +121.5        +78.3        +81.3
-func   ``reg_``         output       +136.3       +132.4       +104.8       +107.9
-func   ``pm_overtemp``  output       +164.1       +160.5       +246.4       +248.7
-func   ``clk_core``     inside        +78.1        +78.1        +27.1       no arc
-shift  ``scan_``        input      +6,657.6     +6,658.2        +30.8        +30.3
-shift  ``scan_``        output     +6,589.0     +6,585.8       +115.0       +117.5
-shift  ``clk_core``     inside     +8,902.1     +8,902.1        +27.1       no arc
+func   ``rx_``          input        +311.9       +314.9        +43.9        +40.3
+func   ``dma_``         input        +134.3       +137.0        +51.3        +47.9
+func   ``cmd_``         input        +204.2       +207.3        +45.6        +42.8
+func   ``txf_``         input        +144.8       +147.9        +78.6        +75.0
+func   ``cpl_``         input         +62.6        +65.4        +81.4        +78.1
+func   ``reg_``         input        +233.3       +236.3        +68.9        +65.6
+func   ``rx_``          output       +393.0       +389.2        +99.9       +103.0
+func   ``dma_``         output       +245.8       +242.0        +54.4        +57.5
+func   ``cmd_``         output       +110.2       +106.2       +297.7       +300.1
+func   ``txf_``         output       +376.8       +372.9        +78.8        +81.7
+func   ``cpl_``         output       +124.9       +121.0        +77.4        +80.4
+func   ``reg_``         output       +135.6       +131.7       +104.2       +107.3
+func   ``pm_overtemp``  output       +163.5       +159.8       +245.7       +248.0
+func   ``clk_core``     inside        +54.4        +54.4        +26.9       no arc
+shift  ``scan_``        input      +6,657.8     +6,658.4        +30.2        +29.7
+shift  ``scan_``        output     +6,589.4     +6,586.2       +116.2       +118.7
+shift  ``clk_core``     inside     +8,878.4     +8,878.4        +26.9       no arc
 =====  ===============  ======  ===========  ===========  ===========  ===========
 
 The worst slacks at FF are given in the following table, in ps.
@@ -497,23 +512,23 @@ The worst slacks at FF are given in the following table, in ps.
 =====  ===============  ======  ===========  ===========  ===========  ===========
 Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
 =====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +450.6       +453.3        +17.5        +14.4
-func   ``dma_``         input        +375.7       +378.1        +22.1        +19.1
-func   ``cmd_``         input        +371.6       +374.3        +20.0        +16.9
-func   ``txf_``         input        +354.2       +356.9        +35.9        +32.8
-func   ``cpl_``         input        +252.6       +255.2        +34.0        +31.0
-func   ``reg_``         input        +366.0       +368.5        +31.1        +28.2
-func   ``rx_``          output       +500.6       +497.3        +45.4        +48.0
-func   ``dma_``         output       +456.1       +452.8        +23.2        +25.9
-func   ``cmd_``         output       +322.9       +319.5       +148.2       +150.9
-func   ``txf_``         output       +490.6       +487.3        +35.1        +37.8
-func   ``cpl_``         output       +301.1       +297.8        +39.1        +41.8
-func   ``reg_``         output       +328.0       +324.7        +51.9        +54.6
-func   ``pm_overtemp``  output       +343.0       +339.8       +128.1       +130.6
-func   ``clk_core``     inside       +481.0       +480.5        +10.3       no arc
-shift  ``scan_``        input      +6,800.5     +6,799.5        +20.0        +20.0
-shift  ``scan_``        output     +6,752.0     +6,748.8        +58.7        +61.3
-shift  ``clk_core``     inside     +9,305.0     +9,304.5        +10.3       no arc
+func   ``rx_``          input        +450.1       +452.8        +16.6        +13.5
+func   ``dma_``         input        +374.8       +377.2        +21.5        +18.5
+func   ``cmd_``         input        +370.0       +372.8        +19.2        +16.1
+func   ``txf_``         input        +353.6       +356.3        +35.8        +32.7
+func   ``cpl_``         input        +251.9       +254.5        +33.4        +30.4
+func   ``reg_``         input        +365.2       +367.7        +30.4        +27.5
+func   ``rx_``          output       +499.7       +496.4        +44.8        +47.4
+func   ``dma_``         output       +451.5       +448.2        +22.4        +25.1
+func   ``cmd_``         output       +321.8       +318.4       +147.8       +150.5
+func   ``txf_``         output       +489.8       +486.5        +34.3        +37.0
+func   ``cpl_``         output       +300.4       +297.1        +38.2        +40.9
+func   ``reg_``         output       +327.3       +324.0        +51.2        +53.9
+func   ``pm_overtemp``  output       +342.3       +339.1       +127.4       +129.9
+func   ``clk_core``     inside       +480.8       +480.3        +10.3       no arc
+shift  ``scan_``        input      +6,800.2     +6,800.4        +19.4        +19.3
+shift  ``scan_``        output     +6,751.2     +6,748.0        +59.0        +61.6
+shift  ``clk_core``     inside     +9,304.8     +9,304.3        +10.3       no arc
 =====  ===============  ======  ===========  ===========  ===========  ===========
 
 The ``clk_core`` rows compare the model's minimum period with the flat block's
@@ -556,8 +571,8 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r09, and
-  the 104,233 markers in rules that stock blocks also break were not judged.
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r10, and
+  the 105,872 markers in rules that stock blocks also break were not judged.
 - The chip-level check times SS and FF only. The TT model is built and
   rebuilt by the sign-off, but no chip was timed with it.
 - The chip-level check compares setup and hold only. Minimum pulse width is

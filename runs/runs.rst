@@ -34,4 +34,7 @@ r08   71f917d      GDS,     72,274 synth,        +73.1     0        +10.4 FF  0 
 r09   db6fc11      GDS,     72,820 synth,        +63.0     0        +8.3 FF   0         0      13,642 cells     ``r09_latency.rst``
       (RTL         PASS,    85,245 placed        sign-off           sign-off                   after routing
       7fdcbdc)     release
+r10   5b96dd5      ECO,     73,167 synth,        +64.2     0        +8.2 FF   0         0      13,772 cells     ``r10_eco.rst``
+      (RTL 1.1     OPEN     86,574 placed        sign-off           sign-off                   after routing
+      and eco/)    (tool)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
