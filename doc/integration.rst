@@ -13,7 +13,10 @@ specification.
 
 The figures in this document come from run r10, the full sign-off of the
 release 1.2 ECO layout, which is the layout of release 1.1 with the ECO of the
-sequence unit, with the layout and views of commit 093c04e. A figure that
+sequence unit. Release 1.2 (commit 3069dec) rebuilds that layout and its
+views exactly. Its sign-off ends open on one item, the equivalence check,
+which the README lists as a tool limit with the project's own proof standing
+in. A figure that
 names another run comes from that run. Figures that rest on the SRAM macros
 or the sensor have typical-only views behind them and are estimates.
 

@@ -275,7 +275,33 @@ Given the release 1.1 layout's netlist in its place, the same target fails
 (``NOT-EQUIVALENT``). The sign-off's RTL check, which compares the ECO layout
 with the patched RTL and lets undecided points rest on random runs, passed.
 
-7. Not run
+7. Release 1.2
+==============
+
+Release 1.2 is commit 3069dec. It was cloned into an empty folder, with
+``build/`` a link to an empty folder outside the checkout, and the following
+commands were run in it. Both sign-off runs gave the figures of sections 3
+and 4 in every recorded digit, and the final DEF equals that of this run.
+
+=========================================================  =========  ======  ==========================================
+Command                                                    Time       Result  Verdict
+=========================================================  =========  ======  ==========================================
+``make signoff CPUS=0-7 THREADS=4``                        43.1 min   passed  SIGNOFF OPEN, 30 passed, the record check
+                                                                              comparing 20 of 20 items; open: equiv
+``signoff run signoff/guadiana_ixe_eco.toml --release``    21.2 min   failed  SIGNOFF FAIL, 30 passed; failed: equiv
+=========================================================  =========  ======  ==========================================
+
+``make signoff`` rebuilt the release 1.1 layout, the patched copy, its
+synthesis, the endpoint rounds, the ECO and the views, and then ran the
+project's own checks, which passed: the four-state simulation, the scan
+shift simulation, the target script, the chip-level check of the views and
+``make eco-equiv``. The checkout was left unchanged. The release run admits
+no open item, so it fails on the equivalence item alone, which stands in
+``signoff/pending`` as a tool limit (section 6). Release 1.2 is therefore not
+signed off with ``SIGNOFF PASS``. At the same time ``.ci/run`` was run on
+commit 3069dec in a second clone with an empty ``HOME`` and passed in 612 s.
+
+8. Not run
 ==========
 
 The sign-off's DRC deck judged 114 of the die's 570 windows. The ASAP7
