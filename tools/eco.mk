@@ -28,6 +28,7 @@ define run_eco_stage
 	rm -f $(4)/$(1).odb $(4)/$(1).def
 	mkdir -p $(4)/logs
 	IXE_BUILD=$(4) IXE_BASE=$(2) IXE_PATCH=$(3) IXE_SDC=$(SDC) IXE_MODE=flow IXE_THREADS=$(THREADS) \
+	IXE_PNR_HOOKS=$(PNR_HOOKS) \
 	$(PNR) -exit flow/eco/$(1).tcl > $(4)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(4)/logs/$(1).log; exit 1; }
 endef

@@ -16,6 +16,9 @@ PNR         := $(PIN) laypnr -no_splash -threads $(THREADS)
 SIM         := $(PIN) poppy
 EQUIV       := $(PIN) eqcheck
 
+# Procs of the layout stages that use options of the place-and-route tool
+PNR_HOOKS   := tools/pnr_hooks.tcl
+
 # Four-state simulation of the RTL or a netlist from a file list, as the
 # project's reset check calls it
 export FOUR_STATE_SIM := $(SIM) sim --top xcheck_tb --seed 1 -nospecify -f
@@ -77,6 +80,7 @@ define run_stage
 	rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def
 	mkdir -p $(LAYOUT_DIR)/logs
 	IXE_BUILD=$(LAYOUT_DIR) IXE_NETLIST=$(NETLIST) IXE_SDC=$(SDC) IXE_MODE=flow IXE_THREADS=$(THREADS) \
+	IXE_PNR_HOOKS=$(PNR_HOOKS) \
 	$(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
