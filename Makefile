@@ -19,10 +19,12 @@ SENSOR_VIEWS      := views/vt_sensor/vt_sensor.lef views/vt_sensor/vt_sensor_ss.
 
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
 
-# Release 1.2 is a functional ECO on the release 1.1 layout, which make
-# rebuilds first. RELEASE=1.1 makes the views, checks and sign-off of the
-# release 1.1 layout instead.
-RELEASE           ?= 1.2
+# ECO flow on a finished layout: the start layout's folder (final.v,
+# final.def and the stage databases) and the patches, RTL and bench, that
+# make applies to a copy of rtl/ and tb/. Release 1.3's layout is the start
+# unless ECO_START names another; ECO_PATCH has no default.
+ECO_START         ?= $(LAYOUT_DIR)
+ECO_PATCH         ?=
 ECO_BUILD         := build/$(DESIGN)_eco
 ECO_SRC           := $(ECO_BUILD)/src
 ECO_STAMPS        := $(ECO_BUILD)/stamps
@@ -30,8 +32,8 @@ ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
 ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_COMPARE       := $(ECO_BUILD)/compare
 ECO_LAYOUT        := $(ECO_BUILD)/layout
-ECO_PATCHES       := eco/rtl.patch eco/tb.patch
 ECO_CONFIG        := signoff/$(DESIGN)_eco.toml
+ECO_START_INPUTS  := $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(STAMPS)/11_finish,$(ECO_START)/final.v $(ECO_START)/final.def)
 
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
 CI_STAGE          ?= 6_place_repair
@@ -42,12 +44,12 @@ include tools/checks.mk
 include tools/eco.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan scan_swap power global_place scan_stitch place cts global_route route eco finish \
+.PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-frozen eco-equiv
+        eco-bench eco-frozen eco-equiv eco-pictures eco-check-patch ci-bench
 
-all: eco-finish
+all: finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -85,7 +87,7 @@ synth: $(NETLIST)
 layout_output = $(if $(filter synth,$(1)),$(NETLIST),$(LAYOUT_DIR)/$(1).odb)
 
 define layout_stage
-$(STAMPS)/$(1): $(STAMPS)/$(2) flow/$(1).tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) FORCE
+$(STAMPS)/$(1): $(STAMPS)/$(2) flow/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
 	$$(call stamp)
 
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1) | $(call layout_output,$(2))
@@ -95,7 +97,8 @@ endef
 $(eval $(call layout_stage,1_floorplan,synth))
 $(eval $(call layout_stage,2_scan_swap,1_floorplan))
 $(eval $(call layout_stage,3_power_grid,2_scan_swap))
-$(eval $(call layout_stage,4_global_place,3_power_grid))
+$(eval $(call layout_stage,3_spare_cells,3_power_grid))
+$(eval $(call layout_stage,4_global_place,3_spare_cells))
 $(eval $(call layout_stage,5_scan_stitch,4_global_place))
 $(eval $(call layout_stage,6_place_repair,5_scan_stitch))
 $(eval $(call layout_stage,7_cts,6_place_repair))
@@ -110,6 +113,7 @@ $(STAMPS)/11_finish: flow/merge_gds.py
 floorplan:      $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap:      $(LAYOUT_DIR)/2_scan_swap.odb
 power:          $(LAYOUT_DIR)/3_power_grid.odb
+spare_cells:    $(LAYOUT_DIR)/3_spare_cells.odb
 global_place:   $(LAYOUT_DIR)/4_global_place.odb
 scan_stitch:    $(LAYOUT_DIR)/5_scan_stitch.odb
 place:          $(LAYOUT_DIR)/6_place_repair.odb
@@ -120,22 +124,28 @@ eco:            $(LAYOUT_DIR)/10_eco.odb
 finish:         $(LAYOUT_DIR)/11_finish.odb
 
 # ----------------------------------------------------------------------------
-# Release 1.2: functional ECO
+# ECO flow
 # ----------------------------------------------------------------------------
 
-# The RTL and the testbench of release 1.1 stay as they are. The patches of
-# eco/ are applied to a copy, which is synthesized with the same script.
-$(ECO_STAMPS)/rtl: $(RTL) eco/rtl.patch FORCE
+# The patches of ECO_PATCH are applied to a copy of rtl/ and tb/, which is
+# synthesized with the same script. The changed endpoints are found by rounds
+# of equivalence between the start layout's netlist and the patched netlist,
+# their cones are copied into the start layout, and four layout stages patch,
+# repair, route and finish it.
+eco-check-patch:
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
+
+$(ECO_STAMPS)/rtl: $(RTL) $(ECO_PATCH) FORCE | eco-check-patch
 	$(call stamp)
 
-$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(wildcard tb/*)) $(ECO_PATCHES) FORCE
+$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(wildcard tb/*)) $(ECO_PATCH) FORCE
 	$(call stamp)
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/source
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(ECO_PATCH); do \
 	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
@@ -150,23 +160,21 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(synthesize)
 
-# Registers whose next state changed, found by equivalence runs between the
-# two netlists, and their new cones as a patch of the released layout
-$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(STAMPS)/11_finish scripts/eco_cones.py tools/eco_compare.sh \
+$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_START_INPUTS) scripts/eco_cones.py tools/eco_compare.sh \
                        tools/eco.mk FORCE
-	$(call stamp)
+	$(call stamp,start=$(ECO_START))
 
-$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(LAYOUT_DIR)/11_finish.odb
-	$(call eco_compare,$(LAYOUT_DIR)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
+$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST)
+	$(call eco_compare,$(ECO_START)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
 
 eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
 
 define eco_stage
-$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) FORCE
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
 	$$(call stamp)
 
 $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
-	$$(call run_eco_stage,$(1),$(LAYOUT_DIR),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT))
+	$$(call run_eco_stage,$(1),$(ECO_START),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT))
 endef
 
 $(eval $(call eco_stage,1_patch,compare))
@@ -176,11 +184,11 @@ $(eval $(call eco_stage,4_finish,3_route))
 
 $(ECO_STAMPS)/4_finish: flow/merge_gds.py
 
-# The sign-off's frozen-layout table lists the cells that the ECO removed. It
-# is committed, and written again here after the ECO changes.
+# The ECO sign-off's frozen-layout table and goals, written from the start and
+# final DEF and the cone's size into the build folder
 eco-frozen: $(ECO_LAYOUT)/4_finish.odb
-	python3 scripts/eco_frozen.py --start $(LAYOUT_DIR)/final.def --final $(ECO_LAYOUT)/final.def \
-	    --start-name $(LAYOUT_DIR)/final.def --out signoff/$(DESIGN)_eco_frozen.toml
+	python3 scripts/eco_frozen.py --start $(ECO_START)/final.def --final $(ECO_LAYOUT)/final.def \
+	    --start-name $(ECO_START)/final.def --cone $(ECO_COMPARE)/patch.txt --out $(ECO_BUILD)/frozen.toml
 
 # The project's own equivalence of the ECO layout with the patched netlist
 eco-equiv: $(ECO_LAYOUT)/4_finish.odb
@@ -198,15 +206,10 @@ eco-finish:  $(ECO_LAYOUT)/4_finish.odb
 # Layout of the release
 # ----------------------------------------------------------------------------
 
-ifeq ($(RELEASE),1.1)
-FINAL_BUILD       := $(BUILD)
-FINAL_STAMP       := $(STAMPS)/11_finish
-FINAL_DB          := $(LAYOUT_DIR)/11_finish.odb
-FINAL_LAYOUT      := $(LAYOUT_DIR)
-FINAL_CONFIG      := $(SIGNOFF_CONFIG)
-FINAL_RTL_DIR     := rtl
-FINAL_XCHECK_NETLIST := $(NETLIST)
-else
+# FINAL=eco makes the views, checks and sign-off of the ECO layout instead of
+# the base layout
+FINAL             ?= base
+ifeq ($(FINAL),eco)
 FINAL_BUILD       := $(ECO_BUILD)
 FINAL_STAMP       := $(ECO_STAMPS)/4_finish
 FINAL_DB          := $(ECO_LAYOUT)/4_finish.odb
@@ -214,6 +217,18 @@ FINAL_LAYOUT      := $(ECO_LAYOUT)
 FINAL_CONFIG      := $(ECO_CONFIG)
 FINAL_RTL_DIR     := $(ECO_SRC)/rtl
 FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
+FINAL_CHAINS      := $(ECO_START)/scan_chains.txt
+FINAL_EXTRA       := eco-frozen eco-equiv
+else
+FINAL_BUILD       := $(BUILD)
+FINAL_STAMP       := $(STAMPS)/11_finish
+FINAL_DB          := $(LAYOUT_DIR)/11_finish.odb
+FINAL_LAYOUT      := $(LAYOUT_DIR)
+FINAL_CONFIG      := $(SIGNOFF_CONFIG)
+FINAL_RTL_DIR     := rtl
+FINAL_XCHECK_NETLIST := $(NETLIST)
+FINAL_CHAINS      := $(LAYOUT_DIR)/scan_chains.txt
+FINAL_EXTRA       :=
 endif
 FINAL_CHECKS      := $(FINAL_BUILD)/checks
 
@@ -283,16 +298,25 @@ views-check: $(VIEWS_DIR)/views.done
 	$(call check_logs,$(VIEWS_DIR)/logs/*.log $(CHECK_DIR)/logs/*.log,$(CHECK_DIR)/accepted.txt)
 	tclsh scripts/views_compare.tcl $(CHECK_DIR)
 
-# Pictures of the finished layout, with the placed layout and its congestion
-# map for release 1.1 and the map of added and removed cells for the ECO
+# Pictures of the placed and the finished layout, with the congestion map,
+# and the map of the spare cell clusters
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef \
+              fakeram7_64x256.lef) views/vt_sensor/vt_sensor.lef
+
 pictures: $(FINAL_DB)
-	for stage in $(if $(filter 1.1,$(RELEASE)),6_place_repair 11_finish,4_finish); do \
+	for stage in 6_place_repair 11_finish; do \
 	    IXE_BUILD=$(FINAL_LAYOUT) IXE_STAGE=$$stage QT_QPA_PLATFORM=offscreen \
 	    $(PIN) openroad -exit flow/layout_picture.tcl > $(FINAL_LAYOUT)/logs/picture_$$stage.log 2>&1 \
 	        || { tail -20 $(FINAL_LAYOUT)/logs/picture_$$stage.log; exit 1; }; \
 	done
-	$(if $(filter 1.1,$(RELEASE)),,python3 scripts/eco_picture.py --start $(LAYOUT_DIR)/final.def \
-	    --final $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/eco_cells.svg)
+	python3 scripts/spare_picture.py --def $(FINAL_LAYOUT)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --out $(FINAL_LAYOUT)/spare_cells.svg
+	convert $(FINAL_LAYOUT)/spare_cells.svg $(FINAL_LAYOUT)/spare_cells.png
+
+# Map of the cells that an ECO added and removed
+eco-pictures: $(ECO_LAYOUT)/4_finish.odb
+	python3 scripts/eco_picture.py --start $(ECO_START)/final.def \
+	    --final $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/eco_cells.svg
 
 # Pin map of the integration notes, written from the final DEF
 pin_map: $(FINAL_DB)
@@ -310,41 +334,51 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 equiv: $(EQUIV_NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST))
 
+# Each partial run writes into a folder of its own, since a run empties its
+# folder first
+BENCH_OUT := build/signoff/bench
+CI_OUT    := build/signoff/ci
+EARLY_OUT := build/signoff/early
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --out $(CI_OUT) --only lock,design,bench
 
 early: $(LAYOUT_DIR)/$(CI_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/$(CI_STAGE).def
+	signoff run $(SIGNOFF_CONFIG) --out $(EARLY_OUT) --early $(LAYOUT_DIR)/$(CI_STAGE).def
 
 check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
 	IXE_BUILD=$(LAYOUT_DIR) IXE_DEF=$(LAYOUT_DIR)/$(CI_STAGE).def openroad -exit scripts/check_floorplan.tcl
 
-# Four-state check of the release's RTL and of a netlist: the synthesized one
-# of release 1.1, the ECO layout's of release 1.2
+# Four-state check of the RTL and of a netlist: the synthesized one of the
+# base layout, the ECO layout's of an ECO
 xcheck: $(FINAL_DB)
 	IXE_RTL_DIR=$(FINAL_RTL_DIR) IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/xcheck.tcl rtl $(FINAL_XCHECK_NETLIST)
 
-# The ECO adds and removes no register, so the chains of release 1.1 stand
+# Shift through the chains of the finished layout. An ECO adds and removes no
+# register, so the start layout's chains stand.
 scan_shift: $(FINAL_DB)
-	IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/scan_shift.tcl $(FINAL_LAYOUT)/final.v $(LAYOUT_DIR)/scan_chains.txt
+	IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/scan_shift.tcl $(FINAL_LAYOUT)/final.v $(FINAL_CHAINS)
 
 check_targets: $(FINAL_DB)
 	IXE_BUILD=$(FINAL_LAYOUT) IXE_DEF=$(FINAL_LAYOUT)/final.def IXE_CHECKS=$(FINAL_CHECKS) \
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# The bench of the patched copy, and its coverage run, which also runs the
-# further bench tops and with them the runs of the test patch
+# The bench of the patched copy, and its coverage run
 eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
+	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
 
-ci: bench early check_floorplan equiv eco-bench
+ci: ci-bench early check_floorplan equiv
 
-# Every check runs even after a failure, and the target fails at the end
-signoff: $(FINAL_DB) views
+# Every check runs even after a failure, and the target fails at the end.
+# The ECO's frozen table is written before its sign-off reads it.
+signoff: $(FINAL_DB) views $(if $(filter eco,$(FINAL)),eco-frozen)
 	status=0; \
 	signoff run $(FINAL_CONFIG) || status=1; \
-	$(MAKE) -k xcheck scan_shift check_targets views-check $(if $(filter 1.1,$(RELEASE)),,eco-equiv) || status=1; \
+	$(MAKE) -k xcheck scan_shift check_targets views-check $(FINAL_EXTRA) || status=1; \
 	exit $$status
 
 clean:

@@ -487,6 +487,57 @@ blockages, and so does any strip under 14 um wide between a macro and another
 macro or the core edge, because such rows get no tap cells. Every item of this
 section is made by a script that finds macros and ports by query.
 
+5.3 Spare cells
+---------------
+
+The block carries spare cells so that a fix after tape-out can be made in
+the metal layers alone. They are chosen from the logic that this design's
+fixes need. The release 1.2 fix patched 2,204 gates, mostly AND-OR gates,
+inverters, and XOR and XNOR gates in front of registers of the sequence unit.
+A fix of that size needs new base layers, and spares serve fixes of some tens
+of gates. The cells are grouped in clusters, each holding the cells of the
+following table.
+
+=============  ==================  ===========  ==============================================
+Function       Cell                Per cluster  Note
+=============  ==================  ===========  ==============================================
+inverter       INVx2               4
+buffer         BUFx2               3
+NAND2, NOR2    NAND2x1, NOR2x1     4 each
+AOI, OAI       AOI21x1, OAI21x1,   1 each
+               AOI22x1, OAI22x1
+XOR2, XNOR2    XOR2x1, XNOR2x1     1 each
+MUX2           AO22x1              2            ASAP7 has no MUX2 cell: an AO22 and one of the
+                                                inverters make one
+scan register  SDFHx1              4            clock pin on the clock tree, D, SI and SE tied
+clock gate     ICGx1               1            every input tied, CLK included
+tie            TIELOx1             2            one for each of the cluster's two rows
+=============  ==================  ===========  ==============================================
+
+A cluster therefore holds 30 cells over two adjacent rows. The clusters stand
+on a regular grid over the core: five columns and eight rows of grid points,
+36.5 um apart, so that no point of the core lies more than 36.5 um (in x plus
+y) from a grid point. Each cluster sits on the two free rows nearest to its
+point, outside the macro halos and the sensor keep-out. Eleven points lie over
+the task table or the staging macros and get no cluster, which leaves 29
+clusters and 870 cells, 1.0% of the about 86,500 placed cells. Every placed
+standard cell then lies within 43 um of a cluster.
+
+The spare registers are clocked from the tree like any other register, so
+that a metal-only fix that uses one needs no clock wiring, whose skew could
+not be balanced in metal. Their D, SI and SE inputs are tied low, and they are
+in no scan chain. The spare clock gate has its clock pin tied low as well,
+because the tree builder would take a gate without loads for a branch without
+sinks. Using it means rewiring its output to a group of registers, which is a
+clock change in any case. Every other spare input is tied low through the
+cluster's tie cells, and every spare output is left open.
+
+The cells are inserted after the power grid and before global placement, at
+fixed places, named ``spare_cRC_KIND`` (R and C being the grid row and column),
+with tie nets ``spare_cRC_tie0`` and ``spare_cRC_tie1``. Placement, repair,
+the clock tree and routing keep them as inserted. The integration notes list
+the clusters with their places.
+
 6. Power
 ========
 

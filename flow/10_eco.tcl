@@ -61,7 +61,7 @@ if {$changed} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {min($hold_ss, $hold_ff) < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_hold $eco_hold_margin
     }
     detailed_placement
     foreach inst $locked {
@@ -104,6 +104,8 @@ if {[file exists $build_dir/10_eco_drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
 }
+
+check_spare_cells 10_eco
 
 write_db  $build_dir/10_eco.odb
 write_def $build_dir/10_eco.def

@@ -45,6 +45,8 @@ if {[file exists $build_dir/11_finish_drc.rpt]} {
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
+check_spare_cells 11_finish
+
 write_db  $build_dir/11_finish.odb
 write_def $build_dir/11_finish.def
 file copy -force $build_dir/11_finish.odb $build_dir/final.odb

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && ![is_spare $inst]} {
         lassign [$inst getLocation] x y
         lappend registers [list $x $y [$inst getName]]
     }
@@ -104,6 +104,8 @@ close $chain_file
 set lengths [lmap members $chains {llength $members}]
 puts "scan stitch: $total registers in $scan_chain_count chains of\
     [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+check_spare_cells 5_scan_stitch
 
 write_db  $build_dir/5_scan_stitch.odb
 write_def $build_dir/5_scan_stitch.def

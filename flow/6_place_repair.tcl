@@ -26,7 +26,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 optimize_mirroring
@@ -61,6 +61,8 @@ report_worst_slack -min
 report_tns
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_spare_cells 6_place_repair
 
 write_db  $build_dir/6_place_repair.odb
 write_def $build_dir/6_place_repair.def

@@ -26,7 +26,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # the ungated sinks at the same depth.
 set moved_gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
     }
     set xs {}
@@ -96,6 +96,68 @@ clock_tree_synthesis \
     -max_skew  $clock_max_skew
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Root buffer at the pin
+# ----------------------------------------------------------------------------
+
+# The builder puts its root buffer where its topology wants it, which was
+# about 100 um from the pin in r09. A hand-off model lumps that wire into the
+# clock pin's load, where flat timing sees its resistance shield most of it,
+# so the model read the block's port timing 2 to 4 ps off. A root within
+# root_reach of the pin moves to it, which lengthens its branches by as much
+# at most. A root farther away is fed by a new buffer at the pin instead, so
+# that the balance of its branches stays.
+set root_reach  20.0
+set clock_bterm [$block findBTerm clk_core]
+set pin_box     [$clock_bterm getBBox]
+set pin_x       [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_iterms {}
+foreach iterm [$core_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_iterms $iterm
+    }
+}
+if {[llength $root_iterms] != 1} {
+    error "clk_core drives [llength $root_iterms] pins after the tree, not one root buffer"
+}
+set root_buffer [[lindex $root_iterms 0] getInst]
+set root_box    [$root_buffer getBBox]
+set root_distance [expr {(abs(([$root_box xMin] + [$root_box xMax]) / 2 - $pin_x) + \
+                          abs(([$root_box yMin] + [$root_box yMax]) / 2 - $pin_y)) / double($dbu)}]
+set root_x [expr {$pin_x / double($dbu)}]
+set root_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2 * $row_height}]
+if {$root_distance <= $root_reach} {
+    $root_buffer setLocation [expr {round(($root_x - [[$root_buffer getMaster] getWidth] / 2.0 / $dbu) * $dbu)}] \
+        [expr {round($root_y * $dbu)}]
+    puts [format "cts: root buffer %s moved to the pin from %.1f um away" [$root_buffer getName] $root_distance]
+} else {
+    insert_buffer -buffer_cell $clock_buffer \
+        -load_pins [list [get_pins [$root_buffer getName]/[[[lindex $root_iterms 0] getMTerm] getName]]] \
+        -location [list $root_x $root_y] -buffer_name clock_root_buffer -net_name clock_root
+    set inserted ""
+    foreach iterm [[[lindex $root_iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inserted [$iterm getInst]
+        }
+    }
+    if {$inserted eq "" || [[$inserted findITerm A] getNet] ne $core_clock_net} {
+        error "no root buffer was inserted"
+    }
+    $inserted rename clock_root_buffer
+    [[$inserted findITerm Y] getNet] rename clock_root
+    [[$inserted findITerm Y] getNet] setSigType CLOCK
+    puts [format "cts: buffer at the pin inserted ahead of %s, %.1f um away" [$root_buffer getName] $root_distance]
+}
+
+# Spare registers are sinks of the tree like the others. Once it is built,
+# they are kept out of repair.
+foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
@@ -328,7 +390,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set scan_registers {}
 set loose_nets {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         lappend scan_registers $inst
         set iterm [$inst findITerm SI]
         lappend loose_nets [$iterm getNet]
@@ -400,7 +462,7 @@ proc walk_tree {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         lassign [$inst getLocation] x y
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" && ![is_spare $inst]} {
             lappend registers [list $inst $x $y]
         } elseif {[regexp {^(BUF|ICG)} $master]} {
             set out [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
@@ -507,7 +569,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -569,7 +631,7 @@ foreach corner {ss ff} {
 puts $report "\nClock gate groups against the register mean, SS (ps)"
 puts $report [format "%-48s %6s %8s %8s %8s" gate sinks gate earliest latest]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
     }
     set times {}
@@ -659,6 +721,8 @@ report_worst_slack -min
 report_tns
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+check_spare_cells 7_cts
 
 write_db  $build_dir/7_cts.odb
 write_def $build_dir/7_cts.def

@@ -30,8 +30,8 @@ global_route \
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold $route_hold_margin
 
 # Route the nets that repair changed, once their cells are legal
 global_route -start_incremental
@@ -75,5 +75,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $build_dir/8_global_route.guide
+check_spare_cells 8_global_route
+
 write_db  $build_dir/8_global_route.odb
 write_def $build_dir/8_global_route.def

@@ -41,6 +41,8 @@ puts "detail route: $violations violations left"
 
 # The database and DEF are written before extraction, which drops the
 # patches the router added
+check_spare_cells 9_detail_route
+
 write_db  $build_dir/9_detail_route.odb
 write_def $build_dir/9_detail_route.def
 

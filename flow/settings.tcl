@@ -267,14 +267,133 @@ set scan_chain_count 16
 # repair left at global route, so repair on routed wires keeps 8. A margin of
 # 15 there cost 3,900 hold buffers on shift paths whose registers share a
 # leaf net. Before the tree a larger margin cost 80 ps of setup.
+# Hold repair as OpenROAD runs it. A tool's own variant replaces it from the
+# file that IXE_PNR_HOOKS names.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(IXE_PNR_HOOKS)] && $::env(IXE_PNR_HOOKS) ne ""} {
+    source $::env(IXE_PNR_HOOKS)
+}
+
 set setup_margin     0
 set hold_margin      5
 set route_hold_margin 8
 
+# Setup repair on global routes aims this far above the clock. Without a
+# margin it stops where nothing fails, and r11's first layout reached
+# detailed routing at +42 ps, under the 50 ps goal. Routing added 8 ps in
+# r09 and in that run, and the sign-off reads about 5 ps better still.
+set route_setup_margin 55
+
 # The ECO on the routed database repairs what falls short of these, read on
-# extracted wires. The setup figure keeps the 35 ps goal less the 5 ps by which
-# the extraction rules here read worse than the sign-off's. Hold into the task
+# extracted wires. The setup figure keeps the 50 ps goal plus the 5 ps by
+# which the extraction rules here read worse than the sign-off's. Hold into the task
 # SRAMs read 2 ps worse at sign-off than here (r07: +0.07 ps against +2.1 ps),
 # so the ECO keeps 5 ps.
-set eco_setup_margin 30
+set eco_setup_margin 55
 set eco_hold_margin  5
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster per grid point at this pitch over the core, moved to the
+# nearest rows outside the macro halos and the sensor keep-out. A point with
+# no row within half a pitch lies over macros and gets no cluster. ASAP7 has
+# no MUX2, so an AO22 with one of the inverters stands in for it.
+set spare_pitch      40.0
+set spare_cluster {
+    INVx2_ASAP7_75t_L     inv     4
+    BUFx2_ASAP7_75t_L     buf     3
+    NAND2x1_ASAP7_75t_L   nand2   4
+    NOR2x1_ASAP7_75t_L    nor2    4
+    AOI21x1_ASAP7_75t_L   aoi21   1
+    OAI21x1_ASAP7_75t_L   oai21   1
+    AOI22x1_ASAP7_75t_L   aoi22   1
+    OAI22x1_ASAP7_75t_L   oai22   1
+    XOR2x1_ASAP7_75t_L    xor2    1
+    XNOR2x1_ASAP7_75t_L   xnor2   1
+    AO22x1_ASAP7_75t_L    ao22    2
+    SDFHx1_ASAP7_75t_L    dff     4
+    ICGx1_ASAP7_75t_L     icg     1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_ties       2
+
+# Spare cells as the insertion stage left them: name, cell, place and the net
+# of every pin but a register clock. Each later stage writes the same list and
+# fails if it differs from the insertion's.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+proc check_spare_cells {stage} {
+    global build_dir
+    set block [ord::get_db_block]
+    set lines {}
+    set counts [dict create]
+    set clocked 0
+    set open_outputs 0
+    set outputs 0
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        dict incr counts $master
+        lassign [$inst getLocation] x y
+        set line [list [$inst getName] $master $x $y [$inst getOrient] [$inst getPlacementStatus]]
+        foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+                           [$inst getITerms]] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$pin eq "CLK" && [string match SDF* $master]} {
+                incr clocked [expr {$net ne "NULL"}]
+                continue
+            }
+            if {[$iterm isOutputSignal] && ![string match TIE* $master]} {
+                incr outputs
+                incr open_outputs [expr {$net eq "NULL"}]
+            }
+            lappend line $pin=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        lappend lines $line
+    }
+    set lines [lsort $lines]
+    set list_file [open $build_dir/${stage}_spares.txt w]
+    puts $list_file [join $lines \n]
+    close $list_file
+
+    set report [open $build_dir/${stage}_spares.rpt w]
+    puts $report [format "%-26s %6s" cell count]
+    set total 0
+    dict for {master count} $counts {
+        puts $report [format "%-26s %6d" $master $count]
+        incr total $count
+    }
+    puts $report [format "%-26s %6d" total $total]
+    puts $report [format "%-26s %6d" "registers clocked" $clocked]
+    puts $report [format "%-26s %6d of %d" "outputs left open" $open_outputs $outputs]
+    if {$stage ne "3_spare_cells"} {
+        set first [open $build_dir/3_spare_cells_spares.txt]
+        set inserted [split [string trim [read $first]] \n]
+        close $first
+        if {$inserted ne $lines} {
+            set index 0
+            while {[lindex $inserted $index] eq [lindex $lines $index]} {
+                incr index
+            }
+            close $report
+            error "spare cells changed in $stage: [lindex $inserted $index] is now [lindex $lines $index]"
+        }
+        puts $report "cells, places and tie nets as inserted: yes"
+    }
+    close $report
+    if {$total == 0} {
+        error "no spare cells in $stage"
+    }
+}

@@ -618,7 +618,7 @@ def main():
                 if directions[cell][pin] != "OUTPUT":
                     loaded.update(bits)
         dead = [name for name, (cell, pins) in hybrid.items()
-                if not is_leaf_cell(cell, directions)
+                if not is_leaf_cell(cell, directions) and not name.startswith("spare_")
                 and not any(bit in loaded for pin, bits in pins.items()
                             if directions[cell][pin] == "OUTPUT" for bit in bits)]
         if not dead:

@@ -2,9 +2,11 @@
 # eco_frozen.py
 # Frozen-layout table of an ECO from its start and final DEF
 # ----------------------------------------------------------------------------
-"""Writes the sign-off's [frozen] table for an ECO layout.
+"""Writes the sign-off's [frozen] table and goals for an ECO layout.
 
-The cells of the start layout that the ECO removed are listed by name as
+The goals bound cells added and removed by twice the patch's cone as
+synthesized (the first lines of patch.txt of the endpoint comparison), and
+moved cells by zero. The cells of the start layout that the ECO removed are listed by name as
 exceptions. Filler cells, which the ECO takes out and places again, are not
 compared by the sign-off and need no entry. A start cell that the final
 layout holds at another place or orientation stops the script, since an ECO
@@ -38,8 +40,18 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the released layout")
     parser.add_argument("--final", required=True, help="DEF of the ECO layout")
     parser.add_argument("--start-name", required=True, help="the start layout's path as the configuration names it")
+    parser.add_argument("--cone", required=True, help="patch.txt of the endpoint comparison")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    cone = None
+    with open(arguments.cone) as handle:
+        for line in handle:
+            match = re.match(r"cone cells, patched\s+(\d+)$", line.strip())
+            if match:
+                cone = int(match.group(1))
+    if cone is None:
+        sys.exit("eco_frozen: no cone size in " + arguments.cone)
 
     start = components(arguments.start)
     final = components(arguments.final)
@@ -54,8 +66,8 @@ def main():
 
     with open(arguments.out, "w") as out:
         out.write("# " + "-" * 76 + "\n")
-        out.write("# guadiana_ixe_eco_frozen.toml\n")
-        out.write("# Frozen layout of the release 1.2 ECO\n")
+        out.write("# frozen.toml\n")
+        out.write("# Frozen layout and goals of an ECO\n")
         out.write("# " + "-" * 76 + "\n\n")
         out.write("# Written by scripts/eco_frozen.py from the start and final DEF\n")
         out.write(f"# ({len(removed)} cells removed, {len(added)} added). Do not edit.\n\n")
@@ -67,6 +79,9 @@ def main():
             out.write(f'    "{name}",\n')
         out.write("]\n")
         out.write('reason = "gates of the changed cones, and buffers on them, that the ECO swept as dead"\n')
+        out.write(f"\n# The patch's cone holds {cone} cells as synthesized\n")
+        for figure, bound in (("cells_added", 2 * cone), ("cells_removed", 2 * cone), ("cells_moved", 0)):
+            out.write(f'\n[[goal]]\nfigure = "{figure}"\nmax    = {bound}\n')
     print(f"eco_frozen: {len(removed)} removed, {len(added)} added, 0 moved")
 
 

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 set check_dir  [lindex $argv 0]
-set tolerance  5.0
+set tolerance  1.0
+set optimism   0.5
 set runs       {func ss func ff shift ss shift ff}
 
 # ----------------------------------------------------------------------------
@@ -61,9 +62,10 @@ close $file
 
 set failures {}
 set used [dict create]
+set port_worst [dict create]
 set table [open $check_dir/comparison.txt w]
-puts $table [format "%-6s %-6s %-12s %-6s %-6s %9s %9s %9s %9s" \
-    mode corner group side check flat model routed difference]
+puts $table [format "%-6s %-6s %-12s %-6s %-6s %9s %9s %9s %9s %9s  %s" \
+    mode corner group side check flat model routed difference port_worst port]
 foreach {mode corner} $runs {
     set flat   [read_slack $check_dir/slack_flat_${mode}_${corner}.txt]
     set model  [read_slack $check_dir/slack_model_${mode}_${corner}.txt]
@@ -83,6 +85,26 @@ foreach {mode corner} $runs {
             }
             if {($flat_value eq "none") != ($model_value eq "none")} {
                 lappend failures "$mode $corner: $port $check is timed in only one view (flat $flat_value, model $model_value)"
+                continue
+            }
+            if {$flat_value eq "none"} {
+                continue
+            }
+
+            # The model may be pessimistic by the tolerance, optimistic by less
+            set difference [expr {$model_value - $flat_value}]
+            set row "$mode $corner [lindex $entry 0] [lindex $entry 1] $check"
+            set worst_port [dict get [dict merge [dict create $row {0 {}}] $port_worst] $row]
+            if {abs($difference) > abs([lindex $worst_port 0])} {
+                dict set port_worst $row [list $difference $port]
+            }
+            if {abs($difference) > $tolerance || $difference > $optimism} {
+                if {[dict exists $explained $row]} {
+                    dict set used $row 1
+                } else {
+                    lappend failures [format "%s %s: %s %s model %s against flat %s ps" \
+                        $mode $corner $port $check $model_value $flat_value]
+                }
             }
         }
     }
@@ -112,17 +134,15 @@ foreach {mode corner} $runs {
             set difference none
             if {$flat_worst ne "none" && $model_worst ne "none"} {
                 set difference [format %.2f [expr {$model_worst - $flat_worst}]]
-                set row "$mode $corner $group $direction $check"
-                if {abs($difference) > $tolerance} {
-                    if {[dict exists $explained $row]} {
-                        dict set used $row 1
-                    } else {
-                        lappend failures "$row: model $model_worst against flat $flat_worst ps"
-                    }
-                }
             }
-            puts $table [format "%-6s %-6s %-12s %-6s %-6s %9s %9s %9s %9s" \
-                $mode $corner $group $direction $check $flat_worst $model_worst $routed_worst $difference]
+            set row "$mode $corner $group $direction $check"
+            lassign [expr {[dict exists $port_worst $row] ? [dict get $port_worst $row] : {none -}}] port_difference port
+            if {$port_difference ne "none"} {
+                set port_difference [format %.2f $port_difference]
+            }
+            puts $table [format "%-6s %-6s %-12s %-6s %-6s %9s %9s %9s %9s %9s  %s" \
+                $mode $corner $group $direction $check $flat_worst $model_worst $routed_worst $difference \
+                $port_difference $port]
         }
     }
 }
@@ -130,7 +150,7 @@ close $table
 
 dict for {row reason} $explained {
     if {![dict exists $used $row]} {
-        lappend failures "$row is listed in flow/chip/differences.txt but within $tolerance ps"
+        lappend failures "$row is listed in flow/chip/differences.txt but within the tolerance"
     }
 }
 
@@ -144,4 +164,5 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "views_compare: model and flat agree within $tolerance ps, or as listed in flow/chip/differences.txt"
+puts "views_compare: model and flat agree on every port within $tolerance ps, optimistic by at most $optimism ps,\
+    or as listed in flow/chip/differences.txt"

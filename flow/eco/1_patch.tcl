@@ -206,10 +206,10 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # A cell is dead when no output reaches an input or a port. Registers,
-# macros, taps and cells on clock nets stay whatever they drive.
+# macros, taps, spare cells and cells on clock nets stay whatever they drive.
 proc is_dead {inst} {
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential]} {
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [is_spare $inst]} {
         return 0
     }
     set outputs 0

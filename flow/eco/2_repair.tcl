@@ -99,7 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
     if {$hold_slack < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_hold $eco_hold_margin
     }
     detailed_placement
     foreach inst $locked {
