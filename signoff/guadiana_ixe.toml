@@ -177,3 +177,28 @@ plusargs = [
     "+test=spacing",
 ]
 timescale = "1ns/1ps"
+
+# Held cmd_sn writes against retires, table reads, table writes and resets on
+# their own connection, and stale status PDUs with a bad data digest. The
+# probe is bound into the sequence unit and bounds the wait of a held write. A
+# flat netlist has no such unit, so there the held runs take the order of each
+# trial from its outcome.
+[[extra_bench]]
+top      = "ixe_eco_tb"
+files    = [
+    "views/cells/ICGx1_ASAP7_75t_L.v",
+    "views/cells/BUFx4_ASAP7_75t_L.v",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_eco_pkg.sv",
+    "tb/ixe_eco_probe.sv",
+    "tb/ixe_eco_tb.sv",
+]
+plusargs = [
+    "+test=held_table",
+    "+test=held_retire",
+    "+test=stale_digest",
+    "+test=held_read",
+    "+test=held_reset",
+    "+test=same_conn",
+]
+timescale = "1ns/1ps"

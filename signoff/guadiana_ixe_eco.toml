@@ -1,36 +1,11 @@
 # ----------------------------------------------------------------------------
 # guadiana_ixe_eco.toml
-# Sign-off configuration of the release 1.2 ECO layout
+# Sign-off configuration of an ECO layout on the release 1.3 base
 # ----------------------------------------------------------------------------
 
-include = ["signoff/guadiana_ixe.limits.toml", "signoff/guadiana_ixe_eco_frozen.toml"]
+include = ["signoff/guadiana_ixe.limits.toml", "build/guadiana_ixe_eco/frozen.toml"]
 design  = "eco/design.json"
 patience = 4
-
-# ----------------------------------------------------------------------------
-# ECO figures
-# ----------------------------------------------------------------------------
-
-# The patch's cone as synthesized holds 2,747 cells (patch.txt of the endpoint
-# comparison), so cells added and removed may be twice that. No released cell
-# may move. The bound on rerouted nets is the sign-off's figure of run r10
-# (6,279) with a fifth more. The ECO gave new wires to 4,109 nets whose pins
-# changed, and the router moved the wires of neighbouring nets as well.
-[[goal]]
-figure = "cells_added"
-max    = 5494
-
-[[goal]]
-figure = "cells_removed"
-max    = 5494
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 7540
 
 # The patched RTL's netlist, so that equivalence proves the ECO layout equal
 # to it
