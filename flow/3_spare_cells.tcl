@@ -176,7 +176,7 @@ for {set line 0} {$line < $lines} {incr line} {
             lassign $entry row y0 y1 free
             set tie_net [odb::dbNet_create $block ${name}_tie$half_index]
             set x $start
-            foreach cell [concat [list [list $spare_tie_master tie$half_index]] $group] {
+            foreach cell [concat [list [list $spare_tie_master tielo$half_index]] $group] {
                 lassign $cell master_name suffix
                 set master [[ord::get_db] findMaster $master_name]
                 set inst [odb::dbInst_create $block $master ${name}_$suffix]

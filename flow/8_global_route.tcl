@@ -33,6 +33,64 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin
 
+# ----------------------------------------------------------------------------
+# Input ports kept short
+# ----------------------------------------------------------------------------
+
+# Repair can leave the first cell of an input far from its pin (cmd_data[52]
+# at 57 um in r11's first layout), and the hand-off model then lumps that
+# wire into the pin's load, which read input hold 1.2 ps optimistic. Such a
+# net gets a buffer at the pin. Pins with no row within reach (the scan pins
+# south of the task row) keep their wire.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set port_reach  15.0
+set core        [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set px  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set py  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x / double($dbu) - $px) + abs($y / double($dbu) - $py))}]
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {$farthest <= $port_reach || ![llength $loads]} {
+        continue
+    }
+
+    # Nearest row to the pin
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set rx [expr {min(max($px * $dbu, [$row_box xMin] + 500), [$row_box xMax] - 500)}]
+        set ry [expr {([$row_box yMin] + [$row_box yMax]) / 2.0}]
+        set distance [expr {(abs($rx - $px * $dbu) + abs($ry - $py * $dbu)) / $dbu}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [expr {$rx / $dbu}] [expr {[$row_box yMin] / double($dbu)}]]
+        }
+    }
+    lassign $nearest distance bx by
+    if {$distance > $port_reach} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location [list $bx $by] \
+        -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+    puts [format "global route: buffer at %s, whose first cell stood %.1f um from it" [$bterm getName] $farthest]
+}
+puts "global route: $port_buffers input ports buffered at their pins"
+
 # Route the nets that repair changed, once their cells are legal
 global_route -start_incremental
 detailed_placement
