@@ -20,10 +20,11 @@ read_liberty {*}$::env(IXE_LIBERTY)
 #   *x1p*, *xp*     the platform's weak and odd sizes
 #   DFFHQx4         has no scan twin for the swap after the floorplan
 #   SDF*            scan registers come from the swap, not from synthesis
-#   ICG*            clock gates only where ixe_clock_gate places them
+#   ICGx2 and up    clock gates are ICGx1, as ixe_clock_gate places them
 #   DFFASRHQN*      asynchronous reset; no scan register has one
 #   DFFLQ*          falling edge
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DFFASRHQN* DFFLQ*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+              DFFASRHQN* DFFLQ*}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
@@ -77,6 +78,13 @@ set_dont_touch [get_cells {u_reset_sync.stage_* u_sensor_if.divider*}]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# Enables of 32 bits and more get a clock gate in place of their multiplexers.
+# Free-running registers with an enable took 11.6 of the 14.9 mW of the
+# registers in run r11's first layout, where those behind the RTL's clock gates
+# took a tenth as much each. Smaller sets would add hundreds of gates for the
+# tree to balance, and registers behind the RTL's gates keep theirs.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 32 -not_behind_gates
 
 file mkdir $out
 synthesize -stages $out/stages
