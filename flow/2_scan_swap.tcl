@@ -125,5 +125,57 @@ if {[llength $other]} {
     puts "scan swap: registers of another kind, not swapped: [join $other {, }]"
 }
 
+# ----------------------------------------------------------------------------
+# Test enable of the clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift mode every register must take the clock, so those gates get scan_en,
+# as the gates of the RTL have it, and the tie cells left without a load go.
+set gates 0
+set ties  {}
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+    }
+    if {$driver eq "" || ![string match "TIELO*" [[$driver getMaster] getName]]} {
+        error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    if {[lsearch -exact $ties $net] < 0} {
+        lappend ties $net
+    }
+    incr gates
+}
+set removed 0
+foreach net $ties {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $gates clock gates of synthesis take scan_en, $removed tie cells removed"
+
 write_db  $build_dir/2_scan_swap.odb
 write_def $build_dir/2_scan_swap.def

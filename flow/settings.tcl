@@ -288,11 +288,12 @@ set route_setup_margin 55
 
 # The ECO on the routed database repairs what falls short of these, read on
 # extracted wires. The setup figure keeps the 50 ps goal plus the 5 ps by
-# which the extraction rules here read worse than the sign-off's. Hold into the task
-# SRAMs read 2 ps worse at sign-off than here (r07: +0.07 ps against +2.1 ps),
-# so the ECO keeps 5 ps.
+# which the extraction rules here read worse than the sign-off's. Hold into
+# the SRAMs reads up to 2 ps worse at sign-off than here (r07: +0.07 ps
+# against +2.1 ps; r11's first layout: +4.7 ps against +5.5 ps, into a
+# staging macro), so the ECO keeps 7 ps for the 5 ps goal at FF.
 set eco_setup_margin 55
-set eco_hold_margin  5
+set eco_hold_margin  7
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -69,15 +69,19 @@ if {[llength $lengths] != $chains} {
     set failed 1
 }
 
-# Every scan register of the netlist must stand in some chain
+# Every scan register of the netlist must stand in some chain, but for the
+# spare registers (spare_*), which are in none
 set stream [open $netlist]
-set scan_registers [regexp -all -line {^\s*SDF\w+_ASAP7_75t_\w+\s} [read $stream]]
+set text [read $stream]
 close $stream
+set scan_registers [regexp -all -line {^\s*SDF\w+_ASAP7_75t_\w+\s} $text]
+set spare_registers [regexp -all -line {^\s*SDF\w+_ASAP7_75t_\w+\s+spare_\S+\s} $text]
+set scan_registers [expr {$scan_registers - $spare_registers}]
 set listed [tcl::mathop::+ {*}$lengths]
 if {$scan_registers == $listed && $listed > 0} {
-    puts "PASS scan registers: $listed in the chain list, $scan_registers in the netlist"
+    puts "PASS scan registers: $listed in the chain list, $scan_registers in the netlist and $spare_registers spares"
 } else {
-    puts "FAIL scan registers: $listed in the chain list, $scan_registers in the netlist"
+    puts "FAIL scan registers: $listed in the chain list, $scan_registers in the netlist and $spare_registers spares"
     set failed 1
 }
 
