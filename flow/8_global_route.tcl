@@ -33,6 +33,10 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $route_hold_margin
 
+# A hold buffer can land on a net that spans the task row (wd_in of all eight
+# banks), where a BUFx2 left 405 ps of slew against the 320 ps limit
+repair_design
+
 # ----------------------------------------------------------------------------
 # Input ports kept short
 # ----------------------------------------------------------------------------
