@@ -11,14 +11,12 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-The figures in this document come from run r10, the full sign-off of the
-release 1.2 ECO layout, which is the layout of release 1.1 with the ECO of the
-sequence unit. Release 1.2 (commit 3069dec) rebuilds that layout and its
-views exactly. Its sign-off ends open on one item, the equivalence check,
-which the README lists as a tool limit with the project's own proof standing
-in. A figure that
-names another run comes from that run. Figures that rest on the SRAM macros
-or the sensor have typical-only views behind them and are estimates.
+The figures in this document come from run r11, the full sign-off of the
+release 1.3 layout, a new base layout of the release 1.2 design with spare
+cells (section 11). Its outline, pins and LEF abstract are those of release
+1.2. Where a section still names run r10 or an earlier run, its figure was
+not measured again in r11. Figures that rest on the SRAM macros or the sensor
+have typical-only views behind them and are estimates.
 
 2. Outline and pins
 ===================
@@ -96,26 +94,24 @@ sequence row channels  the channel inside each of the  no cells, because the row
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
 mean arrival of ``clk_core`` at the block's 18,489 registers, measured by the
-sign-off on extracted wires (run r10).
+sign-off on extracted wires (run r11). The first buffer of the tree stands
+at the pin, so the pin carries 1.3 fF.
 
-======  ============  ==================  ==============  ==================
-Corner  Mean arrival  Port register skew  Register range  Register and SRAM
-                      (limit 58.8 ps)                     skew, own script
-======  ============  ==================  ==============  ==================
-SS      269.6 ps      13.4 ps             25.8 ps         31.9 ps
-TT      197.9 ps      12.0 ps             25.1 ps         27.1 ps
-FF      158.4 ps      11.7 ps             26.5 ps         26.5 ps
-======  ============  ==================  ==============  ==================
+======  ============  ==================  ==================
+Corner  Mean arrival  Port register skew  Register and SRAM
+                      (limit 58.8 ps)     skew, own script
+======  ============  ==================  ==================
+SS      284.8 ps      17.5 ps             43.0 ps
+TT      211.5 ps      12.7 ps             34.0 ps
+FF      170.1 ps      11.0 ps             30.8 ps
+======  ============  ==================  ==================
 
 The port register skew is the largest distance of a port register's clock
-arrival from the mean, over the 1,711 port registers of ``func``. The register
-range is the spread between the earliest and the latest register clock pin in
-the sign-off's list of clock sinks. The register and SRAM skew is the spread
-over the 18,507 register and SRAM clock pins that the project's target script
-reads from its own extraction of the layout of run r10, against its limit of
-60 ps at SS. Its mean register arrivals equal the sign-off's at every corner.
-The worst clock slew is 43.9 ps at TT (limit 60 ps), at the clock pin of
-``u_payload.dma_tdata[74]``.
+arrival from the mean, over the 1,711 port registers of ``func``. The
+register and SRAM skew is the spread over the 18,623 register and SRAM clock
+pins that the project's target script reads from its own extraction of the
+layout of run r11, against its limit of 60 ps at SS. The worst clock slew is
+39.2 ps at TT (limit 60 ps).
 
 The register that divides the sensor clock hangs on the register tree, so the
 sensor clock reaches the sensor about 150 ps after the registers at SS, as
@@ -454,6 +450,14 @@ r05 read 17 to 27 ps better than the flat block's at SS.
 10.2 Chip-level check
 ---------------------
 
+In run r11 the model and the flat block agree within 1.0 ps on every
+functional port (-0.76 to +0.24 ps, model optimistic by at most 0.24 ps).
+The scan_in ports differ by up to 4.1 ps in shift mode, with the model
+optimistic on hold, because their pins lie 86 um south of the first row
+below the task banks; a chip should keep 5 ps of hold margin on scan_in in
+shift mode or time them flat. The rest of this section describes the check
+and its earlier figures.
+
 ``make views-check`` builds a small chip around the views and compares its
 timing with the flat block's, and ``make signoff`` runs it after the sign-off.
 The chip instantiates ``guadiana_ixe`` from its LEF and Liberty only, in a die
@@ -555,7 +559,47 @@ FF model deleted                                the chip layout stops, because t
 malformed attribute in the SS model             the timer stops with a syntax error on that line
 ==============================================  ======================================================
 
-11. What was not checked
+11. Spare cells
+===============
+
+The block carries 870 spare cells for fixes in the metal layers, in 29
+clusters of 30 (specification, section 5.3). Each cluster holds four INVx2,
+three BUFx2, four NAND2x1, four NOR2x1, one each of AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, XOR2x1 and XNOR2x1, two AO22x1, four SDFHx1 and one ICGx1,
+with two TIELOx1 that tie every input low. The outputs are open. The spare
+registers hang on the clock tree as ordinary sinks and are in no scan chain.
+The cells are named ``spare_cRC_KIND``, where R and C are the row and column
+of the cluster's grid point. The grid has five columns and eight rows at
+36.54 um by 36.55 um over the core, its first point half a step in from the
+core's south-west corner, and the points over
+the task table (rows 0 and 1) and the staging macros (row 4, column 4) have
+no cluster. The following table gives the south-west corner of each cluster's
+lower row in um from the die's south-west corner (run r11). Each cluster
+spans two rows, 0.54 um in all, and about 14 um in x. No placed standard cell
+lies farther than 42.7 um (in x plus y) from a cluster's centre.
+
+===  =========  =========  =========  =========  =========
+Row  Column 0   Column 1   Column 2   Column 3   Column 4
+===  =========  =========  =========  =========  =========
+7    17.33,     53.84,     90.40,     126.95,    163.46,
+     275.13     275.13     275.13     274.86     275.13
+6    17.33,     53.84,     90.40,     126.95,    164.97,
+     238.41     254.07     253.80     253.80     238.68
+5    17.33,     53.84,     90.40,     126.95,    163.46,
+     201.96     202.23     201.96     201.96     213.84
+4    17.33,     53.84,     90.40,     126.95,    none
+     165.51     165.51     165.51     165.24
+3    17.33,     53.84,     90.40,     126.95,    163.46,
+     128.79     128.79     128.79     129.06     117.99
+2    17.33,     53.84,     90.40,     126.95,    163.46,
+     92.34      92.07      92.34      92.34      92.34
+===  =========  =========  =========  =========  =========
+
+A fix that uses spare cells changes the block's GDS on the metal and via
+layers only, and needs new views. The abstract's pins and obstructions do not
+change, but the timing models must be written again from the changed layout.
+
+12. What was not checked
 ========================
 
 The following is not covered by the figures in this document.

@@ -58,6 +58,12 @@ arrives about 100 ps after ``clk_core`` at the same edge because of the divider
 and its buffer, so hold on ``en`` and ``cfg`` (30 ps at the pin) is met by delay
 cells placed outside the keep-out.
 
+Besides the 49 clock gates that the RTL places, synthesis gates the clock of
+every register enable of 32 bits or more (230 gates over 6,801 register bits
+in release 1.3), and their test enables take ``scan_en`` as those of the RTL
+do. The first buffer of the ``clk_core`` tree stands at the pin, so that the
+block's timing model sees the same pin load as the flat block.
+
 2.2 Modes
 ---------
 
@@ -520,8 +526,10 @@ on a regular grid over the core: five columns and eight rows of grid points,
 y) from a grid point. Each cluster sits on the two free rows nearest to its
 point, outside the macro halos and the sensor keep-out. Eleven points lie over
 the task table or the staging macros and get no cluster, which leaves 29
-clusters and 870 cells, 1.0% of the about 86,500 placed cells. Every placed
-standard cell then lies within 43 um of a cluster.
+clusters and 870 cells, about 1% of the placed cells (1.1% of the 80,900 of
+run r11). In r11, 55 of the 71,482 placed standard cells lie 40 to 59 um (in
+x plus y) from the centre of the nearest cluster, in the corners beside the
+points over macros, and the rest within 40 um.
 
 The spare registers are clocked from the tree like any other register, so
 that a metal-only fix that uses one needs no clock wiring, whose skew could
@@ -534,7 +542,8 @@ cluster's tie cells, and every spare output is left open.
 
 The cells are inserted after the power grid and before global placement, at
 fixed places, named ``spare_cRC_KIND`` (R and C being the grid row and column),
-with tie nets ``spare_cRC_tie0`` and ``spare_cRC_tie1``. Placement, repair,
+with tie cells ``spare_cRC_tielo0`` and ``spare_cRC_tielo1`` driving the nets
+``spare_cRC_tie0`` and ``spare_cRC_tie1``. Placement, repair,
 the clock tree and routing keep them as inserted. The integration notes list
 the clusters with their places.
 

@@ -37,4 +37,7 @@ r09   db6fc11      GDS,     72,820 synth,        +63.0     0        +8.3 FF   0 
 r10   5b96dd5      ECO,     73,167 synth,        +64.2     0        +8.2 FF   0         0      13,772 cells     ``r10_eco.rst``
       (RTL 1.1     OPEN     86,574 placed        sign-off           sign-off                   after routing
       and eco/)    (tool)
+r11   8b90490      GDS,     65,340 synth,        +49.6     0        +3.1 FF   0         0      12,911 cells     ``r11_base.rst``
+      (RTL 1.2     PASS     76,913 placed        sign-off           sign-off                   after routing
+      locked)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
