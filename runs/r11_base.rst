@@ -270,3 +270,18 @@ registers for its equivalence rounds, which were not tried. No spare cell was
 used in a metal-only fix. The chip-level check times SS and FF only. The
 sign-off's DRC deck judged its windows as in earlier runs. The dynamic drop
 and glitch power were not judged.
+
+8. Release
+==========
+
+Release 1.3 is commit 383f464. In a clean clone of it with ``build/`` linked
+to an empty folder, ``make signoff`` took 27 minutes and gave::
+
+    SIGNOFF PASS guadiana_ixe: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+with the record check comparing against this run, and the project's own
+checks passed. The final DEF equals this run's. ``signoff run
+signoff/guadiana_ixe.toml --release`` in the same clone gave the same
+verdict in 22 minutes, and ``.ci/run`` in another clone with an empty
+``HOME`` passed in 280 s.
