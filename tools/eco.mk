@@ -3,23 +3,26 @@
 # Commands of the functional ECO on the released layout
 # ----------------------------------------------------------------------------
 
-ECO_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-              views/vt_sensor/vt_sensor.lef
-
 # Changed endpoints and the netlist patch: $(1) netlist of the released
 # layout, $(2) patched netlist, $(3) output folder. Each round is a
 # register-by-register equivalence run.
 define eco_compare
-	ECO_LIBERTY='$(abspath $(SS_LIBS))' ECO_LEF='$(abspath $(ECO_LEFS))' \
+	ECO_LIBERTY='$(abspath $(SS_LIBS))' ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) \
+	ECO_PATCH_PINS=$(abspath $(ECO_PATCH_PINS)) ECO_SPARE_CELLS='$(SPARE_LOGIC_CELLS)' \
 	EQUIV='$(EQUIV)' ECO_THREADS=$(THREADS) ECO_WALL=$(EQUIV_WALL) \
 	tools/eco_compare.sh $(1) $(2) $(3) > $(3).log 2>&1 \
 	    || { tail -20 $(3).log; exit 1; }
 	grep '^eco compare:' $(3).log
 	head -5 $(3)/patch.txt
+endef
+
+# The patch module $(1) mapped onto the spare cells' types, written to $(2)
+define eco_patch_synth
+	mkdir -p $(dir $(2))
+	IXE_LIBERTY='$(SS_LIBS)' IXE_SPARE_CELLS='$(SPARE_LOGIC_CELLS)' IXE_PATCH_RTL=$(1) IXE_PATCH_NETLIST=$(2) \
+	$(SYNTH) tools/eco_patch.tcl > $(dir $(2))patch_synth.log 2>&1 \
+	    || { tail -20 $(dir $(2))patch_synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(dir $(2))patch_synth.log
 endef
 
 # ECO layout stage $(1), on the released layout folder $(2), the patch $(3),

@@ -1,27 +1,24 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
 # eco_compare.sh
-# Changed endpoints of the patched netlist, by equivalence
+# Changed endpoints of the patched netlist and proof of the spare-cell patch
 # ----------------------------------------------------------------------------
 #
 # Usage: eco_compare.sh LAYOUT_NETLIST PATCHED OUT_DIR
 # LAYOUT_NETLIST is the netlist of the released layout, PATCHED that of the
-# patched RTL. ECO_LIBERTY and ECO_LEF hold the libraries, EQUIV the
+# patched RTL. ECO_LIBERTY holds the libraries, EQUIV the
 # equivalence command, ECO_THREADS and ECO_WALL its threads and time limit.
 #
-# eqcheck lists at most the differences that one sweep finds, and stops. The
-# layout's netlist is therefore patched with the cones of the endpoints found
-# so far and compared again, until the patched layout netlist is proved equal
-# to the patched RTL's netlist, register by register. The layout's netlist is
-# used, not the released synthesis, because layout repair restructures gates
-# that keep their names. Scan outputs are compared nowhere, and scan_en is
-# held at 0.
+# ECO_PATCH_NETLIST is eco/patch.sv mapped onto the spare cells' types,
+# ECO_PATCH_PINS its table of layout pins, ECO_SPARE_CELLS the spare cells'
+# masters. The layout's netlist is used, not the released synthesis, because
+# layout repair restructures gates that keep their names. Scan outputs are
+# compared nowhere, and scan_en is held at 0.
 set -euo pipefail
 
 released=$(realpath "$1")
 patched=$(realpath "$2")
 out=$3
-limit=${ECO_ROUNDS:-30}
 scripts=$(pwd)/scripts
 tools=$(pwd)/tools
 
@@ -65,41 +62,38 @@ for difference in report['comparison']['differences']:
 " "$1"
 }
 
-cone_arguments=()
-for lef in $ECO_LEF; do cone_arguments+=(--lef "$lef"); done
-for liberty in $ECO_LIBERTY; do cone_arguments+=(--liberty "$liberty"); done
-
-# Round 0 compares the layout's netlist itself
+# Round 0 compares the layout's netlist itself and finds the changed
+# endpoints. The patch, mapped onto spare cell types, must drive each of them,
+# and round 1 must prove the layout's netlist with the patch equal to the
+# patched RTL's netlist. The patch is written by hand, so there is no third
+# round: a failed proof means that the patch is wrong.
 strip_suffix "$released" in/candidate.v
 : > changed.txt
-for round in $(seq 0 "$limit"); do
+for round in 0 1; do
     job "$round"
     status=0
     $EQUIV --config "job_$round.yaml" > "eqcheck_$round.out" 2>&1 || status=$?
     tail -1 "eqcheck_$round.out"
     if [ "$status" -eq 0 ]; then
-        echo "eco compare: round $round proves the patched release equal to the patched RTL"
         if [ "$round" -eq 0 ]; then
-            echo '{"changed": [], "cone_cells": 0, "gates": [], "swept": []}' > patch.json
-            echo "changed endpoints      0" > patch.txt
+            echo "eco compare: the layout already equals the patched RTL"
+            exit 1
         fi
+        echo "eco compare: round $round proves the patched release equal to the patched RTL"
         exit 0
     fi
     if [ "$status" -ne 1 ]; then
         echo "eco compare: round $round ended with exit $status, no answer"
         exit 1
     fi
-    before=$(sort -u changed.txt | wc -l)
-    differences "report_$round.json" >> changed.txt
-    after=$(sort -u changed.txt | wc -l)
-    if [ "$after" -eq "$before" ]; then
-        echo "eco compare: round $round found no new endpoint"
+    if [ "$round" -eq 1 ]; then
+        echo "eco compare: round 1 finds the patched release different from the patched RTL"
+        differences "report_1.json" | sed 's/^/eco compare: differs at /'
         exit 1
     fi
-    python3 "$scripts/eco_cones.py" --released "$released" --patched "$patched" \
-        --changed changed.txt "${cone_arguments[@]}" \
+    differences "report_$round.json" >> changed.txt
+    python3 "$scripts/eco_rectify.py" --released "$released" --patch "$ECO_PATCH_NETLIST" \
+        --pins "$ECO_PATCH_PINS" --changed changed.txt --spare-cells $ECO_SPARE_CELLS \
         --out patch.json --hybrid in/hybrid.v --report patch.txt
     strip_suffix in/hybrid.v in/candidate.v
 done
-echo "eco compare: no proof after $limit rounds"
-exit 1
