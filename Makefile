@@ -19,20 +19,27 @@ SENSOR_VIEWS      := views/vt_sensor/vt_sensor.lef views/vt_sensor/vt_sensor_ss.
 
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
 
-# ECO flow on a finished layout: the start layout's folder (final.v,
-# final.def and the stage databases) and the patches, RTL and bench, that
-# make applies to a copy of rtl/ and tb/. Release 1.3's layout is the start
-# unless ECO_START names another; ECO_PATCH has no default.
+# Metal-only ECO on a finished layout: the start layout's folder (final.v,
+# final.def and the stage databases), the patches, RTL and bench, that make
+# applies to a copy of rtl/ and tb/, and the spare-cell patch with its table
+# of layout pins. Release 1.3's layout is the start unless ECO_START names
+# another; release 1.4's patches are the default.
 ECO_START         ?= $(LAYOUT_DIR)
-ECO_PATCH         ?=
+ECO_PATCH         ?= eco/rtl.patch eco/tb.patch
+ECO_PATCH_RTL     ?= eco/patch.sv
+ECO_PATCH_PINS    ?= eco/patch_pins.txt
 ECO_BUILD         := build/$(DESIGN)_eco
 ECO_SRC           := $(ECO_BUILD)/src
 ECO_STAMPS        := $(ECO_BUILD)/stamps
 ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
 ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_COMPARE       := $(ECO_BUILD)/compare
+ECO_PATCH_NETLIST := $(ECO_BUILD)/patch/patch.v
 ECO_LAYOUT        := $(ECO_BUILD)/layout
 ECO_CONFIG        := signoff/$(DESIGN)_eco.toml
+# Masters of the spare cells that take logic: all but registers and clock gates
+SPARE_LOGIC_CELLS := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$1 != "set" {print $$1}' \
+                       | grep -v '^SDF\|^ICG')
 ECO_START_INPUTS  := $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(STAMPS)/11_finish,$(ECO_START)/final.v $(ECO_START)/final.def)
 
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
@@ -160,17 +167,23 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(synthesize)
 
-$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_START_INPUTS) scripts/eco_cones.py tools/eco_compare.sh \
-                       tools/eco.mk FORCE
+$(ECO_STAMPS)/patch_synth: $(ECO_PATCH_RTL) tools/eco_patch.tcl tools/eco.mk FORCE
+	$(call stamp,libs=$(SS_LIBS) cells=$(SPARE_LOGIC_CELLS))
+
+$(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch_synth
+	$(call eco_patch_synth,$(ECO_PATCH_RTL),$(ECO_PATCH_NETLIST))
+
+$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_STAMPS)/patch_synth $(ECO_START_INPUTS) $(ECO_PATCH_PINS) \
+                       scripts/eco_cones.py scripts/eco_rectify.py tools/eco_compare.sh tools/eco.mk FORCE
 	$(call stamp,start=$(ECO_START))
 
-$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST)
+$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NETLIST)
 	$(call eco_compare,$(ECO_START)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
 
 eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
 
 define eco_stage
-$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
 	$$(call stamp)
 
 $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
@@ -178,9 +191,9 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
 endef
 
 $(eval $(call eco_stage,1_patch,compare))
-$(eval $(call eco_stage,2_repair,1_patch))
-$(eval $(call eco_stage,3_route,2_repair))
-$(eval $(call eco_stage,4_finish,3_route))
+$(eval $(call eco_stage,2_route,1_patch))
+$(eval $(call eco_stage,3_repair,2_route))
+$(eval $(call eco_stage,4_finish,3_repair))
 
 $(ECO_STAMPS)/4_finish: flow/merge_gds.py
 
@@ -198,8 +211,8 @@ eco-source:  $(ECO_SRC)/patched
 eco-synth:   $(ECO_NETLIST)
 eco-compare: $(ECO_COMPARE)/patch.json
 eco-patch:   $(ECO_LAYOUT)/1_patch.odb
-eco-repair:  $(ECO_LAYOUT)/2_repair.odb
-eco-route:   $(ECO_LAYOUT)/3_route.odb
+eco-route:   $(ECO_LAYOUT)/2_route.odb
+eco-repair:  $(ECO_LAYOUT)/3_repair.odb
 eco-finish:  $(ECO_LAYOUT)/4_finish.odb
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # 1_patch.tcl
-# Functional patch applied to the released routed database
+# Spare cells take the patch on the released routed database
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/eco/eco_spares.tcl
 
 read_db $::env(IXE_BASE)/11_finish.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,439 +14,306 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-remove_fillers
-
 # ----------------------------------------------------------------------------
-# Released placement
+# Released layout
 # ----------------------------------------------------------------------------
 
-# Later stages compare every released cell with this record
-set base_cells [dict create]
-set base_file [open $build_dir/eco_base_cells.txt w]
-foreach inst [$block getInsts] {
-    set record [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    dict set base_cells [$inst getName] $record
-    puts $base_file [list [$inst getName] {*}$record]
-}
-close $base_file
+# Every cell, fill included, with its master and place: later stages compare
+# the layout with this record, and nothing in it may change
+write_base_cells $build_dir/eco_base_cells.txt
 
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
 
-# The patch holds objects, arrays, strings and integers only
-proc json_value {tokens index_name} {
-    upvar $index_name index
-    set token [lindex $tokens $index]
-    incr index
-    if {$token eq "\{"} {
-        set value [dict create]
-        while {[lindex $tokens $index] ne "\}"} {
-            set key [json_value $tokens index]
-            incr index
-            dict set value $key [json_value $tokens index]
-            if {[lindex $tokens $index] eq ","} {
-                incr index
-            }
-        }
-        incr index
-        return $value
-    }
-    if {$token eq "\["} {
-        set value {}
-        while {[lindex $tokens $index] ne "\]"} {
-            lappend value [json_value $tokens index]
-            if {[lindex $tokens $index] eq ","} {
-                incr index
-            }
-        }
-        incr index
-        return $value
-    }
-    if {[string index $token 0] eq "\""} {
-        return [subst -nocommands -novariables [string range $token 1 end-1]]
-    }
-    return $token
-}
-
-set patch_file [open $::env(IXE_PATCH)]
-set tokens [regexp -all -inline {"(?:[^"\\]|\\.)*"|[\[\]{}:,]|[-0-9.eE+]+|true|false|null} [read $patch_file]]
-close $patch_file
-set index 0
-set patch [json_value $tokens index]
-unset tokens
+set patch [read_patch $::env(IXE_PATCH)]
 
 proc find_instance {name} {
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    }
     if {$inst eq "NULL"} {
         error "eco: instance $name is not in the database"
     }
     return $inst
 }
 
-# Net of a patch source, made where it does not exist yet
-set touched_nets [dict create]
-set tie_count 0
-proc source_net {source} {
-    global block db touched_nets tie_count
-    set kind [lindex [dict keys $source] 0]
-    switch -- $kind {
-        new {
-            set name eco_[dict get $source new]
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $name]
-            }
-        }
-        cell {
-            set inst [find_instance [dict get $source cell]]
-            set iterm [$inst findITerm [dict get $source pin]]
-            if {$iterm eq "NULL"} {
-                error "eco: [dict get $source cell] has no pin [dict get $source pin]"
-            }
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: [$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# Nets that the patch reads, as the released layout has them. A source on a
+# changed endpoint is the net that the endpoint loses, so all are looked up
+# before any pin moves.
+set source_nets [dict create]
+foreach gate [dict get $patch gates] {
+    dict for {pin source} [dict get $gate pins] {
+        if {[dict exists $source cell]} {
+            set iterm [find_iterm [find_instance [dict get $source cell]] [dict get $source pin]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block eco_[$inst getId]_[dict get $source pin]]
-                $iterm connect $net
+                error "eco: [dict get $source cell]/[dict get $source pin] has no net"
             }
-        }
-        port {
-            set bterm [$block findBTerm [dict get $source port]]
-            if {$bterm eq "NULL"} {
-                error "eco: no port [dict get $source port]"
-            }
-            set net [$bterm getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block [dict get $source port]]
-                $bterm connect $net
-            }
-        }
-        const {
-            set master [expr {[dict get $source const] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-            incr tie_count
-            set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$tie_count]
-            set net [odb::dbNet_create $block eco_tie_$tie_count]
-            foreach iterm [$tie getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    $iterm connect $net
-                }
-            }
-        }
-        default {
-            error "eco: unknown source $source"
+            dict set source_nets "[dict get $source cell]/[dict get $source pin]" $net
         }
     }
-    dict set touched_nets [$net getName] 1
-    return $net
 }
 
-# New cells
-set new_cells {}
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Free spares of each master: inputs on a cluster's tie net, output open
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set open 0
+        }
+    }
+    if {$open} {
+        set box [$inst getBBox]
+        dict lappend free [[$inst getMaster] getName] \
+            [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# Fixed points of each gate: the driver of each net that it reads and the
+# endpoints that it drives. Gates that feed one another are pulled together.
+proc net_driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+set anchors [dict create]
+set neighbours [dict create]
+set driven_by [dict create]
 foreach gate [dict get $patch gates] {
-    set name eco_[dict get $gate name]
-    set master [$db findMaster [dict get $gate cell]]
-    if {$master eq "NULL"} {
-        error "eco: no master [dict get $gate cell]"
-    }
-    if {[$block findInst $name] ne "NULL"} {
-        error "eco: $name is already in the database"
-    }
-    lappend new_cells [odb::dbInst_create $block $master $name]
+    dict set driven_by [dict get [dict get [dict get $gate pins] Y] new] [dict get $gate name]
 }
-foreach gate [dict get $patch gates] inst $new_cells {
+foreach gate [dict get $patch gates] {
+    set name [dict get $gate name]
+    dict set anchors $name {}
+    dict set neighbours $name {}
     dict for {pin source} [dict get $gate pins] {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco: [dict get $gate cell] has no pin $pin"
+        if {$pin eq "Y"} {
+            continue
         }
-        $iterm connect [source_net $source]
+        if {[dict exists $source cell]} {
+            dict lappend anchors $name [net_driver_point [dict get $source_nets "[dict get $source cell]/[dict get $source pin]"]]
+        } else {
+            set other [dict get $driven_by [dict get $source new]]
+            dict lappend neighbours $name $other
+            dict lappend neighbours $other $name
+        }
     }
 }
-
-# Changed endpoints
-set changed_count 0
 foreach change [dict get $patch changed] {
     set endpoint [dict get $change endpoint]
     set split [string last / $endpoint]
-    set inst [find_instance [string range $endpoint 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $endpoint [expr {$split + 1}] end]]
-    if {$iterm eq "NULL"} {
-        error "eco: no pin $endpoint"
-    }
-    set old_net [$iterm getNet]
-    if {$old_net ne "NULL"} {
-        dict set touched_nets [$old_net getName] 1
-        $iterm disconnect
-    }
-    $iterm connect [source_net [dict get $change source]]
-    incr changed_count
+    set iterm [find_iterm [find_instance [string range $endpoint 0 [expr {$split - 1}]]] \
+                   [string range $endpoint [expr {$split + 1}] end]]
+    dict lappend anchors [dict get $driven_by [dict get [dict get $change source] new]] [lrange [$iterm getAvgXY] 1 2]
 }
 
-# Tie cells join the new cells
-foreach inst [$block getInsts] {
-    if {[string match eco_tie_* [$inst getName]]} {
-        lappend new_cells $inst
-    }
-}
-
-set new_names [lmap inst $new_cells {$inst getName}]
-
-# ----------------------------------------------------------------------------
-# Supplies
-# ----------------------------------------------------------------------------
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# ----------------------------------------------------------------------------
-# Sweep
-# ----------------------------------------------------------------------------
-
-# A cell is dead when no output reaches an input or a port. Registers,
-# macros, taps, spare cells and cells on clock nets stay whatever they drive.
-proc is_dead {inst} {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$master isSequential] || [is_spare $inst]} {
-        return 0
-    }
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 0
-        }
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        incr outputs
-        if {$net eq "NULL"} {
-            continue
-        }
-        if {[$net getBTermCount] > 0} {
-            return 0
-        }
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-                return 0
-            }
-        }
-    }
-    return [expr {$outputs > 0}]
-}
-
-set swept_masters [dict create]
-set swept_names {}
-set nets_removed 0
-set candidates [lmap inst [$block getInsts] {$inst getName}]
-while {[llength $candidates] > 0} {
-    set next {}
-    foreach name $candidates {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![is_dead $inst]} {
-            continue
-        }
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-        dict incr swept_masters [[$inst getMaster] getName]
-        lappend swept_names [$inst getName]
-        odb::dbInst_destroy $inst
-        foreach net $nets {
-            if {[$net getITermCount] + [$net getBTermCount] == 0} {
-                dict unset touched_nets [$net getName]
-                odb::dbNet_destroy $net
-                incr nets_removed
-                continue
-            }
-            dict set touched_nets [$net getName] 1
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL"} {
-                lappend next [[$driver getInst] getName]
-            }
-        }
-    }
-    set candidates [lsort -unique $next]
-}
-
-set swept_file [open $build_dir/1_patch_swept.txt w]
-puts $swept_file [join [lsort $swept_names] \n]
-close $swept_file
-
-# ----------------------------------------------------------------------------
-# Placement of new cells
-# ----------------------------------------------------------------------------
-
-# Each new cell starts at the centroid of what it connects: the driver of
-# each input and the loads of each output. Pins of released cells are fixed
-# points, and new cells follow one another over a few rounds. Left there, the
-# patch piles up where its cones meet and detailed routing fails on the
-# heap, so a global placement of the new cells alone spreads them out.
-set new_cells [lmap name $new_names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    set inst
-}]
-set anchors [dict create]
-set neighbours [dict create]
-foreach inst $new_cells {
-    set name [$inst getName]
-    dict set anchors $name {}
-    dict set neighbours $name {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set output [$iterm isOutputSignal]
-        foreach bterm [$net getBTerms] {
-            dict lappend anchors $name [lrange [$bterm getFirstPinLocation] 1 2]
-        }
-        foreach other [$net getITerms] {
-            if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} {
-                continue
-            }
-            set other_name [[$other getInst] getName]
-            if {[string match eco_* $other_name]} {
-                dict lappend neighbours $name $other_name
-            } else {
-                dict lappend anchors $name [lrange [$other getAvgXY] 1 2]
-            }
-        }
-    }
-}
-
-set all_x 0.0
-set all_y 0.0
-set all_count 0
-dict for {name points} $anchors {
+# Targets: each gate at the mean of its fixed points and its neighbours,
+# repeated until the chains settle. Then each gate takes the nearest free
+# spare of its master, and the targets are computed again from the spares
+# taken, twice.
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
     foreach point $points {
-        set all_x [expr {$all_x + [lindex $point 0]}]
-        set all_y [expr {$all_y + [lindex $point 1]}]
-        incr all_count
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
     }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set all_points {}
+dict for {name points} $anchors {
+    lappend all_points {*}$points
 }
 set position [dict create]
-foreach inst $new_cells {
-    dict set position [$inst getName] [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+dict for {name points} $anchors {
+    dict set position $name [mean_point $all_points]
 }
 for {set round 0} {$round < 40} {incr round} {
-    set next_position [dict create]
+    set next [dict create]
     dict for {name points} $anchors {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach point [concat $points [lmap other [dict get $neighbours $name] {dict get $position $other}]] {
-            set sum_x [expr {$sum_x + [lindex $point 0]}]
-            set sum_y [expr {$sum_y + [lindex $point 1]}]
-            incr count
+        dict set next $name [mean_point [concat $points [lmap other [dict get $neighbours $name] {dict get $position $other}]]]
+    }
+    set position $next
+}
+
+set masters [dict create]
+foreach gate [dict get $patch gates] {
+    dict set masters [dict get $gate name] [dict get $gate cell]
+}
+# Gates with the most fixed points choose first
+set order [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}
+}}} [dict keys $anchors]]
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    set taken [dict create]
+    set choice [dict create]
+    foreach name $order {
+        lassign [dict get $position $name] x y
+        set best ""
+        set best_distance ""
+        foreach spare [dict get $free [dict get $masters $name]] {
+            lassign $spare spare_name spare_x spare_y
+            if {[dict exists $taken $spare_name]} {
+                continue
+            }
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $spare
+                set best_distance $distance
+            }
         }
-        if {$count == 0} {
-            dict set next_position $name [dict get $position $name]
+        if {$best eq ""} {
+            error "eco: no free spare [dict get $masters $name] left for gate $name"
+        }
+        dict set taken [lindex $best 0] 1
+        dict set choice $name $best
+    }
+    if {$pass == 2} {
+        break
+    }
+    set next [dict create]
+    dict for {name points} $anchors {
+        dict set next $name [mean_point [concat $points [lmap other [dict get $neighbours $name] {
+            lrange [dict get $choice $other] 1 2
+        }]]]
+    }
+    set position $next
+}
+
+# ----------------------------------------------------------------------------
+# Rewiring
+# ----------------------------------------------------------------------------
+
+set touched_nets [dict create]
+proc touch {net} {
+    dict set ::touched_nets [$net getName] 1
+}
+
+proc patch_net {name} {
+    set net [[ord::get_db_block] findNet eco_$name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] eco_$name]
+    }
+    touch $net
+    return $net
+}
+
+set used {}
+foreach gate [dict get $patch gates] {
+    set name [dict get $gate name]
+    set spare [find_instance [lindex [dict get $choice $name] 0]]
+    if {[[$spare getMaster] getName] ne [dict get $gate cell]} {
+        error "eco: [$spare getName] is no [dict get $gate cell]"
+    }
+    # Spares are dont_touch from their insertion, and stay so once rewired
+    $spare setDoNotTouch 0
+    dict for {pin source} [dict get $gate pins] {
+        set iterm [find_iterm $spare $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            touch $old
+            # Tie nets are dont_touch as well
+            set held [$old isDoNotTouch]
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch $held
+        }
+        if {[dict exists $source cell]} {
+            set net [dict get $source_nets "[dict get $source cell]/[dict get $source pin]"]
+            touch $net
         } else {
-            dict set next_position $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            set net [patch_net [dict get $source new]]
         }
+        $iterm connect $net
     }
-    set position $next_position
+    $spare setDoNotTouch 1
+    lappend used [list [$spare getName] $name]
 }
 
-set core [$block getCoreArea]
-foreach inst $new_cells {
-    lassign [dict get $position [$inst getName]] x y
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {max([$core xMin], min([$core xMax] - $width,  round($x - $width / 2.0)))}]
-    set y [expr {max([$core yMin], min([$core yMax] - $height, round($y - $height / 2.0)))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-# Released cells stay where they are through placement and legalisation
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+foreach change [dict get $patch changed] {
+    set endpoint [dict get $change endpoint]
+    set split [string last / $endpoint]
+    set iterm [find_iterm [find_instance [string range $endpoint 0 [expr {$split - 1}]]] \
+                   [string range $endpoint [expr {$split + 1}] end]]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
     }
+    $iterm connect [patch_net [dict get [dict get $change source] new]]
 }
-global_placement -incremental -density $place_density -routability_driven
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Counts
+# Checks and reports
 # ----------------------------------------------------------------------------
 
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name]} {
-        continue
-    }
-    lassign [dict get $base_cells $name] master x y orient
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    }
+set used_file [open $build_dir/eco_spares_used.txt w]
+puts $used_file "# spare cell, patch gate"
+foreach entry [lsort $used] {
+    puts $used_file [join $entry " "]
 }
-
-set displacement 0.0
-foreach inst $new_cells {
-    lassign [dict get $position [$inst getName]] x y
-    lassign [$inst getLocation] placed_x placed_y
-    set displacement [expr {max($displacement, abs($placed_x + [[$inst getMaster] getWidth] / 2.0 - $x)
-                                                + abs($placed_y + [[$inst getMaster] getHeight] / 2.0 - $y))}]
-}
-
-set buffers_swept 0
-dict for {master count} $swept_masters {
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-        incr buffers_swept $count
-    }
-}
+close $used_file
 
 set touched_file [open $build_dir/1_patch_nets.txt w]
-foreach name [lsort [dict keys $touched_nets]] {
-    if {[$block findNet $name] ne "NULL"} {
-        puts $touched_file $name
-    }
-}
+puts $touched_file [join [lsort [dict keys $touched_nets]] \n]
 close $touched_file
 
+set counts [compare_base_cells $build_dir/eco_base_cells.txt]
+check_eco_spares 1_patch $build_dir/eco_spares_used.txt
+
+set distance 0.0
+set farthest ""
+foreach gate [dict get $patch gates] {
+    set name [dict get $gate name]
+    lassign [dict get $choice $name] spare x y
+    lassign [dict get $position $name] target_x target_y
+    set gap [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]
+    if {$gap > $distance} {
+        set distance $gap
+        set farthest $spare
+    }
+}
+
 set report [open $build_dir/1_patch.rpt w]
-puts $report [format "%-26s %9d" "cells added" [llength $new_cells]]
-puts $report [format "%-26s %9d" "  tie cells" $tie_count]
-puts $report [format "%-26s %9d" "  patch gates without load" [expr {[llength $new_names] - [llength $new_cells]}]]
-puts $report [format "%-26s %9d" "endpoints changed" $changed_count]
-puts $report [format "%-26s %9d" "cells swept" [llength $swept_names]]
-puts $report [format "%-26s %9d" "  buffers and inverters" $buffers_swept]
-puts $report [format "%-26s %9d" "nets removed" $nets_removed]
-puts $report [format "%-26s %9d" "nets touched" [dict size $touched_nets]]
-puts $report [format "%-26s %9d" "released cells moved" $moved]
-puts $report [format "%-26s %9d" "released cells resized" $resized]
-puts $report [format "%-26s %9.1f um" "largest move from centroid" [expr {$displacement / $dbu}]]
+puts $report [format "%-30s %9d" "patch gates" [llength [dict get $patch gates]]]
+puts $report [format "%-30s %9d" "spare cells used" [llength $used]]
+puts $report [format "%-30s %9d" "endpoints rewired" [llength [dict get $patch changed]]]
+puts $report [format "%-30s %9d" "nets touched" [dict size $touched_nets]]
+foreach kind {added removed resized moved} {
+    puts $report [format "%-30s %9d" "cells $kind" [dict get $counts $kind]]
+}
+puts $report [format "%-30s %9.1f um (%s)" "farthest spare from its target" $distance $farthest]
 close $report
 puts [exec cat $build_dir/1_patch.rpt]
 
-if {$moved > 0} {
-    error "eco: $moved released cells moved"
+foreach kind {added removed resized moved} {
+    if {[dict get $counts $kind] > 0} {
+        error "eco: [dict get $counts $kind] cells $kind"
+    }
 }
 
 write_db $build_dir/1_patch.odb

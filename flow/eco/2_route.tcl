@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# 3_route.tcl
+# 2_route.tcl
 # Incremental routing of the patched nets
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
 
 read_timing_libraries
-read_db $build_dir/2_repair.odb
+read_db $build_dir/1_patch.odb
 set ::clock_tree_built 1
 read_sdc $::env(IXE_SDC)
 set_parasitic_values
@@ -30,9 +30,9 @@ proc destroy_wires {names} {
 # Global route
 # ----------------------------------------------------------------------------
 
-# Every net whose pins changed in the patch or the repair loses its wires and
-# takes a new global route
-set nets_file [open $build_dir/2_repair_nets.txt]
+# Every net whose pins changed in the patch loses its wires and takes a new
+# global route
+set nets_file [open $build_dir/1_patch_nets.txt]
 set changed_nets [split [string trim [read $nets_file]] \n]
 close $nets_file
 destroy_wires $changed_nets
@@ -55,7 +55,7 @@ set route_arguments [list \
     -bottom_routing_layer M2 \
     -top_routing_layer    M7 \
     -droute_time_limit    $route_time_limit \
-    -output_drc           $build_dir/3_route_drc.rpt \
+    -output_drc           $build_dir/2_route_drc.rpt \
     -verbose 1]
 
 # A pin without an access point (DRT-1231) can stop the route on nets the
@@ -82,11 +82,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-set antenna_count [check_antennas -report_file $build_dir/3_antenna.rpt]
+set antenna_count [check_antennas -report_file $build_dir/2_antenna.rpt]
 if {$antenna_count > 0} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_arguments
-    set antenna_count [check_antennas -report_file $build_dir/3_antenna.rpt]
+    set antenna_count [check_antennas -report_file $build_dir/2_antenna.rpt]
 }
 
 # ----------------------------------------------------------------------------
@@ -96,19 +96,20 @@ if {$antenna_count > 0} {
 # Count from a fresh check, since the report of the last iteration is not
 # written when the route ends clean
 set violations 0
-detailed_route -check_only -output_drc $build_dir/3_route_drc.rpt
-if {[file exists $build_dir/3_route_drc.rpt]} {
-    set drc_file [open $build_dir/3_route_drc.rpt]
+detailed_route -check_only -output_drc $build_dir/2_route_drc.rpt
+if {[file exists $build_dir/2_route_drc.rpt]} {
+    set drc_file [open $build_dir/2_route_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
     close $drc_file
 }
 puts "eco: detailed route left $violations violations, $antenna_count antenna violations"
 
-set report [open $build_dir/3_route.rpt w]
+set report [open $build_dir/2_route.rpt w]
 puts $report [format "nets changed          %9d" [llength $changed_nets]]
 puts $report [format "nets routed           %9d" $unrouted]
 puts $report [format "router violations     %9d" $violations]
 puts $report [format "antenna violations    %9d" $antenna_count]
 close $report
 
-write_db $build_dir/3_route.odb
+write_db $build_dir/2_route.odb
+write_def $build_dir/2_route.def

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# eco_spares.tcl
+# Procedures of the metal-only ECO stages
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The patch holds objects, arrays, strings and integers only
+proc json_value {tokens index_name} {
+    upvar $index_name index
+    set token [lindex $tokens $index]
+    incr index
+    if {$token eq "\{"} {
+        set value [dict create]
+        while {[lindex $tokens $index] ne "\}"} {
+            set key [json_value $tokens index]
+            incr index
+            dict set value $key [json_value $tokens index]
+            if {[lindex $tokens $index] eq ","} {
+                incr index
+            }
+        }
+        incr index
+        return $value
+    }
+    if {$token eq "\["} {
+        set value {}
+        while {[lindex $tokens $index] ne "\]"} {
+            lappend value [json_value $tokens index]
+            if {[lindex $tokens $index] eq ","} {
+                incr index
+            }
+        }
+        incr index
+        return $value
+    }
+    if {[string index $token 0] eq "\""} {
+        return [subst -nocommands -novariables [string range $token 1 end-1]]
+    }
+    return $token
+}
+
+proc read_patch {path} {
+    set patch_file [open $path]
+    set tokens [regexp -all -inline {"(?:[^"\\]|\\.)*"|[\[\]{}:,]|[-0-9.eE+]+|true|false|null} [read $patch_file]]
+    close $patch_file
+    set index 0
+    return [json_value $tokens index]
+}
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# Every cell of the released layout, fill and taps included
+proc write_base_cells {path} {
+    set base_file [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        puts $base_file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+                             [$inst getPlacementStatus]]
+    }
+    close $base_file
+}
+
+# Counts of cells added, removed, resized and moved since the record
+proc compare_base_cells {path} {
+    set block [ord::get_db_block]
+    set counts [dict create added 0 removed 0 resized 0 moved 0]
+    set released [dict create]
+    set base_file [open $path]
+    while {[gets $base_file line] >= 0} {
+        lassign $line name master x y orient
+        dict set released $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            dict incr counts removed
+            continue
+        }
+        if {$master ne [[$inst getMaster] getName]} {
+            dict incr counts resized
+        }
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            dict incr counts moved
+        }
+    }
+    close $base_file
+    foreach inst [$block getInsts] {
+        if {![dict exists $released [$inst getName]]} {
+            dict incr counts added
+        }
+    }
+    return $counts
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare list of the stage, as the base flow writes it, compared with the
+# base's insertion: a spare that the patch took keeps its cell and place, and
+# every other spare is as inserted, tie nets included
+proc check_eco_spares {stage used_path} {
+    global build_dir
+    set used [dict create]
+    set used_file [open $used_path]
+    while {[gets $used_file line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        dict set used [lindex $line 0] [lindex $line 1]
+    }
+    close $used_file
+
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_spare $inst]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        set line [list [$inst getName] $master $x $y [$inst getOrient] [$inst getPlacementStatus]]
+        foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+                           [$inst getITerms]] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$pin eq "CLK" && [string match SDF* $master]} {
+                continue
+            }
+            lappend line $pin=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        lappend lines $line
+    }
+    set lines [lsort $lines]
+    set list_file [open $build_dir/${stage}_spares.txt w]
+    puts $list_file [join $lines \n]
+    close $list_file
+
+    set first [open $::env(IXE_BASE)/3_spare_cells_spares.txt]
+    set inserted [lsort [split [string trim [read $first]] \n]]
+    close $first
+    if {[llength $inserted] != [llength $lines]} {
+        error "spare cells in $stage: [llength $lines], inserted [llength $inserted]"
+    }
+    set unchanged 0
+    set taken 0
+    foreach before $inserted after $lines {
+        set name [lindex $before 0]
+        if {[lindex $after 0] ne $name} {
+            error "spare cells in $stage: $name is missing"
+        }
+        if {[dict exists $used $name]} {
+            if {[lrange $before 0 5] ne [lrange $after 0 5]} {
+                error "spare cells in $stage: $name was [lrange $before 0 5] and is now [lrange $after 0 5]"
+            }
+            if {[lsearch -glob [lrange $after 6 end] Y=eco_*] < 0} {
+                error "spare cells in $stage: $name is listed as used and drives no patch net"
+            }
+            incr taken
+        } elseif {$before ne $after} {
+            error "spare cells in $stage: $name was $before and is now $after"
+        } else {
+            incr unchanged
+        }
+    }
+    if {$taken != [dict size $used]} {
+        error "spare cells in $stage: [dict size $used] listed as used, $taken found"
+    }
+    set report [open $build_dir/${stage}_spares.rpt w]
+    puts $report [format "%-30s %6d" "spare cells" [llength $lines]]
+    puts $report [format "%-30s %6d" "used by the patch" $taken]
+    puts $report [format "%-30s %6d" "as inserted" $unchanged]
+    close $report
+}
