@@ -36,6 +36,15 @@ define run_eco_stage
 	    || { tail -20 $(4)/logs/$(1).log; exit 1; }
 endef
 
+# Timing of ECO stage $(1) in both sign-off modes, in the layout folder $(2)
+define run_eco_timing
+	for mode in func shift; do \
+	    IXE_BUILD=$(2) IXE_BASE=$(ECO_START) IXE_ECO_STAGE=$(1) IXE_SDC=$(SDC) IXE_MODE=$$mode IXE_THREADS=$(THREADS) \
+	    $(PNR) -exit flow/eco/timing.tcl > $(2)/logs/$(1)_$${mode}_timing.log 2>&1 \
+	        || { tail -20 $(2)/logs/$(1)_$${mode}_timing.log; exit 1; }; \
+	done
+endef
+
 # Equivalence of the ECO layout's netlist $(1) with the patched netlist $(2),
 # register by register, in the real folder $(3). Both lose the scan outputs
 # and the suffix that synthesis gives a register's name, and scan_en is held
