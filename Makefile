@@ -54,7 +54,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-frozen eco-equiv eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv signoff-layout eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -187,21 +187,17 @@ $(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl
 	$$(call stamp)
 
 $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
+	$(if $(3),$$(call run_eco_timing,$(2),$(ECO_LAYOUT)))
 	$$(call run_eco_stage,$(1),$(ECO_START),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT))
 endef
 
 $(eval $(call eco_stage,1_patch,compare))
 $(eval $(call eco_stage,2_route,1_patch))
-$(eval $(call eco_stage,3_repair,2_route))
-$(eval $(call eco_stage,4_finish,3_repair))
+$(eval $(call eco_stage,3_repair,2_route,timed))
+$(eval $(call eco_stage,4_finish,3_repair,timed))
 
 $(ECO_STAMPS)/4_finish: flow/merge_gds.py
-
-# The ECO sign-off's frozen-layout table and goals, written from the start and
-# final DEF and the cone's size into the build folder
-eco-frozen: $(ECO_LAYOUT)/4_finish.odb
-	python3 scripts/eco_frozen.py --start $(ECO_START)/final.def --final $(ECO_LAYOUT)/final.def \
-	    --start-name $(ECO_START)/final.def --cone $(ECO_COMPARE)/patch.txt --out $(ECO_BUILD)/frozen.toml
+$(ECO_STAMPS)/3_repair $(ECO_STAMPS)/4_finish: flow/eco/timing.tcl
 
 # The project's own equivalence of the ECO layout with the patched netlist
 eco-equiv: $(ECO_LAYOUT)/4_finish.odb
@@ -231,7 +227,8 @@ FINAL_CONFIG      := $(ECO_CONFIG)
 FINAL_RTL_DIR     := $(ECO_SRC)/rtl
 FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
 FINAL_CHAINS      := $(ECO_START)/scan_chains.txt
-FINAL_EXTRA       := eco-frozen eco-equiv
+FINAL_VIEWS       := views/$(DESIGN)_eco
+FINAL_EXTRA       := eco-equiv
 else
 FINAL_BUILD       := $(BUILD)
 FINAL_STAMP       := $(STAMPS)/11_finish
@@ -241,6 +238,7 @@ FINAL_CONFIG      := $(SIGNOFF_CONFIG)
 FINAL_RTL_DIR     := rtl
 FINAL_XCHECK_NETLIST := $(NETLIST)
 FINAL_CHAINS      := $(LAYOUT_DIR)/scan_chains.txt
+FINAL_VIEWS       := views/$(DESIGN)
 FINAL_EXTRA       :=
 endif
 FINAL_CHECKS      := $(FINAL_BUILD)/checks
@@ -252,7 +250,7 @@ FINAL_CHECKS      := $(FINAL_BUILD)/checks
 # One session a corner, so that each timing model holds that corner alone,
 # then one for the constraints of each mode
 VIEWS_DIR         := $(FINAL_BUILD)/views
-COMMITTED_VIEWS   := views/$(DESIGN)
+COMMITTED_VIEWS   := $(FINAL_VIEWS)
 HANDOFF_VIEWS     := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
 
 $(FINAL_BUILD)/stamps/views: $(FINAL_STAMP) flow/views.tcl flow/settings.tcl $(SDC) $(SENSOR_VIEWS) views/vt_sensor/vt_sensor_tt.lib FORCE
@@ -386,9 +384,16 @@ eco-bench: $(ECO_SRC)/patched
 
 ci: ci-bench early check_floorplan equiv
 
-# Every check runs even after a failure, and the target fails at the end.
-# The ECO's frozen table is written before its sign-off reads it.
-signoff: $(FINAL_DB) views $(if $(filter eco,$(FINAL)),eco-frozen)
+# The release: the 1.3 base layout and its sign-off, then the 1.4 ECO on it
+# and its sign-off, each with the project's own checks. Every check runs even
+# after a failure, and the target fails at the end.
+signoff:
+	status=0; \
+	$(MAKE) signoff-layout FINAL=base || status=1; \
+	$(MAKE) signoff-layout FINAL=eco || status=1; \
+	exit $$status
+
+signoff-layout: $(FINAL_DB) views
 	status=0; \
 	signoff run $(FINAL_CONFIG) || status=1; \
 	$(MAKE) -k xcheck scan_shift check_targets views-check $(FINAL_EXTRA) || status=1; \

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # guadiana_ixe_eco.toml
-# Sign-off configuration of an ECO layout on the release 1.3 base
+# Sign-off configuration of release 1.4, the metal-only ECO on the release 1.3
+# base
 # ----------------------------------------------------------------------------
 
-include = ["signoff/guadiana_ixe.limits.toml", "build/guadiana_ixe_eco/frozen.toml"]
+include = "signoff/guadiana_ixe.limits.toml"
 design  = "eco/design.json"
 patience = 4
 
@@ -13,6 +14,33 @@ patience = 4
 synth = "build/guadiana_ixe_eco/synth/guadiana_ixe.v"
 def   = "build/guadiana_ixe_eco/layout/final.def"
 gds   = "build/guadiana_ixe_eco/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# Only metal and via layers change: every cell of the 1.3 layout, fill
+# included, stays the cell it is where it is, and the spares that take the
+# change are cells of that layout
+[frozen]
+start  = "build/guadiana_ixe/layout/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,14 +82,14 @@ model = ["views/vt_sensor/vt_sensor_stimulus.sv", "views/vt_sensor/vt_sensor.v"]
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# make views writes them from the ECO layout, and make signoff builds them
-# before this run
+# make views FINAL=eco writes them from the 1.4 layout, and make signoff
+# builds them before this run
 [[rebuilt]]
-committed = "views/guadiana_ixe/guadiana_ixe.lef"
+committed = "views/guadiana_ixe_eco/guadiana_ixe.lef"
 built     = "build/guadiana_ixe_eco/views/guadiana_ixe.lef"
 
 [[rebuilt]]
-committed = "views/guadiana_ixe/guadiana_ixe_*.lib"
+committed = "views/guadiana_ixe_eco/guadiana_ixe_*.lib"
 built     = "build/guadiana_ixe_eco/views/guadiana_ixe_*.lib"
 
 # ----------------------------------------------------------------------------
@@ -203,5 +231,7 @@ plusargs = [
     "+test=held_read",
     "+test=held_reset",
     "+test=same_conn",
+    "+test=both_digests",
+    "+test=digest_neighbours",
 ]
 timescale = "1ns/1ps"

@@ -1,25 +1,22 @@
 # ----------------------------------------------------------------------------
 # 4_finish.tcl
-# Fill, checks and final views of the patched layout
+# Checks and final views of the metal-only ECO layout
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/eco/eco_spares.tcl
 
 read_timing_libraries
-read_db $build_dir/3_route.odb
+read_db $build_dir/3_repair.odb
 set ::clock_tree_built 1
+set ::IXE_MODE func
 read_sdc $::env(IXE_SDC)
 set_parasitic_values
 set_thread_count $thread_count
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
+# Fill stays as released: no cell moved, so no gap opened or closed
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -41,41 +38,20 @@ if {[file exists $build_dir/4_finish_drc.rpt]} {
 }
 set antenna_count [check_antennas -report_file $build_dir/4_antenna.rpt]
 
-# Released cells against their record from the patch stage, fillers aside
-set added 0
-set removed 0
-set resized 0
-set moved 0
-set released [dict create]
-set base_file [open $build_dir/eco_base_cells.txt]
-while {[gets $base_file line] >= 0} {
-    lassign $line name master x y orient
-    if {[string match FILLER* $master]} {
-        continue
-    }
-    dict set released $name 1
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        incr removed
-        continue
-    }
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    }
-}
-close $base_file
-foreach inst [$block getInsts] {
-    if {![dict exists $released [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
-        incr added
-    }
-}
+set counts [compare_base_cells $build_dir/eco_base_cells.txt]
+check_eco_spares 4_finish $build_dir/eco_spares_used_repair.txt
+file copy -force $build_dir/eco_spares_used_repair.txt $build_dir/spares_used.txt
 
-set nets_file [open $build_dir/2_repair_nets.txt]
-set rerouted [llength [split [string trim [read $nets_file]] \n]]
-close $nets_file
+set routed [dict create]
+foreach stage {1_patch 3_repair} {
+    set nets_file [open $build_dir/${stage}_nets.txt]
+    foreach name [split [string trim [read $nets_file]] \n] {
+        if {$name ne "" && [$block findNet $name] ne "NULL"} {
+            dict set routed $name 1
+        }
+    }
+    close $nets_file
+}
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
@@ -109,40 +85,41 @@ exec $python flow/merge_gds.py {*}$merge_arguments > $build_dir/4_merge_gds.log 
 puts [exec grep "^merge_gds:" $build_dir/4_merge_gds.log]
 
 # ----------------------------------------------------------------------------
-# Reports on extracted wires
+# Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/4_finish.spef
-
-set patch_path [lindex [find_timing_paths -path_delay max -corner ss -through [get_cells eco_*]] 0]
-set retire_path [lindex [find_timing_paths -path_delay max -corner ss \
-    -from [get_cells {u_seq.retire_write* u_seq.stage_*}] -to [get_cells {u_seq.retire_write* u_seq.stage_*}]] 0]
+# Slack of both modes on the repaired layout, from timing.tcl
+proc mode_slacks {path} {
+    set slacks {}
+    set timing_file [open $path]
+    while {[gets $timing_file line] >= 0} {
+        if {[regexp {^worst (setup|hold)\s+(ss|ff)\s+(\S+)} $line found kind corner slack]} {
+            lappend slacks $slack
+        }
+    }
+    close $timing_file
+    return $slacks
+}
 
 set report [open $build_dir/4_finish.rpt w]
-puts $report [format "cells added           %9d" $added]
-puts $report [format "cells removed         %9d" $removed]
-puts $report [format "cells resized         %9d" $resized]
-puts $report [format "cells moved           %9d" $moved]
-puts $report [format "nets rerouted         %9d" $rerouted]
+foreach kind {added removed resized moved} {
+    puts $report [format "cells %-15s %9d" $kind [dict get $counts $kind]]
+}
+puts $report [format "nets routed by the ECO %6d" [dict size $routed]]
 puts $report [format "router violations     %9d" $violations]
 puts $report [format "antenna violations    %9d" $antenna_count]
-puts $report [format "worst setup slack ss  %9.1f ps" [worst_slack -max -corner ss]]
-puts $report [format "worst hold slack ss   %9.1f ps" [worst_slack -min -corner ss]]
-puts $report [format "worst hold slack ff   %9.1f ps" [worst_slack -min -corner ff]]
-puts $report [format "total negative slack  %9.1f ps" [total_negative_slack -max]]
-puts $report [format "setup through patch   %9.1f ps" [get_property $patch_path slack]]
-puts $report [format "setup of retire loop  %9.1f ps" [get_property $retire_path slack]]
+foreach mode {func shift} {
+    lassign [mode_slacks $build_dir/3_repair_${mode}_timing.txt] setup hold_ss hold_ff
+    puts $report [format "%-5s setup ss %7.1f ps, hold ss %7.1f ps, hold ff %7.1f ps" $mode $setup $hold_ss $hold_ff]
+}
 close $report
 puts [exec cat $build_dir/4_finish.rpt]
 
-report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} \
-    > $build_dir/4_setup_ss.rpt
-report_checks -path_delay max -corner ss -through [get_cells eco_*] -group_path_count 10 \
-    -format full_clock_expanded > $build_dir/4_patch_setup_ss.rpt
-report_checks -path_delay max -corner ss -from [get_cells {u_seq.retire_write* u_seq.stage_*}] \
-    -to [get_cells {u_seq.retire_write* u_seq.stage_*}] -format full_clock_expanded \
-    > $build_dir/4_retire_loop_ss.rpt
-report_checks -path_delay min -corner ff -format full_clock_expanded > $build_dir/4_hold_ff.rpt
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach kind {added removed resized moved} {
+    if {[dict get $counts $kind] > 0} {
+        error "eco: [dict get $counts $kind] cells $kind"
+    }
+}
+if {$violations > 0 || $antenna_count > 0} {
+    error "eco: $violations router and $antenna_count antenna violations"
+}

@@ -176,3 +176,113 @@ proc check_eco_spares {stage used_path} {
     puts $report [format "%-30s %6d" "as inserted" $unchanged]
     close $report
 }
+
+# ----------------------------------------------------------------------------
+# Spare buffers
+# ----------------------------------------------------------------------------
+
+set eco_buffer_master BUFx2_ASAP7_75t_L
+
+# Hold from a scan input reads worse at sign-off than on this stage's
+# extraction: r11's scan_in[9] to its first register read +9.2 ps here and
+# +3.1 ps at sign-off, in shift at FF (the reference register of the port
+# budget and the long wire from the pins below the task row differ). Paths
+# from scan_in keep this much more.
+set eco_port_hold_guard 6
+
+# Free spares of a master, nearest first to a point (database units)
+proc nearest_free_spare {master x y} {
+    set best ""
+    set best_distance ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_spare $inst] || [[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {!$open} {
+            continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare $master left"
+    }
+    return $best
+}
+
+# A free spare buffer takes the loads of net from its driver. The buffer's
+# input joins the net, and the loads move to a new net that it drives.
+# Returns the names of the nets whose pins changed.
+proc spare_buffer {net loads x y net_name} {
+    set block [ord::get_db_block]
+    set buffer [nearest_free_spare $::eco_buffer_master $x $y]
+    $buffer setDoNotTouch 0
+    set input  [$buffer findITerm A]
+    set output [$buffer findITerm Y]
+    set tie [$input getNet]
+    set held [$tie isDoNotTouch]
+    $tie setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch $held
+    $input connect $net
+    set new_net [odb::dbNet_create $block $net_name]
+    $output connect $new_net
+    foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+    }
+    $buffer setDoNotTouch 1
+    return [list [$buffer getName] [list [$net getName] [$tie getName] $net_name]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing of changed nets
+# ----------------------------------------------------------------------------
+
+# The nets lose their wires and are routed again, globally and in detail;
+# other nets keep theirs. Writes PREFIX_drc.rpt and PREFIX_antenna.rpt and
+# returns the router's and the antenna check's violation counts.
+proc route_eco_nets {names prefix} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    set route_arguments [list \
+        -bottom_routing_layer M2 \
+        -top_routing_layer    M7 \
+        -droute_time_limit    2400 \
+        -output_drc           ${prefix}_drc.rpt \
+        -verbose 1]
+    detailed_route {*}$route_arguments
+
+    # Diodes would be new cells, so an antenna violation is left for the
+    # caller to fail on
+    set antenna_count [check_antennas -report_file ${prefix}_antenna.rpt]
+
+    # Count from a fresh check, since the last iteration's report is not
+    # written when the route ends clean
+    set violations 0
+    detailed_route -check_only -output_drc ${prefix}_drc.rpt
+    if {[file exists ${prefix}_drc.rpt]} {
+        set drc_file [open ${prefix}_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+        close $drc_file
+    }
+    return [list $violations $antenna_count]
+}
