@@ -183,7 +183,8 @@ $(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NE
 eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
 
 define eco_stage
-$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl \
+                     flow/eco/route_held.tcl scripts/def_splice.py flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
 	$$(call stamp)
 
 $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))

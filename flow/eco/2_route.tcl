@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/eco/eco_spares.tcl
+source flow/eco/route_held.tcl
 
 read_db $build_dir/1_patch.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,7 +15,7 @@ set nets_file [open $build_dir/1_patch_nets.txt]
 set changed_nets [split [string trim [read $nets_file]] \n]
 close $nets_file
 
-lassign [route_eco_nets $changed_nets $build_dir/2_route] violations antenna_count
+lassign [route_changed_nets $build_dir/1_patch_nets.txt $build_dir/2_route] violations antenna_count
 puts "eco: detailed route left $violations violations, $antenna_count antenna violations"
 
 set report [open $build_dir/2_route.rpt w]

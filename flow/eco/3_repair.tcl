@@ -9,6 +9,7 @@
 
 source flow/settings.tcl
 source flow/eco/eco_spares.tcl
+source flow/eco/route_held.tcl
 
 read_timing_libraries
 read_db $build_dir/2_route.odb
@@ -105,7 +106,7 @@ close $nets_file
 set violations 0
 set antenna_count 0
 if {[llength $nets] > 0} {
-    lassign [route_eco_nets $nets $build_dir/3_repair] violations antenna_count
+    lassign [route_changed_nets $build_dir/3_repair_nets.txt $build_dir/3_repair] violations antenna_count
 }
 
 set report [open $build_dir/3_repair.rpt w]

@@ -244,45 +244,3 @@ proc spare_buffer {net loads x y net_name} {
     $buffer setDoNotTouch 1
     return [list [$buffer getName] [list [$net getName] [$tie getName] $net_name]]
 }
-
-# ----------------------------------------------------------------------------
-# Routing of changed nets
-# ----------------------------------------------------------------------------
-
-# The nets lose their wires and are routed again, globally and in detail;
-# other nets keep theirs. Writes PREFIX_drc.rpt and PREFIX_antenna.rpt and
-# returns the router's and the antenna check's violation counts.
-proc route_eco_nets {names prefix} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-
-    set route_arguments [list \
-        -bottom_routing_layer M2 \
-        -top_routing_layer    M7 \
-        -droute_time_limit    2400 \
-        -output_drc           ${prefix}_drc.rpt \
-        -verbose 1]
-    detailed_route {*}$route_arguments
-
-    # Diodes would be new cells, so an antenna violation is left for the
-    # caller to fail on
-    set antenna_count [check_antennas -report_file ${prefix}_antenna.rpt]
-
-    # Count from a fresh check, since the last iteration's report is not
-    # written when the route ends clean
-    set violations 0
-    detailed_route -check_only -output_drc ${prefix}_drc.rpt
-    if {[file exists ${prefix}_drc.rpt]} {
-        set drc_file [open ${prefix}_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-        close $drc_file
-    }
-    return [list $violations $antenna_count]
-}
