@@ -54,7 +54,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv signoff-layout eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv signoff-layout ci-eco-bench eco-hybrid-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -204,6 +204,22 @@ $(ECO_STAMPS)/3_repair $(ECO_STAMPS)/4_finish: flow/eco/timing.tcl
 eco-equiv: $(ECO_LAYOUT)/4_finish.odb
 	$(call eco_equivalence,$(ECO_LAYOUT)/final.v,$(ECO_NETLIST),$(realpath $(ECO_BUILD))/equiv)
 
+# The 1.3 layout's netlist with the patch, which the ECO sign-off's equivalence
+# takes in place of the patched RTL's synthesis: round 1 of the comparison
+# proves it equal to that synthesis, and this proves it equal to the patched
+# RTL itself, as the base flow's equivalence does for its netlists.
+ECO_HYBRID := $(ECO_COMPARE)/in/hybrid.v
+
+$(ECO_BUILD)/hybrid:
+	mkdir -p $@
+
+# The hints are the base synthesis', whose clock gates and registers the
+# netlist holds.
+eco-hybrid-equiv: BUILD := $(ECO_BUILD)/hybrid
+eco-hybrid-equiv: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco-hybrid-equiv: $(ECO_COMPARE)/patch.json | $(ECO_BUILD)/hybrid
+	$(call check_equivalence,$(ECO_HYBRID))
+
 eco-source:  $(ECO_SRC)/patched
 eco-synth:   $(ECO_NETLIST)
 eco-compare: $(ECO_COMPARE)/patch.json
@@ -229,7 +245,7 @@ FINAL_RTL_DIR     := $(ECO_SRC)/rtl
 FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
 FINAL_CHAINS      := $(ECO_START)/scan_chains.txt
 FINAL_VIEWS       := views/$(DESIGN)_eco
-FINAL_EXTRA       := eco-equiv
+FINAL_EXTRA       := eco-equiv eco-hybrid-equiv eco-xor
 else
 FINAL_BUILD       := $(BUILD)
 FINAL_STAMP       := $(STAMPS)/11_finish
@@ -325,10 +341,25 @@ pictures: $(FINAL_DB)
 	    --out $(FINAL_LAYOUT)/spare_cells.svg
 	convert $(FINAL_LAYOUT)/spare_cells.svg $(FINAL_LAYOUT)/spare_cells.png
 
-# Map of the cells that an ECO added and removed
+# The ECO's spare cells: the map with the used ones marked, and the table of
+# the integration notes
 eco-pictures: $(ECO_LAYOUT)/4_finish.odb
-	python3 scripts/eco_picture.py --start $(ECO_START)/final.def \
-	    --final $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/eco_cells.svg
+	awk '!/^#/ && NF {print $$1}' $(ECO_LAYOUT)/spares_used.txt > $(ECO_LAYOUT)/spares_used_names.txt
+	python3 scripts/spare_picture.py --def $(ECO_LAYOUT)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --used $(ECO_LAYOUT)/spares_used_names.txt --out $(ECO_LAYOUT)/spare_cells.svg
+	convert $(ECO_LAYOUT)/spare_cells.svg $(ECO_LAYOUT)/spare_cells.png
+	python3 scripts/spare_usage.py --spares $(ECO_LAYOUT)/4_finish_spares.txt --used $(ECO_LAYOUT)/spares_used.txt \
+	    --out doc/spares_used.rst
+
+# Layer by layer comparison of the ECO's GDS with the start layout's: it
+# fails if any layer but metal and via differs
+ECO_XOR := $(ECO_BUILD)/xor
+
+eco-xor: $(ECO_LAYOUT)/4_finish.odb
+	$${PYTHON_EXE:-python3} scripts/gds_xor.py --old $(ECO_START)/final.gds --new $(ECO_LAYOUT)/final.gds \
+	    --top $(DESIGN) --out $(ECO_XOR) --threads $(THREADS) > $(ECO_BUILD)/xor.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/xor.log; exit 1; }
+	tail -1 $(ECO_XOR)/layers.txt
 
 # Pin map of the integration notes, written from the final DEF
 pin_map: $(FINAL_DB)
@@ -379,11 +410,15 @@ check_targets: $(FINAL_DB)
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# The bench of the patched copy, and its coverage run
+# The benches of the patched copy. The extra benches, the ECO bench among
+# them, run in the coverage check.
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
 
-ci: ci-bench early check_floorplan equiv
+ci-eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --out build/signoff/ci_eco --only lock,design,bench,coverage
+
+ci: ci-bench ci-eco-bench early check_floorplan equiv
 
 # The release: the 1.3 base layout and its sign-off, then the 1.4 ECO on it
 # and its sign-off, each with the project's own checks. Every check runs even

@@ -8,10 +8,12 @@ include = "signoff/guadiana_ixe.limits.toml"
 design  = "eco/design.json"
 patience = 4
 
-# The patched RTL's netlist, so that equivalence proves the ECO layout equal
-# to it
+# Equivalence compares the layout with the 1.3 layout's netlist with the
+# patch added. Against the patched RTL's own synthesis it left 82 registers
+# of the data digest undecided (run r12). make eco-compare proves that netlist
+# equal to the synthesis, and make eco-hybrid-equiv equal to the patched RTL.
 [files]
-synth = "build/guadiana_ixe_eco/synth/guadiana_ixe.v"
+synth = "build/guadiana_ixe_eco/compare/in/hybrid.v"
 def   = "build/guadiana_ixe_eco/layout/final.def"
 gds   = "build/guadiana_ixe_eco/layout/final.gds"
 
