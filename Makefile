@@ -54,7 +54,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv signoff-layout ci-eco-bench eco-hybrid-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv signoff-layout ci-eco-bench eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -205,20 +205,19 @@ eco-equiv: $(ECO_LAYOUT)/4_finish.odb
 	$(call eco_equivalence,$(ECO_LAYOUT)/final.v,$(ECO_NETLIST),$(realpath $(ECO_BUILD))/equiv)
 
 # The 1.3 layout's netlist with the patch, which the ECO sign-off's equivalence
-# takes in place of the patched RTL's synthesis: round 1 of the comparison
-# proves it equal to that synthesis, and this proves it equal to the patched
-# RTL itself, as the base flow's equivalence does for its netlists.
+# takes in place of the patched RTL's synthesis. Round 1 of the comparison
+# proves it equal to that synthesis, register by register, and this proves the
+# synthesis equal to the patched RTL, as the base flow's equivalence does.
 ECO_HYBRID := $(ECO_COMPARE)/in/hybrid.v
 
-$(ECO_BUILD)/hybrid:
+$(ECO_BUILD)/synth_equiv:
 	mkdir -p $@
 
-# The hints are the base synthesis', whose clock gates and registers the
-# netlist holds.
-eco-hybrid-equiv: BUILD := $(ECO_BUILD)/hybrid
-eco-hybrid-equiv: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-eco-hybrid-equiv: $(ECO_COMPARE)/patch.json | $(ECO_BUILD)/hybrid
-	$(call check_equivalence,$(ECO_HYBRID))
+eco-synth-equiv: BUILD := $(ECO_BUILD)/synth_equiv
+eco-synth-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-synth-equiv: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+eco-synth-equiv: $(ECO_NETLIST) | $(ECO_BUILD)/synth_equiv
+	$(call check_equivalence,$(ECO_NETLIST))
 
 eco-source:  $(ECO_SRC)/patched
 eco-synth:   $(ECO_NETLIST)
@@ -245,7 +244,7 @@ FINAL_RTL_DIR     := $(ECO_SRC)/rtl
 FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
 FINAL_CHAINS      := $(ECO_START)/scan_chains.txt
 FINAL_VIEWS       := views/$(DESIGN)_eco
-FINAL_EXTRA       := eco-equiv eco-hybrid-equiv eco-xor
+FINAL_EXTRA       := eco-equiv eco-synth-equiv eco-xor
 else
 FINAL_BUILD       := $(BUILD)
 FINAL_STAMP       := $(STAMPS)/11_finish

@@ -13,7 +13,8 @@ the closure of the signed-off layout added C1 to C4. The shortened completion
 path of release 1.1 was reviewed in the same way from the requirements and the
 changed specification alone, which added L1 to L8. The snoop of a held-back
 ``cmd_sn`` write of release 1.2 was reviewed from the requirements and the
-changed specifications alone, which added M1 to M8. Each finding is listed in
+changed specifications alone, which added M1 to M8. Reading the release 1.3
+RTL against the interface added E1. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -211,6 +212,11 @@ The findings are given in the following table.
      - low
      - Text only: decision cycle, retire part and ``cmd_sn`` part, and interface section 6.3 follows section 10.4
      - none needed
+   * - E1
+     - A PDU whose header digest and data digest both fail, in mid-traffic, for a Data-In, a Data-In with status, a SCSI Response with sense data and a text response with data. The data digest check and its counter event did not look at the header digest, so release 1.3 counts the PDU in ``DATA_ERRORS``, which the interface keeps for PDUs with a good header digest. Its one HEADER_DIGEST completion, the tables, ``dma_`` and the next PDU were right
+     - medium
+     - The PDU end event of a PDU whose header digest failed reports the data digest as good (RTL patch of release 1.4, made in metal on spare cells; interface sections 4.3 and 5.3, specification section 3.4)
+     - ECO bench runs ``both_digests`` and ``digest_neighbours`` (fail on release 1.3 with 16 ``DATA_ERRORS`` misses, pass on 1.4); run r12
 
 3. Notes kept without a change
 ==============================

@@ -599,6 +599,28 @@ A fix that uses spare cells changes the block's GDS on the metal and via
 layers only, and needs new views. The abstract's pins and obstructions do not
 change, but the timing models must be written again from the changed layout.
 
+11.1 Spares used in release 1.4
+-------------------------------
+
+Release 1.4 is a metal-only change of the release 1.3 layout (run r12). Its
+logic (interface, sections 4.3, 5.3 and 10.2) takes 17 spare gates: 4 INVx2,
+8 NAND2x1 and 5 NOR2x1 in clusters 52, 53, 63, 64, 73 and 74. Five spare
+BUFx2 in clusters 22, 30, 40 and 42 delay scan inputs for hold in shift mode.
+Every other spare cell is as inserted. The used cells, with the nets that
+they now drive and read, are given in the table below, which
+``make eco-pictures`` writes from the ECO layout (generated file
+``doc/spares_used.rst``).
+
+.. include:: spares_used.rst
+
+Compared with the release 1.3 GDS layer by layer (``make eco-xor``, a
+KLayout XOR of each layer of the flattened layouts), release 1.4 changes the
+masks M2, M3, M4, M5, M6 and M7 and V1, V2, V3, V4, V5 and V6. Every other
+layer is equal, M1, V0, M8, V7, M9, V8 and the pin and label layers among
+them. The abstract of release 1.4 equals release 1.3's byte for byte; its
+timing models, which the ECO's hold buffers and rewiring change, stand in
+``views/guadiana_ixe_eco``.
+
 12. What was not checked
 ========================
 

@@ -220,7 +220,10 @@ the command window from its ExpCmdSN and MaxCmdSN (section 6).
 
 A PDU whose header digest fails is dropped whole. It retires nothing, changes
 no task and sends no payload, and an ERROR completion (HEADER_DIGEST) reports
-its connection. A framed burst that ends before or after the PDU length that
+its connection. Its data digest is not checked: a bad data digest as
+well adds no DATA_DIGEST completion and no count in ``DATA_ERRORS`` (section
+5.3). This holds from release 1.4; releases up to 1.3 counted such a PDU in
+``DATA_ERRORS`` when its data digest failed too. A framed burst that ends before or after the PDU length that
 its BHS gives is dropped with an ERROR completion (PROTOCOL).
 
 5. Tasks
@@ -271,7 +274,9 @@ a SCSI Response with sense data), that completion carries the
 
 ``DATA_ERRORS`` counts every PDU with a good header digest whose data digest
 fails, whatever else becomes of the PDU, because the host reads it as the
-count of corrupted data on the link. A status PDU dropped for a stale StatSN
+count of corrupted data on the link. A PDU whose header digest fails is not counted,
+whatever its data digest, because its length and its connection are not
+known to be right (release 1.4 on). A status PDU dropped for a stale StatSN
 (section 6.2) is therefore counted in both ``STATSN_ERRORS`` and
 ``DATA_ERRORS``. Its data is not sent on ``dma_``, and its one completion is
 the ERROR entry STATSN_STALE, with neither a DATA_DIGEST entry nor the flag.
@@ -490,7 +495,8 @@ The registers are listed in the following table.
 =========  ===================  ======  ========================================================
 Address    Name                 Access  Content
 =========  ===================  ======  ========================================================
-0x000      ID                   RO      0x1C5E0001
+0x000      ID                   RO      0x1C5E00RR, RR the revision: 0x01 up to release 1.3,
+                                        0x02 from release 1.4
 0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below
                                         9 gives 9 and one above 16 gives 16

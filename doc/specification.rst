@@ -301,6 +301,16 @@ A framed burst that ends inside the BHS, the AHS or the header digest gives a
 header event marked as truncated, which acts on no table like a failed header
 digest, and its ERROR completion carries PROTOCOL.
 
+A PDU whose header digest fails still gives its PDU end event, so that its
+HEADER_DIGEST entry keeps its place in the completion order. From release 1.4
+that event reports the data digest as good: the parser's header digest flag,
+loaded at the header event, still holds the PDU's own result when the end
+event is registered, because the next PDU's header event comes at least two
+beats after this PDU's last beat. The PDU therefore gets no DATA_DIGEST entry
+and no count in ``DATA_ERRORS`` (interface, sections 4.3 and 5.3). Release
+1.4 makes this change, and the ID revision 0x02, in the metal layers alone,
+on spare cells of the release 1.3 layout (section 5.3).
+
 3.5 Payload path
 ----------------
 
@@ -526,7 +536,7 @@ on a regular grid over the core: five columns and eight rows of grid points,
 y) from a grid point. Each cluster sits on the two free rows nearest to its
 point, outside the macro halos and the sensor keep-out. Eleven points lie over
 the task table or the staging macros and get no cluster, which leaves 29
-clusters and 870 cells, about 1% of the placed cells (1.1% of the 80,900 of
+clusters and 870 cells, about 1% of the placed cells (1.1% of the 76,913 of
 run r11). In r11, 55 of the 71,482 placed standard cells lie 40 to 59 um (in
 x plus y) from the centre of the nearest cluster, in the corners beside the
 points over macros, and the rest within 40 um.

@@ -40,4 +40,7 @@ r10   5b96dd5      ECO,     73,167 synth,        +64.2     0        +8.2 FF   0 
 r11   8b90490      GDS,     65,340 synth,        +49.6     0        +3.1 FF   0         0      12,911 cells     ``r11_base.rst``
       (RTL 1.2     PASS     76,913 placed        sign-off           sign-off                   after routing
       locked)
+r12   683de2c      ECO,     76,913 placed,       +49.6     0        +5.9 FF   0         0      12,911 cells     ``r12_eco.rst``
+      (r11 base,   PASS     22 spares used       sign-off           sign-off                   after routing
+      eco/)        metal
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================

@@ -11,7 +11,8 @@ patience = 4
 # Equivalence compares the layout with the 1.3 layout's netlist with the
 # patch added. Against the patched RTL's own synthesis it left 82 registers
 # of the data digest undecided (run r12). make eco-compare proves that netlist
-# equal to the synthesis, and make eco-hybrid-equiv equal to the patched RTL.
+# equal to the synthesis, and make eco-synth-equiv the synthesis equal to the
+# patched RTL.
 [files]
 synth = "build/guadiana_ixe_eco/compare/in/hybrid.v"
 def   = "build/guadiana_ixe_eco/layout/final.def"
@@ -43,6 +44,14 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The nets whose pins the patch and the repair change: 40 from the patch (17
+# new, 15 read or rewired at endpoints, 8 spare tie nets) and 14 from the five
+# hold buffers (5 new, 5 split, 4 tie nets), 54 in all (run r12). The
+# routing holds every other net's wiring.
+[[goal]]
+figure = "nets_rerouted"
+max    = 54
 
 # ----------------------------------------------------------------------------
 # Modes
