@@ -433,7 +433,11 @@ SDC for ``func`` and ``shift``   ``guadiana_ixe_func.sdc`` and ``guadiana_ixe_sh
 sensor views                     the views of section 9.1
 ===============================  ===================================================================
 
-The GDS, the netlist, the SPEF and the SDC are built and not committed.
+The GDS, the netlist, the SPEF and the SDC are built and not committed. The
+views of release 1.4 are built from its ECO layout with ``make views
+FINAL=eco`` and committed in ``views/guadiana_ixe_eco``: the LEF is release
+1.3's byte for byte, and the Liberty models hold the five spare buffers on
+the scan inputs (run r12).
 
 One timing model per corner serves both modes. It is written from the ``func``
 constraints with the scan inputs left timed, so it also holds the arcs of
