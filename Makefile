@@ -6,6 +6,11 @@
 DESIGN            := guadiana_ixe
 COMPLETION_DEPTH  ?= 7
 
+# Speed grade that synthesis and the layout stages time (MHz). One layout is
+# signed off at 850 and 950, so it is built for the faster grade.
+GRADE             ?= 950
+export IXE_GRADE  := $(GRADE)
+
 BUILD             := build/$(DESIGN)
 SYNTH_DIR         := $(BUILD)/synth
 LAYOUT_DIR        := $(BUILD)/layout
@@ -17,17 +22,23 @@ NETLIST           := $(SYNTH_DIR)/$(DESIGN).v
 SDC               := constraints/guadiana_ixe.sdc
 SENSOR_VIEWS      := views/vt_sensor/vt_sensor.lef views/vt_sensor/vt_sensor_ss.lib views/vt_sensor/vt_sensor_ff.lib
 
+# Sign-off configuration of each grade, and the grade of the project's own
+# checks (CHECK_GRADE), which changes no layout stage
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_950 := signoff/$(DESIGN)_950.toml
+CHECK_GRADE       ?= $(GRADE)
+GRADE_CONFIG      := $(if $(filter 850,$(CHECK_GRADE)),$(SIGNOFF_CONFIG),signoff/$(DESIGN)_$(CHECK_GRADE).toml)
 
 # Metal-only ECO on a finished layout: the start layout's folder (final.v,
 # final.def and the stage databases), the patches, RTL and bench, that make
-# applies to a copy of rtl/ and tb/, and the spare-cell patch with its table
-# of layout pins. Release 1.3's layout is the start unless ECO_START names
-# another; release 1.4's patches are the default.
+# applies to a copy of rtl/ and tb/, the spare-cell patch with its table of
+# layout pins, and the ECO's sign-off configuration. This layout is the start
+# unless ECO_START names another. No ECO is open, so the patches are empty
+# until one is given.
 ECO_START         ?= $(LAYOUT_DIR)
-ECO_PATCH         ?= eco/rtl.patch eco/tb.patch
-ECO_PATCH_RTL     ?= eco/patch.sv
-ECO_PATCH_PINS    ?= eco/patch_pins.txt
+ECO_PATCH         ?=
+ECO_PATCH_RTL     ?=
+ECO_PATCH_PINS    ?=
 ECO_BUILD         := build/$(DESIGN)_eco
 ECO_SRC           := $(ECO_BUILD)/src
 ECO_STAMPS        := $(ECO_BUILD)/stamps
@@ -36,7 +47,7 @@ ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_COMPARE       := $(ECO_BUILD)/compare
 ECO_PATCH_NETLIST := $(ECO_BUILD)/patch/patch.v
 ECO_LAYOUT        := $(ECO_BUILD)/layout
-ECO_CONFIG        := signoff/$(DESIGN)_eco.toml
+ECO_CONFIG        ?= signoff/$(DESIGN)_eco.toml
 # Masters of the spare cells that take logic: all but registers and clock gates
 SPARE_LOGIC_CELLS := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$1 != "set" {print $$1}' \
                        | grep -v '^SDF\|^ICG')
@@ -54,7 +65,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv signoff-layout ci-eco-bench eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -78,7 +89,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/synth: $(RTL) $(SDC) $(SENSOR_VIEWS) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,depth=$(COMPLETION_DEPTH) libs=$(SS_LIBS) leak=$(LEAK_PRICE))
+	$(call stamp,depth=$(COMPLETION_DEPTH) libs=$(SS_LIBS) leak=$(LEAK_PRICE) grade=$(GRADE))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
@@ -95,7 +106,7 @@ layout_output = $(if $(filter synth,$(1)),$(NETLIST),$(LAYOUT_DIR)/$(1).odb)
 
 define layout_stage
 $(STAMPS)/$(1): $(STAMPS)/$(2) flow/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
-	$$(call stamp)
+	$$(call stamp,grade=$(GRADE))
 
 $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1) | $(call layout_output,$(2))
 	$$(call run_stage,$(1))
@@ -141,6 +152,8 @@ finish:         $(LAYOUT_DIR)/11_finish.odb
 # repair, route and finish it.
 eco-check-patch:
 	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
+	@test -n "$(ECO_PATCH_RTL)" || { echo "ECO_PATCH_RTL names no spare-cell patch"; exit 1; }
+	@test -n "$(ECO_PATCH_PINS)" || { echo "ECO_PATCH_PINS names no pin table"; exit 1; }
 
 $(ECO_STAMPS)/rtl: $(RTL) $(ECO_PATCH) FORCE | eco-check-patch
 	$(call stamp)
@@ -167,7 +180,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(synthesize)
 
-$(ECO_STAMPS)/patch_synth: $(ECO_PATCH_RTL) tools/eco_patch.tcl tools/eco.mk FORCE
+$(ECO_STAMPS)/patch_synth: $(ECO_PATCH_RTL) tools/eco_patch.tcl tools/eco.mk FORCE | eco-check-patch
 	$(call stamp,libs=$(SS_LIBS) cells=$(SPARE_LOGIC_CELLS))
 
 $(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch_synth
@@ -250,14 +263,14 @@ FINAL_BUILD       := $(BUILD)
 FINAL_STAMP       := $(STAMPS)/11_finish
 FINAL_DB          := $(LAYOUT_DIR)/11_finish.odb
 FINAL_LAYOUT      := $(LAYOUT_DIR)
-FINAL_CONFIG      := $(SIGNOFF_CONFIG)
+FINAL_CONFIG      := $(GRADE_CONFIG)
 FINAL_RTL_DIR     := rtl
 FINAL_XCHECK_NETLIST := $(NETLIST)
 FINAL_CHAINS      := $(LAYOUT_DIR)/scan_chains.txt
 FINAL_VIEWS       := views/$(DESIGN)
 FINAL_EXTRA       :=
 endif
-FINAL_CHECKS      := $(FINAL_BUILD)/checks
+FINAL_CHECKS      := $(FINAL_BUILD)/checks_$(CHECK_GRADE)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -305,8 +318,9 @@ views-update: $(VIEWS_DIR)/views.done
 # is timed under the same port constraints, and the comparison fails on a
 # lost arc or a difference over 5 ps that flow/chip/differences.txt does not
 # explain. Any warning that the log check does not accept fails as well.
-CHECK_DIR := $(FINAL_BUILD)/views_check
-CHIP_ENV   = IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CHECK=$(CHECK_DIR) IXE_THREADS=$(THREADS)
+CHECK_DIR := $(FINAL_BUILD)/views_check_$(CHECK_GRADE)
+CHIP_ENV   = IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CHECK=$(CHECK_DIR) IXE_THREADS=$(THREADS) \
+             IXE_GRADE=$(CHECK_GRADE)
 
 views-check: $(VIEWS_DIR)/views.done
 	rm -rf $(CHECK_DIR)
@@ -386,10 +400,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --out $(CI_OUT) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
 
+# The early sign-off of the placed layout at the faster grade
 early: $(LAYOUT_DIR)/$(CI_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG) --out $(EARLY_OUT) --early $(LAYOUT_DIR)/$(CI_STAGE).def
+	signoff run $(SIGNOFF_CONFIG_950) --out $(EARLY_OUT) --early $(LAYOUT_DIR)/$(CI_STAGE).def
 
 check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
 	IXE_BUILD=$(LAYOUT_DIR) IXE_DEF=$(LAYOUT_DIR)/$(CI_STAGE).def openroad -exit scripts/check_floorplan.tcl
@@ -406,7 +421,7 @@ scan_shift: $(FINAL_DB)
 
 check_targets: $(FINAL_DB)
 	IXE_BUILD=$(FINAL_LAYOUT) IXE_DEF=$(FINAL_LAYOUT)/final.def IXE_CHECKS=$(FINAL_CHECKS) \
-	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir \
+	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir IXE_GRADE=$(CHECK_GRADE) \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
 # The benches of the patched copy. The extra benches, the ECO bench among
@@ -414,18 +429,15 @@ check_targets: $(FINAL_DB)
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
 
-ci-eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --out build/signoff/ci_eco --only lock,design,bench,coverage
+ci: ci-bench early check_floorplan equiv
 
-ci: ci-bench ci-eco-bench early check_floorplan equiv
-
-# The release: the 1.3 base layout and its sign-off, then the 1.4 ECO on it
-# and its sign-off, each with the project's own checks. Every check runs even
-# after a failure, and the target fails at the end.
+# The release: the base layout, its views, and for each grade the sign-off
+# and the project's own checks. Every check runs even after a failure, and
+# the target fails at the end.
 signoff:
 	status=0; \
-	$(MAKE) signoff-layout FINAL=base || status=1; \
-	$(MAKE) signoff-layout FINAL=eco || status=1; \
+	$(MAKE) signoff-layout CHECK_GRADE=850 || status=1; \
+	$(MAKE) signoff-layout CHECK_GRADE=950 || status=1; \
 	exit $$status
 
 signoff-layout: $(FINAL_DB) views

@@ -22,14 +22,33 @@ if {$ixe_mode ni {func shift flow}} {
     error "guadiana_ixe.sdc: unknown IXE_MODE $ixe_mode"
 }
 
+# IXE_GRADE is the speed grade, 850 or 950 (MHz). One layout serves both, and
+# the layout stages read the faster one.
+if {[info exists ::IXE_GRADE]} {
+    set ixe_grade $::IXE_GRADE
+} elseif {[info exists ::env(IXE_GRADE)]} {
+    set ixe_grade $::env(IXE_GRADE)
+} else {
+    error "guadiana_ixe.sdc: set IXE_GRADE to 850 or 950"
+}
+if {$ixe_grade ni {850 950}} {
+    error "guadiana_ixe.sdc: unknown IXE_GRADE $ixe_grade"
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
+#   grade   func period
+set func_periods {
+    850     1176
+    950     1052
+}
+
 if {$ixe_mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1176
+    set core_period [dict get $func_periods $ixe_grade]
 }
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -138,8 +157,8 @@ if {$ixe_mode eq "func"} {
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous and reaches only stage_1 of u_reset_sync. Its path is
-# bounded to half a core period without a hold check, so that the wire stays
-# short and stage_1 keeps most of a cycle to resolve.
+# bounded to half a functional core period without a hold check, so that the
+# wire stays short and stage_1 keeps most of a cycle to resolve.
 set_input_delay -clock clk_core 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 588 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {[dict get $func_periods $ixe_grade] / 2}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -19,12 +19,12 @@ gds   = "build/guadiana_ixe/layout/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/guadiana_ixe.sdc"]
-vars = { IXE_MODE = "func" }
+vars = { IXE_MODE = "func", IXE_GRADE = "850" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/guadiana_ixe.sdc"]
-vars = { IXE_MODE = "shift" }
+vars = { IXE_MODE = "shift", IXE_GRADE = "850" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -200,5 +200,7 @@ plusargs = [
     "+test=held_read",
     "+test=held_reset",
     "+test=same_conn",
+    "+test=both_digests",
+    "+test=digest_neighbours",
 ]
 timescale = "1ns/1ps"

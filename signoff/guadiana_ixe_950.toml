@@ -1,57 +1,16 @@
 # ----------------------------------------------------------------------------
-# guadiana_ixe_eco.toml
-# Sign-off configuration of release 1.4, the metal-only ECO on the release 1.3
-# base
+# guadiana_ixe_950.toml
+# Sign-off configuration of the 950 MHz grade
 # ----------------------------------------------------------------------------
 
-include = "signoff/guadiana_ixe.limits.toml"
-design  = "eco/design.json"
+include = "signoff/guadiana_ixe_950.limits.toml"
+design  = "design.json"
 patience = 4
 
-# Equivalence compares the layout with the 1.3 layout's netlist with the
-# patch added. Against the patched RTL's own synthesis it left 82 registers
-# of the data digest undecided (run r12). make eco-compare proves that netlist
-# equal to the synthesis, and make eco-synth-equiv the synthesis equal to the
-# patched RTL.
 [files]
-synth = "build/guadiana_ixe_eco/compare/in/hybrid.v"
-def   = "build/guadiana_ixe_eco/layout/final.def"
-gds   = "build/guadiana_ixe_eco/layout/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen base
-# ----------------------------------------------------------------------------
-
-# Only metal and via layers change: every cell of the 1.3 layout, fill
-# included, stays the cell it is where it is, and the spares that take the
-# change are cells of that layout
-[frozen]
-start  = "build/guadiana_ixe/layout/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "placement", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# The nets whose pins the patch and the repair change: 40 from the patch (17
-# new, 15 read or rewired at endpoints, 8 spare tie nets) and 14 from the five
-# hold buffers (5 new, 5 split, 4 tie nets), 54 in all (run r12). The
-# routing holds every other net's wiring.
-[[goal]]
-figure = "nets_rerouted"
-max    = 54
+synth = "build/guadiana_ixe/synth/guadiana_ixe.v"
+def   = "build/guadiana_ixe/layout/final.def"
+gds   = "build/guadiana_ixe/layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -60,12 +19,12 @@ max    = 54
 [[mode]]
 name = "func"
 sdc  = ["constraints/guadiana_ixe.sdc"]
-vars = { IXE_MODE = "func" }
+vars = { IXE_MODE = "func", IXE_GRADE = "950" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/guadiana_ixe.sdc"]
-vars = { IXE_MODE = "shift" }
+vars = { IXE_MODE = "shift", IXE_GRADE = "950" }
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -93,15 +52,14 @@ model = ["views/vt_sensor/vt_sensor_stimulus.sv", "views/vt_sensor/vt_sensor.v"]
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# make views FINAL=eco writes them from the 1.4 layout, and make signoff
-# builds them before this run
+# make views writes them, and make signoff builds them before this run
 [[rebuilt]]
-committed = "views/guadiana_ixe_eco/guadiana_ixe.lef"
-built     = "build/guadiana_ixe_eco/views/guadiana_ixe.lef"
+committed = "views/guadiana_ixe/guadiana_ixe.lef"
+built     = "build/guadiana_ixe/views/guadiana_ixe.lef"
 
 [[rebuilt]]
-committed = "views/guadiana_ixe_eco/guadiana_ixe_*.lib"
-built     = "build/guadiana_ixe_eco/views/guadiana_ixe_*.lib"
+committed = "views/guadiana_ixe/guadiana_ixe_*.lib"
+built     = "build/guadiana_ixe/views/guadiana_ixe_*.lib"
 
 # ----------------------------------------------------------------------------
 # Scan and crossings
@@ -177,9 +135,9 @@ top      = "guadiana_ixe_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_tb_checks.sv",
-    "build/guadiana_ixe_eco/src/tb/guadiana_ixe_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_tb_checks.sv",
+    "tb/guadiana_ixe_tb.sv",
 ]
 plusargs = [
     "+test=workload",
@@ -203,9 +161,9 @@ top      = "ixe_latency_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_latency_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_latency_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_latency_pkg.sv",
+    "tb/ixe_latency_tb.sv",
 ]
 plusargs = [
     "+test=latency_both",
@@ -230,10 +188,10 @@ top      = "ixe_eco_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_eco_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_eco_probe.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_eco_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_eco_pkg.sv",
+    "tb/ixe_eco_probe.sv",
+    "tb/ixe_eco_tb.sv",
 ]
 plusargs = [
     "+test=held_table",
