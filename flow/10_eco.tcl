@@ -8,11 +8,12 @@ source flow/settings.tcl
 read_timing_libraries
 read_db $build_dir/9_detail_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(IXE_SDC)
+read_mode_constraints
 set_parasitic_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $thread_count
+set_opt_config -area_per_period $area_per_period
 
 set block [ord::get_db_block]
 
@@ -121,6 +122,7 @@ foreach name {"setup slack ss" "hold slack ss" "hold slack ff"} old $before new 
 }
 puts $report [format "%-22s %10d %10d" "instances" $instances_before [llength [$block getInsts]]]
 puts $report [format "%-22s %10s %10d" "router violations" "" $violations]
+report_mode_slacks $report
 close $report
 
 report_checks -path_delay max -corner ss -format full_clock_expanded > $build_dir/10_setup_ss.rpt

@@ -7,11 +7,12 @@ source flow/settings.tcl
 
 read_timing_libraries
 read_db $build_dir/5_scan_stitch.odb
-read_sdc $::env(IXE_SDC)
+read_mode_constraints
 set_parasitic_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $thread_count
+set_opt_config -area_per_period $area_per_period
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -51,6 +52,7 @@ puts $report [format "worst setup slack ss  %9.1f ps" [worst_slack -max -corner 
 puts $report [format "worst hold slack ss   %9.1f ps" [worst_slack -min -corner ss]]
 puts $report [format "worst hold slack ff   %9.1f ps" [worst_slack -min -corner ff]]
 puts $report [format "total negative slack  %9.1f ps" [total_negative_slack -max]]
+report_mode_slacks $report
 close $report
 
 report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} \

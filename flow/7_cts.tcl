@@ -12,6 +12,7 @@ set_parasitic_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $thread_count
+set_opt_config -area_per_period $area_per_period
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -553,9 +554,10 @@ puts [format "cts: %d scan registers restitched in tree order, %d buffers of the
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the mean register arrival, which exists only
-# once the tree is built, so the constraints are read again
+# once the tree is built, so the constraints are read again, now those of
+# both sign-off modes in place of the flow's one
 set ::clock_tree_built 1
-read_sdc $::env(IXE_SDC)
+read_mode_constraints
 
 # ----------------------------------------------------------------------------
 # Repair at SS and FF
@@ -713,6 +715,7 @@ puts $report "\nWorst slack (ps)"
 puts $report [format "setup ss %8.1f" [worst_slack -max -corner ss]]
 puts $report [format "hold  ss %8.1f" [worst_slack -min -corner ss]]
 puts $report [format "hold  ff %8.1f" [worst_slack -min -corner ff]]
+report_mode_slacks $report
 close $report
 
 report_clock_latency > $build_dir/7_clock_latency.rpt

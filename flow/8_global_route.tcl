@@ -8,11 +8,12 @@ source flow/settings.tcl
 read_timing_libraries
 read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(IXE_SDC)
+read_mode_constraints
 set_parasitic_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $thread_count
+set_opt_config -area_per_period $area_per_period
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -25,19 +26,6 @@ global_route \
     -verbose
 
 # ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_hold $route_hold_margin
-
-# A hold buffer can land on a net that spans the task row (wd_in of all eight
-# banks), where a BUFx2 left 405 ps of slew against the 320 ps limit
-repair_design
-
-# ----------------------------------------------------------------------------
 # Input ports kept short
 # ----------------------------------------------------------------------------
 
@@ -46,9 +34,15 @@ repair_design
 # wire into the pin's load, which read input hold 1.2 ps optimistic. Such a
 # net gets a buffer at the pin. Pins with no row within reach (the scan pins
 # south of the task row) keep their wire.
+#
+# A buffer whose loads lie beyond far_port_reach drives a long wire, as
+# cpl_ready's did over 160 um in r11 with a BUFx2 on the worst path, so it
+# is the strongest buffer. The ports are buffered ahead of
+# the repair, which may size the buffers but not remove them.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set port_reach  15.0
+set far_port_reach 40.0
 set core        [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -88,12 +82,27 @@ foreach bterm [$block getBTerms] {
     if {$distance > $port_reach} {
         continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location [list $bx $by] \
+    set master [expr {$farthest > $far_port_reach ? "BUFx12f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $master -load_pins $loads -location [list $bx $by] \
         -buffer_name port_buffer -net_name port_net
     incr port_buffers
-    puts [format "global route: buffer at %s, whose first cell stood %.1f um from it" [$bterm getName] $farthest]
+    puts [format "global route: %s at %s, whose first cell stood %.1f um from it" $master [$bterm getName] $farthest]
 }
 puts "global route: $port_buffers input ports buffered at their pins"
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+set_opt_config -keep_port_buffers 1
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_hold $route_hold_margin
+
+# A hold buffer can land on a net that spans the task row (wd_in of all eight
+# banks), where a BUFx2 left 405 ps of slew against the 320 ps limit
+repair_design
 
 # Route the nets that repair changed, once their cells are legal
 global_route -start_incremental
@@ -125,6 +134,7 @@ puts $report [format "worst hold slack ss   %9.1f ps" [worst_slack -min -corner 
 puts $report [format "worst hold slack ff   %9.1f ps" [worst_slack -min -corner ff]]
 puts $report [format "total negative slack  %9.1f ps" [total_negative_slack -max]]
 puts $report [format "antenna violations    %9d" $antenna_count]
+report_mode_slacks $report
 close $report
 
 report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} \

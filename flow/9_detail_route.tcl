@@ -9,7 +9,7 @@ read_timing_libraries
 read_db $build_dir/8_global_route.odb
 read_guides $build_dir/8_global_route.guide
 set ::clock_tree_built 1
-read_sdc $::env(IXE_SDC)
+read_mode_constraints
 set_parasitic_values
 set_thread_count $thread_count
 
@@ -58,6 +58,7 @@ puts $report [format "worst setup slack ss  %9.1f ps" [worst_slack -max -corner 
 puts $report [format "worst hold slack ss   %9.1f ps" [worst_slack -min -corner ss]]
 puts $report [format "worst hold slack ff   %9.1f ps" [worst_slack -min -corner ff]]
 puts $report [format "total negative slack  %9.1f ps" [total_negative_slack -max]]
+report_mode_slacks $report
 close $report
 
 report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} \

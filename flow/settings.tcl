@@ -280,19 +280,54 @@ set setup_margin     0
 set hold_margin      5
 set route_hold_margin 8
 
-# Setup repair on global routes aims this far above the clock. Without a
-# margin it stops where nothing fails, and r11's first layout reached
-# detailed routing at +42 ps, under the 50 ps goal. Routing added 8 ps in
-# r09 and in that run, and the sign-off reads about 5 ps better still.
-set route_setup_margin 55
+# Constraints of both sign-off modes, so that every repair times func and
+# shift at SS and FF: func takes the corners' scenes, shift gets two of its
+# own on the same libraries.
+proc read_mode_constraints {} {
+    foreach mode {func shift} {
+        set ::IXE_MODE $mode
+        read_sdc -mode $mode $::env(IXE_SDC)
+    }
+    foreach corner {ss ff} {
+        set tag [string toupper $corner]
+        set libraries {}
+        foreach library [get_libs *] {
+            set name [get_name $library]
+            if {[string match *_${tag}_* $name] || $name eq "vt_sensor_$corner" || [string match fake* $name]} {
+                lappend libraries $name
+            }
+        }
+        define_scene shift_$corner -mode shift -liberty [lsort -unique $libraries]
+    }
+    set_mode func
+}
+
+# Worst slack of every mode and corner, one line each
+proc report_mode_slacks {file} {
+    foreach {mode scene} {func ss func ff shift shift_ss shift shift_ff} {
+        puts $file [format "%-6s %-9s setup %9.1f ps  hold %9.1f ps" $mode $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+
+# Repair prices area low: the outline is fixed by the 850 MHz grade, and
+# r13's first placement left 17,249 um2 free (135% of the cells) while
+# setup repair stopped 26 ps short, where one percent of the period was
+# worth 2.8% of area to it.
+set area_per_period  15
+
+# Setup repair on global routes aims this far above the clock of the 950 MHz
+# grade, whose limit is 0 ps; the 850 MHz grade then has 124 ps more on every
+# path. Routing took 8 ps in r09 and r11, and r11's margin of 55 ps for the
+# 850 MHz goal of +50 ps would buy area and leakage that no limit asks for.
+set route_setup_margin 25
 
 # The ECO on the routed database repairs what falls short of these, read on
-# extracted wires. The setup figure keeps the 50 ps goal plus the 5 ps by
-# which the extraction rules here read worse than the sign-off's. Hold into
-# the SRAMs reads up to 2 ps worse at sign-off than here (r07: +0.07 ps
-# against +2.1 ps; r11's first layout: +4.7 ps against +5.5 ps, into a
-# staging macro), so the ECO keeps 7 ps for the 5 ps goal at FF.
-set eco_setup_margin 55
+# extracted wires, which read setup about 5 ps worse than the sign-off's.
+# Hold into the SRAMs reads up to 2 ps worse at sign-off than here (r07:
+# +0.07 ps against +2.1 ps; r11's first layout: +4.7 ps against +5.5 ps,
+# into a staging macro), so the ECO keeps 7 ps for the 5 ps goal at FF.
+set eco_setup_margin 10
 set eco_hold_margin  7
 
 # ----------------------------------------------------------------------------

@@ -274,7 +274,13 @@ puts $table "# early and late, written by scripts/check_targets.tcl from $def_fi
 puts $table ""
 puts $table [format "%-6s  %-44s %6s %8s %8s %8s %8s" corner group pins min mean max skew]
 
-set skew_limit 60.0
+# The specification's skew limit of each grade (section 11.4): 60 ps at 850
+# MHz, 5% of the 1.052 ns period at 950 MHz
+set grade [expr {[info exists ::env(IXE_GRADE)] ? $::env(IXE_GRADE) : ""}]
+if {![dict exists {850 60.0 950 52.6} $grade]} {
+    error "check_targets: set IXE_GRADE to 850 or 950"
+}
+set skew_limit [dict get {850 60.0 950 52.6} $grade]
 foreach corner $corners {
     set tag [string toupper $corner]
     set rows [list \

@@ -49,7 +49,8 @@ set port_budgets {
     pm_overtemp     590     3000
     scan_*          590     3000
 }
-set func_period      1176
+# Functional period of the grade under check (IXE_GRADE, 850 or 950 MHz)
+set func_period      [dict get {850 1176 950 1052} $::env(IXE_GRADE)]
 set shift_period     10000
 
 # Port groups of the comparison, and the mode in which each is timed
