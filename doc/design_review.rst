@@ -14,7 +14,10 @@ path of release 1.1 was reviewed in the same way from the requirements and the
 changed specification alone, which added L1 to L8. The snoop of a held-back
 ``cmd_sn`` write of release 1.2 was reviewed from the requirements and the
 changed specifications alone, which added M1 to M8. Reading the release 1.3
-RTL against the interface added E1. Each finding is listed in
+RTL against the interface added E1. The plan of the 950 MHz grade was
+reviewed before its limits were locked, which added S1 to S4, and its timing
+plan and RTL changes were reviewed before layout from the requirements, the
+plan and the changed specification alone, which added T1 to T5. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -217,6 +220,51 @@ The findings are given in the following table.
      - medium
      - The PDU end event of a PDU whose header digest failed reports the data digest as good (RTL patch of release 1.4, made in metal on spare cells; interface sections 4.3 and 5.3, specification section 3.4)
      - ECO bench runs ``both_digests`` and ``digest_neighbours`` (fail on release 1.3 with 16 ``DATA_ERRORS`` misses, pass on 1.4); run r12
+   * - S1
+     - The locked bench bound into the units (``current``, ``stage_conn``, ``head_age`` and others) and fixed their cycle relations, so moving logic across registers for the 950 MHz grade would break benches that could not be edited
+     - high
+     - The lock holds the port-level benches, their packages and the reference model; the bound checks and the ECO probe are the project's and follow the RTL
+     - ``signoff lock``; the second bench with the bound checks passes on the restructured RTL (coverage check, run r14)
+   * - S2
+     - Port budgets scaled by the period ratio: a ``cpl_data`` path signed off against 573 ps meets an outside that still needs 604 ps, 1,048 ps against 1,017 ps
+     - medium
+     - The 950 MHz grade keeps the 850 MHz outside delays on every port, so the inside shrinks by 124 ps (``cpl_ready`` 377 ps; specification section 11.2)
+     - the 950 MHz sign-off and the port paths of run r14
+   * - S3
+     - A smaller netlist at 56% would give a 53,549 um2 die that passes a one-sided area goal while pins and abstract move
+     - medium
+     - Die area bounded on both sides (54,448 to 54,450 um2), core width not derived again, rebuilt abstract compared with release 1.4's in both configurations
+     - goals check and ``[[rebuilt]]`` LEF entry of both configurations, run r14
+   * - S4
+     - Three cases already complete at 11 cycles, so a register added to the header digest tree makes the two-beat control response 12 cycles and moves the retire to cycle 7
+     - low
+     - No receive path gains a stage in cycles 0 to 10, and the retire stays at cycle 6 (specification section 11.3)
+     - locked latency bench; the review of each RTL change (T1 to T5); run r14's bench figures
+   * - T1
+     - A command on connection C accepted in the cycle of a status PDU's header on C: the retire's ``current`` no longer holds the snooped ``cmd_sn``, and the bound check compared it with the reference record, failing the second bench's ``commands`` run (5 check failures) with the ports unchanged
+     - medium
+     - The bound check compares the record without ``cmd_sn`` and checks the one-bit ExpCmdSN compare against the reference on its own
+     - second bench, run ``commands`` and all others (coverage check, run r14)
+   * - T2
+     - The retire loop change removes only the issue snoop's ``cmd_sn`` multiplexer; the retire snoop's choice still feeds the window adder and the 32-bit compares, the loop's longest chain
+     - medium
+     - Text corrected (specification section 11.3). The layout closes the loop by sizing and Vt; a further split by retire hit is kept for a layout that misses it
+     - the loop's slack in runs r13 and r14
+   * - T3
+     - The plan said the 850 MHz grade gains 124 ps on every path; the reset bound gains 62 ps, and shift mode and hold gain nothing
+     - low
+     - Text corrected (specification section 11.4)
+     - the 850 MHz sign-off of run r14
+   * - T4
+     - The clock-pin skew limit was derived as 5% of the period, which is 58.8 ps at 850 MHz, not 60 ps, and the target script judged the slow corner alone
+     - low
+     - The limit is 5% of the period in both grades, 58.8 ps at 850 MHz (tighter than the 60 ps of releases 1.0 to 1.4) and 52.6 ps at 950 MHz, and the script judges every corner
+     - target script of both grades, run r14
+   * - T5
+     - ``cpl_valid``, ``almost_full`` and the load enable of the ``cpl_`` output register, a clock gate, still passed a multiplexer and an OR gate after ``cpl_ready``
+     - low
+     - Their next values are formed for ready low and high ahead of ``cpl_ready``, which selects one (specification section 11.3)
+     - ``make from-equiv`` against the release 1.4 RTL; the ``cpl_ready`` paths of run r14
 
 3. Notes kept without a change
 ==============================

@@ -736,3 +736,131 @@ are model-checked before the sequence unit's RTL (section 10).
 The command and status numbering and the retire pipeline are checked by two
 Murphi models in ``model/``, run by ``make model``. Their sizes, results and
 what they leave out are given in the model's own notes.
+
+11. Speed grade 950 MHz
+=======================
+
+11.1 Grade
+----------
+
+From release 2.0 one layout is signed off for two speed grades: the 850 MHz
+grade of sections 1 to 10 and a 950 MHz grade. The function, the ports, the
+outline (184.842 x 294.570 um), the pin map, the layers and the abstract are
+the same for both, so either grade is a drop-in for the other. The ID reads
+0x1C5E0002 in both, because its revision field counts behaviour at the ports
+(interface, section 10.2). The constraints take the grade from
+``IXE_GRADE``, and the layout is built and repaired for 950 MHz, the faster
+grade.
+
+The clocks of the two grades are given in the following table. Uncertainty is
+35 ps for setup and 8 ps for hold in both, with the derates of section 2.2.
+
+============  ============  ============  ============
+Clock         850 MHz       950 MHz       Shift
+============  ============  ============  ============
+clk_core      1.176 ns      1.052 ns      10.0 ns
+clk_sensor    4.704 ns      4.208 ns      40.0 ns
+============  ============  ============  ============
+
+The reset input's bound (section 2.3) is half the functional period: 588 ps
+at 850 MHz and 526 ps at 950 MHz.
+
+11.2 Port budgets
+-----------------
+
+The delays outside the block are those of the 850 MHz grade, since neither
+the wires across the chip nor the neighbouring logic get faster with this
+block's clock. The share left inside the block is the period less the
+outside delay and the 35 ps of setup uncertainty, so it shrinks by the whole
+124 ps. The shares are given in the following table.
+
+====================  ========  ============  ============
+Ports                 Outside   Inside 850    Inside 950
+====================  ========  ============  ============
+``rx_`` (west)        530 ps    611 ps        487 ps
+``dma_`` (east)       470 ps    671 ps        547 ps
+``cmd_``, ``reg_``    590 ps    551 ps        427 ps
+``txf_``              530 ps    611 ps        487 ps
+``cpl_``              640 ps    501 ps        377 ps
+``pm_overtemp``       590 ps    551 ps        427 ps
+====================  ========  ============  ============
+
+The unregistered ready inputs are the tightest (review item R1). ``cpl_ready``
+drives the pop of the completion staging queue and the load of the ``cpl_``
+output register, and must reach them in 377 ps, against the 451 ps that it
+used in release 1.3. Shift mode keeps 3.0 ns on every port in both grades.
+
+11.3 RTL changes for the grade
+------------------------------
+
+Cycle behaviour is release 1.4's in both grades: 256 bits a cycle (243.3 Gb/s
+at 950.6 MHz), one PDU every two cycles, completion latency at most 11 cycles,
+and the retire loop closed in one cycle at cycle 6. Three cases complete at
+the limit of 11 cycles (section 3.3), so no receive path has a spare stage in
+cycles 0 to 10 and no register may be added there, the header digest tree
+included. An RTL change for the grade may only shorten logic within a stage
+or move logic across registers where no cycle count at a port changes, and
+each change keeps every register of release 1.4 with its function. The
+changes made are given in the following table.
+
+===========================  ================================================
+Unit                         Change
+===========================  ================================================
+completion unit              every register that ``cpl_ready`` steers (the
+                             staging and end queue pointers and counts, the
+                             head phase, ``cpl_valid``, ``almost_full`` and
+                             the load of the ``cpl_`` output register) takes
+                             both next values, for ready low and high, ahead
+                             of ``cpl_ready``, which selects one at the
+                             register or clock gate
+sequence unit, retire loop   the compare of the PDU's ExpCmdSN against the
+                             snooped CmdSN is made against each of its three
+                             sources (the record, a held command write, a
+                             table write), and the issue snoop's hit selects
+                             the one-bit result. The retire snoop's choice of
+                             ExpCmdSN, window and StatSN still comes ahead of
+                             the window adder and the compares
+===========================  ================================================
+
+Both changes keep the register set, so synthesis of the new RTL is proved
+equal to the release 1.4 RTL register by register (``make from-equiv``).
+
+11.4 Own limits at 1.052 ns
+---------------------------
+
+The limits that the project sets itself are derived again at the shorter
+period in the following table. The sign-off's own bars follow the period by
+themselves.
+
+==========================  ==============  ==============  ==================================================
+Limit                       850 MHz         950 MHz         Derivation
+==========================  ==============  ==============  ==================================================
+setup at SS                 0 ps (goal      0 ps            the sign-off's limit. The layout is built for 950
+                            +50 ps)                         MHz, so at 850 MHz every functional setup path has
+                                                            124 ps more and meets the goal of +50 ps with it,
+                                                            except the reset input's bound (62 ps more); shift
+                                                            mode and hold do not change
+hold at FF, both modes      +5 ps           +5 ps           hold does not depend on the period; 5 ps covers the
+                                                            4 to 6 ps by which a parent's flat timing read hold
+                                                            worse than the block alone
+register and SRAM clock-    58.8 ps         52.6 ps         5% of the period, the share that the sign-off
+pin skew, each corner                                       allows a port register on ASAP7 (60 ps in releases
+                                                            1.0 to 1.4)
+port register skew          58.8 ps         52.6 ps         the sign-off's bar, 5% of the period
+clock-pin slew at TT        60 ps           60 ps           the sign-off's bar on ASAP7; a cell's slew tables do
+                                                            not change with the period
+SLVT share                  35% of cells    35% of cells    the requirements' limit, counted over placed
+                                                            standard cells by the target script
+IR drop, sensor pins        2% of 0.63 V    2% of 0.63 V    12.6 mV, with each grade's macro powers (section
+                                                            11.5)
+IR drop, rails              3%              3%              the requirements' limit
+==========================  ==============  ==============  ==================================================
+
+11.5 Power at 950 MHz
+---------------------
+
+Macro power for IR analysis scales with the clock: each 256x128 at 2.24 mW,
+each 128x64 at 1.35 mW and each 64x256 at 2.80 mW; the sensor stays at 0.4
+mW. The limits stay at 3% on each rail and 2% at the sensor's supply pins.
+The workload's power at 950 MHz is reported by the 950 MHz sign-off from the
+same workload run, timed at the shorter period.

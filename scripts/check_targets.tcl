@@ -274,13 +274,13 @@ puts $table "# early and late, written by scripts/check_targets.tcl from $def_fi
 puts $table ""
 puts $table [format "%-6s  %-44s %6s %8s %8s %8s %8s" corner group pins min mean max skew]
 
-# The specification's skew limit of each grade (section 11.4): 60 ps at 850
-# MHz, 5% of the 1.052 ns period at 950 MHz
+# The specification's skew limit of each grade (section 11.4), 5% of the
+# functional period: 58.8 ps at 850 MHz and 52.6 ps at 950 MHz
 set grade [expr {[info exists ::env(IXE_GRADE)] ? $::env(IXE_GRADE) : ""}]
-if {![dict exists {850 60.0 950 52.6} $grade]} {
+if {![dict exists {850 58.8 950 52.6} $grade]} {
     error "check_targets: set IXE_GRADE to 850 or 950"
 }
-set skew_limit [dict get {850 60.0 950 52.6} $grade]
+set skew_limit [dict get {850 58.8 950 52.6} $grade]
 foreach corner $corners {
     set tag [string toupper $corner]
     set rows [list \
@@ -296,11 +296,9 @@ foreach corner $corners {
     dict set figures clock_arrival_min_[string tolower $tag]_ps [format %.1f $earliest]
     dict set figures clock_arrival_max_[string tolower $tag]_ps [format %.1f $latest]
     dict set figures clock_skew_[string tolower $tag]_ps [format %.1f $skew]
-    verdict 1 [format "clock clk_core at %s: mean register arrival %.1f ps, register and SRAM arrival %.1f to %.1f ps, skew %.1f ps at %d pins" \
-        $tag $mean $earliest $latest $skew $count]
-    if {$corner eq "ss"} {
-        set ss_skew $skew
-    }
+    verdict [expr {$skew <= $skew_limit}] \
+        [format "clock clk_core at %s: mean register arrival %.1f ps, register and SRAM arrival %.1f to %.1f ps, skew %.1f ps at %d pins, limit %.1f ps" \
+        $tag $mean $earliest $latest $skew $count $skew_limit]
 }
 
 # Groups at the slow corner, latest first
@@ -329,8 +327,6 @@ foreach sink [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
 }
 close $table
 
-verdict [expr {$ss_skew <= $skew_limit}] \
-    [format "clock clk_core skew at SS: %.1f ps over register and SRAM clock pins, limit %.0f ps" $ss_skew $skew_limit]
 
 # ----------------------------------------------------------------------------
 # IR drop at the sensor supply pins
