@@ -46,6 +46,7 @@ if {[file exists $build_dir/11_finish_drc.rpt]} {
 # ----------------------------------------------------------------------------
 
 check_spare_cells 11_finish
+report_spare_reach 11_finish
 
 write_db  $build_dir/11_finish.odb
 write_def $build_dir/11_finish.def

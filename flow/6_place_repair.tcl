@@ -65,6 +65,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 check_spare_cells 6_place_repair
+report_spare_reach 6_place_repair
 
 write_db  $build_dir/6_place_repair.odb
 write_def $build_dir/6_place_repair.def

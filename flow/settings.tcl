@@ -339,6 +339,9 @@ set eco_hold_margin  7
 # no row within half a pitch lies over macros and gets no cluster. ASAP7 has
 # no MUX2, so an AO22 with one of the inverters stands in for it.
 set spare_pitch      40.0
+# Free row space farther than this from every cluster (in x plus y) gets a
+# cluster of its own, so that every placed cell lies within about 40 um
+set spare_reach      38.0
 set spare_cluster {
     INVx2_ASAP7_75t_L     inv     4
     BUFx2_ASAP7_75t_L     buf     3
@@ -362,6 +365,55 @@ set spare_ties       2
 # fails if it differs from the insertion's.
 proc is_spare {inst} {
     return [string match spare_* [$inst getName]]
+}
+
+# Distance from every placed standard cell to the nearest spare cluster,
+# written as STAGE_spare_reach.rpt. It is taken on legal placements, since
+# global placement leaves cells in blocked strips beside the macros (69 cells
+# 40 to 59 um away at r13's global placement, none once legal).
+proc report_spare_reach {stage} {
+    global build_dir
+    set block    [ord::get_db_block]
+    set dbu      [$block getDbUnitsPerMicron]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst] && [regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+            lassign [$inst getLocation] x y
+            dict lappend clusters $cluster [list $x $y]
+        }
+    }
+    set centres [lmap {cluster places} $clusters {
+        list [expr {([tcl::mathfunc::min {*}[lmap place $places {lindex $place 0}]] + \
+                     [tcl::mathfunc::max {*}[lmap place $places {lindex $place 0}]]) / 2}] \
+             [expr {([tcl::mathfunc::min {*}[lmap place $places {lindex $place 1}]] + \
+                     [tcl::mathfunc::max {*}[lmap place $places {lindex $place 1}]]) / 2}]
+    }]
+    set farthest 0
+    set beyond   0
+    set cells    0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_spare $inst] || [$master getType] ne "CORE"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+        incr beyond [expr {$nearest > 40 * $dbu}]
+        incr cells
+    }
+    set report [open $build_dir/${stage}_spare_reach.rpt w]
+    puts $report [format "%d standard cells, %d clusters" $cells [llength $centres]]
+    puts $report [format "farthest from a cluster      %8.1f um" [expr {$farthest / double($dbu)}]]
+    puts $report [format "cells beyond 40 um           %8d" $beyond]
+    close $report
 }
 
 proc check_spare_cells {stage} {
