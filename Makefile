@@ -65,7 +65,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv from-equiv signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv from-equiv paths signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -373,6 +373,17 @@ eco-xor: $(ECO_LAYOUT)/4_finish.odb
 	    --top $(DESIGN) --out $(ECO_XOR) --threads $(THREADS) > $(ECO_BUILD)/xor.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/xor.log; exit 1; }
 	tail -1 $(ECO_XOR)/layers.txt
+
+# Worst setup paths at SS in func mode by register group, of one layout
+# stage (PATHS_STAGE)
+PATHS_STAGE ?= 6_place_repair
+
+paths: $(LAYOUT_DIR)/$(PATHS_STAGE).odb
+	IXE_BUILD=$(LAYOUT_DIR) IXE_STAGE=$(PATHS_STAGE) IXE_PATHS_OUT=$(LAYOUT_DIR)/$(PATHS_STAGE)_paths.txt \
+	IXE_SDC=$(SDC) IXE_MODE=func IXE_THREADS=$(THREADS) \
+	$(PNR) -exit scripts/path_groups.tcl > $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	head -25 $(LAYOUT_DIR)/$(PATHS_STAGE)_paths.txt
 
 # Pin map of the integration notes, written from the final DEF
 pin_map: $(FINAL_DB)

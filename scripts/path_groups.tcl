@@ -11,12 +11,19 @@ set count   [expr {[info exists ::env(IXE_PATH_COUNT)] ? $::env(IXE_PATH_COUNT) 
 
 read_timing_libraries
 read_db $build_dir/$stage.odb
+
+# Behind the tree the clocks are propagated and the budgets count from the
+# mean arrival. Routed stages are timed on their own extraction.
+if {[regexp {^([789]|1[01])_} $stage]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(IXE_SDC)
 set_parasitic_values
-if {[llength [get_clocks -quiet clk_core]] && [string match {[789]*} $stage] || [string match {1[01]*} $stage]} {
-    set_propagated_clock [all_clocks]
+if {[file exists $build_dir/$stage.spef]} {
+    read_spef $build_dir/$stage.spef
+} else {
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # Group name of a pin: the register or port with its bit index taken off
 proc group_name {pin} {
