@@ -65,7 +65,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv from-equiv paths signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -277,7 +277,8 @@ FINAL_CHECKS      := $(FINAL_BUILD)/checks_$(CHECK_GRADE)
 # ----------------------------------------------------------------------------
 
 # One session a corner, so that each timing model holds that corner alone,
-# then one for the constraints of each mode
+# then one for the constraints of each mode and grade. The timing models are
+# written at the layout's grade; their arcs do not depend on the period.
 VIEWS_DIR         := $(FINAL_BUILD)/views
 COMMITTED_VIEWS   := $(FINAL_VIEWS)
 HANDOFF_VIEWS     := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib
@@ -293,10 +294,11 @@ $(VIEWS_DIR)/views.done: $(FINAL_BUILD)/stamps/views | $(FINAL_DB)
 	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
-	    IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=tt IXE_SDC_MODE=$$mode IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
-	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	for sdc in func_850 shift_850 func_950 shift_950; do \
+	    IXE_BUILD=$(FINAL_LAYOUT) IXE_VIEWS=$(VIEWS_DIR) IXE_CORNER=tt IXE_SDC_MODE=$${sdc%_*} IXE_GRADE=$${sdc#*_} \
+	    IXE_SDC=$(SDC) IXE_THREADS=$(THREADS) \
+	    $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/logs/sdc_$$sdc.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/sdc_$$sdc.log; exit 1; }; \
 	done
 	cp $(FINAL_LAYOUT)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	touch $@
@@ -426,8 +428,11 @@ EARLY_OUT := build/signoff/early
 bench:
 	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
 
+# Cores of the sign-off's own jobs; CI runs them beside the layout's
+SIGNOFF_JOBS ?= 8
+
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
 
 # The early sign-off of the placed layout at the faster grade
 early: $(LAYOUT_DIR)/$(CI_STAGE).odb
@@ -456,7 +461,12 @@ check_targets: $(FINAL_DB)
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
 
-ci: ci-bench early check_floorplan equiv
+# The bench checks, mutants the longest of them, run beside the flow through
+# placement and its checks, so that CI stays near 20 minutes
+ci:
+	$(MAKE) -j2 ci-bench ci-layout
+
+ci-layout: early check_floorplan equiv
 
 # The release: the base layout, its views, and for each grade the sign-off
 # and the project's own checks. Every check runs even after a failure, and

@@ -324,11 +324,12 @@ set route_setup_margin 25
 
 # The ECO on the routed database repairs what falls short of these, read on
 # extracted wires, which read setup about 5 ps worse than the sign-off's.
-# Hold into the SRAMs reads up to 2 ps worse at sign-off than here (r07:
-# +0.07 ps against +2.1 ps; r11's first layout: +4.7 ps against +5.5 ps,
-# into a staging macro), so the ECO keeps 7 ps for the 5 ps goal at FF.
+# Hold into the SRAMs reads worse at sign-off than here (r07: +0.07 ps
+# against +2.1 ps; r11's first layout: +4.7 ps against +5.5 ps, into a
+# staging macro; r14's first layout: +4.7 ps against +7.2 ps, into a task
+# bank's wd_in), so the ECO keeps 9 ps for the 5 ps goal at FF.
 set eco_setup_margin 10
-set eco_hold_margin  7
+set eco_hold_margin  9
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -50,14 +50,15 @@ read_db $build_dir/final.odb
 # Constraints of one mode
 # ----------------------------------------------------------------------------
 
-# A session with IXE_SDC_MODE writes only the constraints of that mode, as
-# the chip reads them, on the parasitics of the corner's own session.
+# A session with IXE_SDC_MODE writes only the constraints of that mode and
+# of the grade in IXE_GRADE, as the chip reads them, on the parasitics of the
+# corner's own session.
 if {[info exists ::env(IXE_SDC_MODE)]} {
     set ::IXE_MODE         $::env(IXE_SDC_MODE)
     set ::clock_tree_built 1
     read_sdc  $::env(IXE_SDC)
     read_spef $views_dir/${design_name}_${corner}.spef
-    write_sdc $views_dir/${design_name}_$::env(IXE_SDC_MODE).sdc
+    write_sdc $views_dir/${design_name}_$::env(IXE_SDC_MODE)_$::env(IXE_GRADE).sdc
     exit
 }
 
