@@ -65,7 +65,7 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
 
 all: finish
 
@@ -76,12 +76,13 @@ all: finish
 # A stage runs again only when the content of its inputs changes, not their
 # dates. Its stamp holds a hash of the inputs (and of settings given as text)
 # and is rewritten only when that hash differs, so a touched file rebuilds
-# nothing. A stamp lists the previous stage's stamp among its inputs, so a
+# nothing. The scratch file carries the shell's process number, so that the
+# two grades' runs of make signoff can check the same stamps side by side. A stamp lists the previous stage's stamp among its inputs, so a
 # change anywhere upstream reaches every later stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of $(@F) changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next.$$$$; \
+	if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -468,18 +469,21 @@ ci:
 
 ci-layout: early check_floorplan equiv
 
-# The release: the base layout, its views, and for each grade the sign-off
-# and the project's own checks. Every check runs even after a failure, and
-# the target fails at the end.
+# The release: the base layout and its views, then for both grades side by
+# side the sign-off and the project's own checks. Every check runs even after
+# a failure, and the target fails at the end.
 signoff:
+	$(MAKE) views
 	status=0; \
-	$(MAKE) signoff-layout CHECK_GRADE=850 || status=1; \
-	$(MAKE) signoff-layout CHECK_GRADE=950 || status=1; \
+	$(MAKE) -j2 -k signoff-850 signoff-950 SIGNOFF_JOBS=7 || status=1; \
 	exit $$status
+
+signoff-850 signoff-950: $(FINAL_DB) views
+	$(MAKE) signoff-layout CHECK_GRADE=$(subst signoff-,,$@)
 
 signoff-layout: $(FINAL_DB) views
 	status=0; \
-	signoff run $(FINAL_CONFIG) || status=1; \
+	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k xcheck scan_shift check_targets views-check $(FINAL_EXTRA) || status=1; \
 	exit $$status
 

@@ -222,6 +222,7 @@ set leaf_tolerance 8.0
 puts [format "cts: %d ungated leaves, register mean arrival %.1f ps" [llength $leaves] $register_mean]
 
 set index 0
+set sram_feeds {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pins
     set box   [[lindex $pins 0] getBBox]
@@ -254,7 +255,60 @@ foreach entry $sram_clock_pins {
         -location [list $x $y] -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
     puts [format "cts: %s fed beside %s, %.1f um from its clock pin, leaf %+.1f ps from the mean" \
         [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}] [expr {$arrival - $register_mean}]]
+    lappend sram_feeds [list $inst [lindex $load_pins 0] [lindex $pins 0] $leaf]
     incr index
+}
+
+# The feed net's wire from the leaf to the SRAM's buffer makes some SRAMs
+# late: in r14's first layout the sequence banks' clock pins came 33 to 38 ps
+# after the register mean at SS, which set the skew over registers and SRAMs
+# (55.1 ps against 52.6 ps) and the worst hold into the task banks. An SRAM
+# later than sram_late_limit is fed again from the net of the ungated tree
+# whose arrival, plus the delay that its buffer and wire added, lands nearest
+# the mean, the nearest of those within the leaf tolerance.
+set sram_late_limit 10.0
+estimate_parasitics -placement
+set tree_nets {}
+foreach entry $ungated {
+    lassign $entry net driver
+    if {$driver ne ""} {
+        lappend tree_nets [list $net $driver [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+    }
+}
+foreach feed $sram_feeds {
+    lassign $feed inst clock_pin clock_iterm leaf
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $register_mean}]
+    if {$late <= $sram_late_limit} {
+        continue
+    }
+
+    # insert_buffer adds a number to the buffer's name, so it is found as
+    # the driver of the SRAM's clock net
+    set buffer ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set added [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+    set target [expr {$register_mean - $added}]
+    lassign [$buffer getLocation] bx by
+    set best ""
+    foreach entry $tree_nets {
+        lassign $entry net driver arrival
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        set cost [expr {$distance + 100 * $dbu * max(0.0, abs($arrival - $target) - $leaf_tolerance)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $driver $arrival]
+        }
+    }
+    lassign $best cost net driver arrival
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    puts [format "cts: %s came %+.1f ps from the mean, now fed behind %s (%+.1f ps from its target)" \
+        [$inst getName] $late [$driver getName] [expr {$arrival - $target}]]
 }
 
 # ----------------------------------------------------------------------------
