@@ -17,7 +17,8 @@ changed specifications alone, which added M1 to M8. Reading the release 1.3
 RTL against the interface added E1. The plan of the 950 MHz grade was
 reviewed before its limits were locked, which added S1 to S4, and its timing
 plan and RTL changes were reviewed before layout from the requirements, the
-plan and the changed specification alone, which added T1 to T5. Each finding is listed in
+plan and the changed specification alone, which added T1 to T5. Writing the
+digest bench for release 2.0 added T6. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -265,6 +266,11 @@ The findings are given in the following table.
      - low
      - Their next values are formed for ready low and high ahead of ``cpl_ready``, which selects one (specification section 11.3)
      - ``make from-equiv`` against the release 1.4 RTL; the ``cpl_ready`` paths of run r14
+   * - T6
+     - A framed Data-In with 8 data bytes whose burst ends 2 bytes short, inside its data digest: the interface drops a burst that ends before its PDU length, but the RTL still sends the data on ``dma_`` and advances the task's DataSN, so the next Data-In of the task fails its DataSN check. No committed run cuts a burst after its header
+     - medium
+     - None in release 2.0, whose function is release 1.4's cycle for cycle. Left open for the next change of function
+     - found while the digest bench was written, on a bench run outside the committed runs; listed open in the README
 
 3. Notes kept without a change
 ==============================
@@ -301,3 +307,13 @@ another connection holds it back cannot meet a retire on the command's own
 connection in the next cycle, because two header events are always at least
 two cycles apart. The ECO bench run ``held_retire`` builds the nearest case,
 in which the hold falls in the header cycle.
+
+The review of the 950 MHz timing plan also worked the following without a
+fault: the twelve port shares of both grades, the clocks of 1.052 ns and
+4.208 ns, the reset bound of 526 and 588 ps, the constraints for both grades,
+the IR powers, and the limits on clock slew, port skew, SLVT share, hold and
+IR drop at the sensor pins. It checked both RTL changes against every
+register's next-state function over all 1,024 combinations of the
+completion unit's decision inputs and 128 of the retire loop's snoop cases,
+serial-number wrap included, and found that neither adds a register in
+cycles 0 to 10.

@@ -496,7 +496,9 @@ The registers are listed in the following table.
 Address    Name                 Access  Content
 =========  ===================  ======  ========================================================
 0x000      ID                   RO      0x1C5E00RR, RR the revision: 0x01 up to release 1.3,
-                                        0x02 from release 1.4
+                                        0x02 from release 1.4, in release 2.0 at both speed
+                                        grades, since the revision counts behaviour at the
+                                        ports and a grade changes none
 0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below
                                         9 gives 9 and one above 16 gives 16
