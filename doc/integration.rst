@@ -11,12 +11,22 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-The figures in this document come from run r11, the full sign-off of the
-release 1.3 layout, a new base layout of the release 1.2 design with spare
-cells (section 11). Its outline, pins and LEF abstract are those of release
-1.2. Where a section still names run r10 or an earlier run, its figure was
-not measured again in r11. Figures that rest on the SRAM macros or the sensor
-have typical-only views behind them and are estimates.
+Release 2.0 is a new base layout of the release 1.4 function. The layout is
+built and repaired for 950 MHz and signed off from the same database at two
+speed grades, 850 MHz and 950 MHz (section 4.3). Its outline, pin map and
+layers are those of release 1.4, and its LEF abstract is release 1.4's byte
+for byte. The figures
+in this document come from run r14, the full sign-off of the release 2.0
+layout at both grades.
+
+Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
+8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
+which is the case for setup slacks, power and IR drop. The clock figures of
+section 4.1, the hold slacks, the scan chains of section 6 and the spare
+cells of section 11 belong to the layout and hold for both grades. Where a
+section still names run r10 or an earlier run, its figure was not measured
+again in r14. Figures that rest on the SRAM macros or the sensor have
+typical-only views behind them and are estimates.
 
 2. Outline and pins
 ===================
@@ -93,25 +103,28 @@ sequence row channels  the channel inside each of the  no cells, because the row
 ``clk_core`` is the only clock input. The sensor clock is divided from it
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
-mean arrival of ``clk_core`` at the block's 18,489 registers, measured by the
-sign-off on extracted wires (run r11). The first buffer of the tree stands
-at the pin, so the pin carries 1.3 fF.
+mean arrival of ``clk_core`` at the clock pins of the block's 18,605
+registers, the 116 spare registers among them, measured by the sign-off on
+extracted wires (run r14). The tree is the same at both grades, and so are
+these figures. The first buffer of the tree stands at the pin, so the pin
+carries 1.3 fF.
 
-======  ============  ==================  ==================
+======  ============  ==================  =================
 Corner  Mean arrival  Port register skew  Register and SRAM
-                      (limit 58.8 ps)     skew, own script
-======  ============  ==================  ==================
-SS      284.8 ps      17.5 ps             43.0 ps
-TT      211.5 ps      12.7 ps             34.0 ps
-FF      170.1 ps      11.0 ps             30.8 ps
-======  ============  ==================  ==================
+                                          skew, own script
+======  ============  ==================  =================
+SS      280.9 ps      17.5 ps             34.4 ps
+TT      207.0 ps      15.4 ps             29.5 ps
+FF      166.1 ps      14.2 ps             26.5 ps
+======  ============  ==================  =================
 
 The port register skew is the largest distance of a port register's clock
-arrival from the mean, over the 1,711 port registers of ``func``. The
-register and SRAM skew is the spread over the 18,623 register and SRAM clock
-pins that the project's target script reads from its own extraction of the
-layout of run r11, against its limit of 60 ps at SS. The worst clock slew is
-39.2 ps at TT (limit 60 ps).
+arrival from the mean, over the 1,448 port registers of ``func``. The register
+and SRAM skew is the spread over the 18,623 register and SRAM clock pins that
+the project's target script reads from its own extraction of the layout. The
+limit of both is 5% of the period, 58.8 ps at 850 MHz and 52.6 ps at 950 MHz
+(specification, section 11.4). Both skews meet the limit of either grade at
+every corner. The worst clock slew is 39.9 ps at TT (limit 60 ps).
 
 The register that divides the sensor clock hangs on the register tree, so the
 sensor clock reaches the sensor about 150 ps after the registers at SS, as
@@ -123,19 +136,21 @@ The chip's clock tree must treat the block's ``clk_core`` pin as a sink that
 already has this insertion delay behind it. The chip's registers on the far
 side of every interface then see the same edge as the block's registers, and
 the port budgets of section 4.2 hold as written. A chip that balances the pin
-itself with zero delay makes every block register late by the figure above,
-which costs that much of every input budget and adds it to every output.
+itself with zero delay makes every block register late by the insertion
+delay, which costs that much of every input budget and adds it to every
+output.
 
 4.2 Port budgets
 ----------------
 
 The port budgets are the specification's input and output delays outside the
-block. They count from the mean clock arrival at the block's registers. The
-constraints set every port delay against the clock pin of the register whose
-arrival lies nearest that mean at every corner. Every input is driven by
-``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF. The minimum delay is
-0 in both directions, so an input may change no earlier than the mean clock
-arrival, and an output changes no earlier than it. The budgets are given in
+block, and they are the same at both speed grades. They count from the mean
+clock arrival at the block's registers. The constraints set every port delay
+against the clock pin of the register whose arrival lies nearest that mean at
+every corner. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 4 fF. The minimum delay is 0 in both directions, so an input may
+change no earlier than the mean clock arrival, and an output changes no
+earlier than it. The budgets are given in
 the following table.
 
 =====================  =====  ==========  ===========  ================================================
@@ -149,28 +164,90 @@ Ports                  Edge   func        shift        Note
 ``cpl_*``              north  640 ps      3.0 ns       completions, across the die
 ``pm_overtemp``        north  590 ps      3.0 ns       overtemperature flag
 ``scan_*``             south  cut         3.0 ns       no timing in func
-``rst_n``              north  588 ps max  588 ps max   asynchronous, no hold check
+``rst_n``              north  see below   see below    asynchronous, no hold check
 =====================  =====  ==========  ===========  ================================================
+
+The bound on ``rst_n`` is half the functional period in both modes: 588 ps at
+850 MHz and 526 ps at 950 MHz.
 
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. The worst port paths of run r10 in ``func`` are
-given in the following table, in ps, from the sign-off's per-endpoint slacks.
+queue behind it directly. The worst port paths of run r14 in ``func`` are
+given in the following table, in ps, from the sign-off's per-endpoint slacks
+of each grade. Hold does not depend on the period, and both grades gave the
+same hold slacks.
 
-=============  ============================  ============================
-Check          SS                            FF
-=============  ============================  ============================
-input setup    +64.2 (``cpl_ready``)         +253.5 (``cpl_ready``)
-input hold     +44.0 (``rx_resync``)         +18.0 (``rx_tdata[241]``)
-output setup   +155.8 (``cmd_ready``)        +321.3 (``cpl_data[63]``)
-output hold    +93.8 (``dma_tkeep[15]``)     +45.0 (``dma_tkeep[17]``)
-=============  ============================  ============================
+=====================  =========================  =========================
+Check                  SS                         FF
+=====================  =========================  =========================
+input setup, 950 MHz   +62.5 (``cpl_ready``)      +184.5 (``cpl_ready``)
+input setup, 850 MHz   +186.5 (``cpl_ready``)     +308.5 (``cpl_ready``)
+output setup, 950 MHz  +134.2 (``cpl_data[8]``)   +242.5 (``cpl_data[22]``)
+output setup, 850 MHz  +258.2 (``cpl_data[8]``)   +366.5 (``cpl_data[22]``)
+input hold             +20.7 (``reg_wdata[10]``)  +7.9 (``rx_tdata[120]``)
+output hold            +81.8 (``dma_tkeep[1]``)   +38.5 (``dma_tkeep[16]``)
+=====================  =========================  =========================
 
-The input path from ``cpl_ready`` ends at ``u_cpl.end_count[4]`` and is the
-worst setup path of the whole block at SS, TT and FF. At SS the worst setup
-path between registers lies in ``u_seq.retire_write`` (+73.6 ps), 9.4 ps above
-the port path.
+At SS the worst setup path of the whole block lies between registers and ends
+in ``u_seq.retire_write`` (+51.6 ps at 950 MHz), 10.9 ps below the worst input
+path, from ``cpl_ready`` to ``u_cpl.staging_count[3]``. At TT and FF the worst
+setup path of the block is the input path from ``cpl_ready``.
+
+4.3 Speed grades
+----------------
+
+Release 2.0 is one layout signed off at two speed grades, and the chip may
+run the block at either of them. The function, the ports, the pin map and the
+abstract are the same at both, so the block is a drop-in at either grade. The
+clocks of each grade are given in the following table. Uncertainty is 35 ps
+for setup and 8 ps for hold at both grades. The sensor clock is divided
+inside the block and has no pin. It is listed because the sensor's interface
+timing (section 9.3) runs on it.
+
+==============  ============  ============  ============
+Clock           850 MHz       950 MHz       shift
+==============  ============  ============  ============
+``clk_core``    1.176 ns      1.052 ns      10.0 ns
+``clk_sensor``  4.704 ns      4.208 ns      40.0 ns
+==============  ============  ============  ============
+
+The delays outside the block (section 4.2) are the same at both grades,
+because neither the chip's wires nor the logic beside the block get faster
+with its clock. The share inside the block is the period less the outside
+delay and the 35 ps of setup uncertainty, so at 950 MHz it is 124 ps shorter
+on every interface. The shares of the specification (section 11.2) are given
+in the following table. The block meets them at both grades (section 4.2),
+so the chip has only to meet the outside delays.
+
+====================  ========  ============  ============
+Ports                 Outside   Inside 850    Inside 950
+====================  ========  ============  ============
+``rx_`` (west)        530 ps    611 ps        487 ps
+``dma_`` (east)       470 ps    671 ps        547 ps
+``cmd_``, ``reg_``    590 ps    551 ps        427 ps
+``txf_``              530 ps    611 ps        487 ps
+``cpl_``              640 ps    501 ps        377 ps
+``pm_overtemp``       590 ps    551 ps        427 ps
+====================  ========  ============  ============
+
+``make views`` writes the block's constraints for each mode and grade, and
+the chip reads the files of its grade from the following table. The files of
+the two grades differ only in the period of ``clk_core`` in ``func`` and in
+the bound on ``rst_n``.
+
+=======  ==============================  ===============================
+Grade    func                            shift
+=======  ==============================  ===============================
+850 MHz  ``guadiana_ixe_func_850.sdc``   ``guadiana_ixe_shift_850.sdc``
+950 MHz  ``guadiana_ixe_func_950.sdc``   ``guadiana_ixe_shift_950.sdc``
+=======  ==============================  ===============================
+
+One set of timing models (section 10.1) serves both grades. Their arcs are
+delays from the clock pin and setup and hold times at the ports, none of
+which depends on the period, so the chip sets the grade's period on its own
+clock and uses the same models. The models were written at the layout's
+grade, 950 MHz.
 
 5. Reset
 ========
@@ -201,30 +278,32 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r10 are given in the following table.
+lengths in the final layout of run r14 are given in the following table.
 
-=====================  =========  ==========  ===================================
-Chains                 Registers  Inverting   Note
-=====================  =========  ==========  ===================================
-1 to 6, 8 to 12, 14    1,155      yes         odd length
-0, 7, 13, 15           1,156      no          even length
-all                    18,484
-=====================  =========  ==========  ===================================
+==========================  =========  =========  ===================================
+Chains                      Registers  Inverting  Note
+==========================  =========  =========  ===================================
+0 to 2, 4 to 9, 11, 13, 15  1,155      yes        odd length
+3, 10, 12, 14               1,156      no         even length
+all                         18,484
+==========================  =========  =========  ===================================
 
 The scan registers (SDFH) have only a complement output, so every register
 inverts the data that it passes on. A chain of odd length therefore delivers
 the complement of what was shifted in, and a chain of even length the true
 value. The three reset synchronizer registers and the two sensor clock divider
 registers are left out of the chains, so that shift data can never reset the
-block and the sensor clock keeps running at ``clk_core``/4. Every clock gate
-is open while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0,
-and ``scan_in`` is ignored.
+block and the sensor clock keeps running at ``clk_core``/4. The 116 spare
+registers of section 11 are in no chain either. Every clock gate is open
+while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0, and
+``scan_in`` is ignored.
 
-In run r10 the worst hold path from a scan input had +38.1 ps at SS and
-+26.4 ps at FF, both from ``scan_in[12]``. Setup in ``shift`` has more than
-6.5 ns of slack on every path to an output port (+6,569.8 ps at SS, to
-``cmd_ready``), and +559.6 ps on the ``rst_n`` bound, the worst setup path of
-the mode.
+In run r14 the worst hold path from a scan input has +29.9 ps at SS (from
+``scan_in[12]``) and +13.5 ps at FF (from ``scan_in[4]``) at both grades.
+Shift runs at 100 MHz at both grades, so setup in ``shift`` has more than 6.4
+ns of slack on every port path at both (+6,496.4 ps at SS, from
+``dma_tready``). The worst setup path of the mode is the bound on ``rst_n``,
+with +558.8 ps at 850 MHz and +496.8 ps at 950 MHz at SS.
 
 7. Overtemperature flag
 =======================
@@ -242,27 +321,31 @@ the flag.
 
 The block's static IR drop limit is 3% of the supply on each rail, and 2% at
 the sensor's supply pins. The drops of the block and of the chip grid that
-feeds it add, so the block's figures below leave the rest of each limit to the
-chip, measured at the block's M9 straps. The sign-off solves the grid at the
-typical supply of 0.70 V, fed by ideal sources on all 34 straps of each net,
-with the power of the workload run of the testbench at TT. Each macro draws
-the power that its view gives at that activity plus the specification's figure
-for IR analysis. The figures of run r10 are given in the following table, with
-percentages of the 0.70 V at which the grid is solved.
+feeds it add, so the block's figures leave the rest of each limit to the
+chip, measured at the block's M9 straps. The sign-off of each grade solves the
+grid at the typical supply of 0.70 V, fed by ideal sources on all 34 straps of
+each net, with the power of the testbench's workload run at TT at that grade's
+period. Each macro draws the power that its view gives at that activity plus
+the specification's figure for IR analysis at that grade (section 9.4). The
+figures of run r14 are given in the following table, with percentages of the
+0.70 V at which the grid is solved. The share left to the chip is the limit
+less the larger of the two grades' drops, which is the 950 MHz grade's on
+every row.
 
-==============================  ==================  =============  ==================
-Figure                          Block (run r10)     Limit          Left to the chip
-==============================  ==================  =============  ==================
-power, workload at TT           121.6 mW
-worst drop, VDD                 6.13 mV (0.88%)     3%             2.12%
-worst drop, VSS                 5.93 mV (0.85%)     3%             2.15%
-drop at the sensor's VDD pin    4.45 mV (0.64%)     2%             1.36%
-drop at the sensor's VSS pin    5.93 mV (0.85%)     2%             1.15%
-==============================  ==================  =============  ==================
+============================  ===============  ===============  =====  ================
+Figure                        850 MHz          950 MHz          Limit  Left to the chip
+============================  ===============  ===============  =====  ================
+power, workload at TT         116.3 mW         129.8 mW
+worst drop, VDD               6.13 mV (0.88%)  6.85 mV (0.98%)  3%     2.02%
+worst drop, VSS               5.80 mV (0.83%)  5.81 mV (0.83%)  3%     2.17%
+drop at the sensor's VDD pin  4.41 mV (0.63%)  4.42 mV (0.63%)  2%     1.37%
+drop at the sensor's VSS pin  5.80 mV (0.83%)  5.81 mV (0.83%)  2%     1.17%
+============================  ===============  ===============  =====  ================
 
 The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
-worst VSS drop at the sensor's VSS pin. The sensor's figures are also given
-against the slow corner's 0.63 V in section 9.4, where the limit is tightest.
+worst VSS drop at the sensor's VSS pin, at both grades. The sensor's figures
+are also given against the slow corner's 0.63 V in section 9.4, where the
+limit is tightest.
 
 9. Sensor
 =========
@@ -329,32 +412,34 @@ ECO moved no released cell.
 
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
-are captured by ``clk_core`` registers. The worst slacks of these paths in
-run r10 are given in the following table, in ps. They are taken from the
-per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes for
-each mode and corner.
+are captured by ``clk_core`` registers. The worst slacks of these paths in run
+r14 are given in the following table, in ps. They are taken from the
+per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes
+for each grade, mode and corner. Hold and the ``shift`` figures were the same
+at both grades.
 
-=====  ======  ============  ============  ============  ============
-Mode   Corner  Setup, in     Hold, in      Setup, out    Hold, out
-=====  ======  ============  ============  ============  ============
-func   SS      +766.8        +74.2         +602.4        +380.4
-func   FF      +880.9        +28.7         +708.3        +316.4
-shift  SS      +9,590.9      +74.2         +9,426.4      +380.4
-shift  FF      +9,704.9      +28.7         +9,532.3      +316.4
-=====  ======  ============  ============  ============  ============
+=====  =======  ======  ============  ============  ============  ============
+Mode   Grade    Corner  Setup, in     Hold, in      Setup, out    Hold, out
+=====  =======  ======  ============  ============  ============  ============
+func   850 MHz  SS      +716.6        +72.9         +579.4        +368.1
+func   950 MHz  SS      +592.6        +72.9         +455.4        +368.1
+func   850 MHz  FF      +854.9        +28.8         +697.7        +310.2
+func   950 MHz  FF      +730.9        +28.8         +573.7        +310.2
+shift  both     SS      +9,540.6      +72.9         +9,403.4      +368.1
+shift  both     FF      +9,678.9      +28.8         +9,521.7      +310.2
+=====  =======  ======  ============  ============  ============  ============
 
-The worst input paths are ``u_sensor_if.sensor_enable_launch`` to ``en``
-(setup at SS and FF) and ``sensor_config_launch[3]`` to ``cfg[3]`` (hold at SS
-and FF). The worst output paths are ``valid`` (setup) and ``code[9]`` (hold) at
-both corners. Because the sensor clock arrives about 150 ps after the
-registers (section 4.1), the output paths have about 140 ps less setup slack
-and about 145 ps more hold slack at SS than in run r06, where the divider ran
-ahead of the registers. The input figures moved by less than 8 ps. The setup
-figures of ``shift`` are larger because ``clk_core`` runs at 100 MHz there. The
-input paths are also listed in the sign-off's setup and hold path reports, in
-the ``clk_sensor`` group, with the same values. The output paths fall in the
-``clk_core`` group, whose path reports list only its worst paths, so their
-figures come from the per-endpoint slacks alone.
+The worst input paths are ``u_sensor_if.sensor_config_launch[7]`` to
+``cfg[7]`` for setup, and ``sensor_enable_launch`` to ``en`` at SS and
+``sensor_config_launch[5]`` to ``cfg[5]`` at FF for hold. The worst output
+paths are ``valid`` (setup) and ``code[3]`` (hold) at both corners. The sensor
+clock arrives about 150 ps after the registers (section 4.1), so the output
+paths have less setup slack and more hold slack than the input paths. The
+setup figures of ``shift`` are larger because ``clk_core`` runs at 100 MHz
+there. The input paths are also listed in the sign-off's setup and hold path
+reports, in the ``clk_sensor`` group, with the same values. The output paths
+fall in the ``clk_core`` group, whose path reports list only its worst paths,
+so their figures come from the per-endpoint slacks alone.
 
 9.4 Supply and IR drop
 ----------------------
@@ -365,38 +450,43 @@ of the sensor to a 0.216 um M4 bar of its net, which runs along the strip to
 the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
-The drop at the sensor's supply pins is taken from the sign-off's grid
-solution of run r10, with the sources and powers of section 8: ideal sources
-on the 34 M9 straps of each net, the workload power at TT, the sensor at
-0.4 mW, and each 256x128, 128x64 and 64x256 macro at the power that its
-Liberty view gives at the workload's activity plus 2.0, 1.2 and 2.5 mW. The
-sign-off configuration gives these four figures in its power table as the
-power added to each instance of the macro. The macro powers used are given in
-the following table. Their sum is the 92.84 mW of macro power that the
-sign-off reports for run r10.
+The drop at the sensor's supply pins is taken from each grade's grid solution
+of run r14, with the sources and powers of section 8: ideal sources on the 34
+M9 straps of each net, the workload power at TT at the grade's period, the
+sensor at 0.4 mW, and each macro at the power that its Liberty view gives at
+the workload's activity plus the specification's figure for the grade (2.0,
+1.2 and 2.5 mW at 850 MHz, and 2.24, 1.35 and 2.80 mW at 950 MHz, for the
+256x128, 128x64 and 64x256 macros). The sign-off configuration of each grade
+gives these figures in its power table as the power added to each instance of
+the macro. The macro powers used are given in the following table, in mW for
+each instance. Their sums are the 92.84 mW and 103.57 mW of macro power that
+the sign-off reports for the two grades.
 
-==================  =====  ====================  ==============  ==============
-Macro               Count  Liberty, mW           Added, mW       Used, mW
-==================  =====  ====================  ==============  ==============
-fakeram_256x128     8      2.42                  2.0             4.42
-fakeregfile_128x64  8      4.70                  1.2             5.90
-fakeram7_64x256     2      2.44                  2.5             4.94
-vt_sensor           1      0                     0.4             0.40
-==================  =====  ====================  ==============  ==============
+==================  =====  =======  =======  =======  =======  =======  =======
+Macro               Count  Liberty  Added    Used     Liberty  Added    Used
+                           850 MHz  850 MHz  850 MHz  950 MHz  950 MHz  950 MHz
+==================  =====  =======  =======  =======  =======  =======  =======
+fakeram_256x128     8      2.42     2.0      4.42     2.69     2.24     4.93
+fakeregfile_128x64  8      4.70     1.2      5.90     5.24     1.35     6.59
+fakeram7_64x256     2      2.44     2.5      4.94     2.71     2.80     5.51
+vt_sensor           1      0        0.4      0.40     0        0.40     0.40
+==================  =====  =======  =======  =======  =======  =======  =======
 
-The results are given in the following table, as read from that solution at
-the sensor instance's VDD and VSS terminals. The limit is 2% of the slow
-corner's 0.63 V (12.6 mV), the tighter reading of the target.
+The results are given in the following table, as the project's target script
+reads them from each grade's solution at the sensor instance's VDD and VSS
+terminals. The limit is 2% of the slow corner's 0.63 V (12.6 mV), the tighter
+reading of the target.
 
-========  ===============  =========  ============  ========
-Pin       Drop (run r10)   Of 0.63 V  Limit         Result
-========  ===============  =========  ============  ========
-VDD       4.45 mV          0.71%      12.6 mV       met
-VSS       5.93 mV          0.94%      12.6 mV       met
-========  ===============  =========  ============  ========
+========  =========================  =========================  ========  ========
+Pin       850 MHz                    950 MHz                    Limit     Result
+========  =========================  =========================  ========  ========
+VDD       4.41 mV (0.70% of 0.63 V)  4.42 mV (0.70% of 0.63 V)  12.6 mV   met
+VSS       5.80 mV (0.92% of 0.63 V)  5.81 mV (0.92% of 0.63 V)  12.6 mV   met
+========  =========================  =========================  ========  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid in run r10,
-and its drop is the figure of this section that lies nearest its limit.
+The sensor's VSS pin is also the worst point of the whole VSS grid at both
+grades, and its drop is the figure of this section that lies nearest its
+limit.
 
 10. Hand-off views
 ==================
@@ -409,10 +499,10 @@ layout. The block's LEF abstract and its Liberty models are committed as
 generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 ``guadiana_ixe_ss.lib``, ``guadiana_ixe_tt.lib`` and ``guadiana_ixe_ff.lib``),
 each with a header that names the command that wrote it. ``make views-update``
-copies a new build over them after a change of the layout. Every sign-off
-rebuilds them and compares the build with the committed files, and in run r10
-the LEF was equal and the three Liberty files differed in no entry. The views
-are listed in the following table.
+copies a new build over them after a change of the layout. The sign-off of
+each grade compares the build with the committed files, and in run r14 the LEF
+was equal and the three Liberty files differed in no entry at either grade.
+The views are listed in the following table.
 
 ===============================  ===================================================================
 View                             Content
@@ -422,28 +512,28 @@ GDS                              layout, merged with the kit's cells, with the S
 LEF                              abstract with outline, signal pins and M9 supply pins, in which
                                  every layer that the block occupies is blocked over the whole
                                  outline, with the pins cut out at the edge
-Liberty at SS, TT and FF         timing model of the block, one per corner for both modes, each
-                                 written in a session of its own, from constraints without the
-                                 port driving cell
+Liberty at SS, TT and FF         timing model of the block, one per corner for both modes and
+                                 both grades, each written in a session of its own, from
+                                 constraints without the port driving cell
 netlist                          final netlist with scan chains, without fill and tap cells
 SPEF at SS, TT and FF            parasitics of the final layout
-SDC for ``func`` and ``shift``   ``guadiana_ixe_func.sdc`` and ``guadiana_ixe_shift.sdc``, the
-                                 block's constraints of section 4.2 in each mode, written by the
+SDC for each mode and grade      ``guadiana_ixe_func_850.sdc``, ``guadiana_ixe_shift_850.sdc``,
+                                 ``guadiana_ixe_func_950.sdc`` and ``guadiana_ixe_shift_950.sdc``,
+                                 the block's constraints of sections 4.2 and 4.3, written by the
                                  timer with every reference pin resolved
 sensor views                     the views of section 9.1
 ===============================  ===================================================================
 
 The GDS, the netlist, the SPEF and the SDC are built and not committed. The
-views of release 1.4 are built from its ECO layout with ``make views
-FINAL=eco`` and committed in ``views/guadiana_ixe_eco``: the LEF is release
-1.3's byte for byte, and the Liberty models hold the five spare buffers on
-the scan inputs (run r12).
+LEF of release 2.0 is release 1.4's byte for byte, and its Liberty models are
+written from the layout of run r14.
 
-One timing model per corner serves both modes. It is written from the ``func``
-constraints with the scan inputs left timed, so it also holds the arcs of
-``scan_in[15:0]`` and ``scan_out[15:0]``. The chip times ``shift`` by setting its
-own 100 MHz clock and the 3.0 ns budgets of section 4.2 on the same model.
-``scan_en`` has no arcs, because it is held constant in each mode.
+One timing model per corner serves both modes and both grades. It is written
+from the ``func`` constraints of the 950 MHz grade with the scan inputs left
+timed, so it also holds the arcs of ``scan_in[15:0]`` and ``scan_out[15:0]``.
+The chip times ``shift`` by setting its own 100 MHz clock and the 3.0 ns
+budgets of section 4.2 on the same model. ``scan_en`` has no arcs, because it
+is held constant in each mode.
 
 The model's clock-to-output arcs are written without the block's 5% OCV
 derates, while its setup and hold arcs already hold the derated clock inside
@@ -454,93 +544,90 @@ r05 read 17 to 27 ps better than the flat block's at SS.
 10.2 Chip-level check
 ---------------------
 
-In run r11 the model and the flat block agree within 1.0 ps on every
-functional port (-0.76 to +0.24 ps, model optimistic by at most 0.24 ps).
-The scan_in ports differ by up to 4.1 ps in shift mode, with the model
-optimistic on hold, because their pins lie 86 um south of the first row
-below the task banks; a chip should keep 5 ps of hold margin on scan_in in
-shift mode or time them flat. The rest of this section describes the check
-and its earlier figures.
+The check ran for each grade in run r14 (``views_check_850`` and
+``views_check_950``) and passed at both. The model and the flat block agree
+within 1.0 ps on every functional port at both grades (-0.84 to +0.26 ps,
+model optimistic by at most 0.26 ps, on ``dma_desc_ready`` hold at SS). The
+``scan_in`` ports differ by up to 5.1 ps in ``shift``, with the model
+optimistic on hold, because their pins lie 86 um south of the first row below
+the task banks. A chip should keep 6 ps of hold margin on ``scan_in`` in
+``shift`` or time those ports flat. The ``scan_out`` ports agree within 0.5
+ps.
 
 ``make views-check`` builds a small chip around the views and compares its
-timing with the flat block's, and ``make signoff`` runs it after the sign-off.
-The chip instantiates ``guadiana_ixe`` from its LEF and Liberty only, in a die
-of 254.016 x 363.690 um with the block at 34.56, 34.56 um (R0). Every one of
-the block's 1,227 signal pins is routed to the die edge, and its 68 M9 supply
-pins are joined by straps on the layer above through V9 cuts. The chip is then
-timed at SS and FF in ``func`` and ``shift`` with the chip-side delays that the
-port budgets leave, counted from the block's mean clock arrival, with the
-driver, load, uncertainty and derates of the block's constraints. The flat
-block is its netlist and SPEF timed as its own top under the same port
-constraints. The check fails on a missing view, a log warning that it does not
-accept, a block pin that does not reach an edge, a routing violation, an arc
-timed in one view only, or a difference over 5 ps that its list of
-differences does not explain.
+timing with the flat block's, and ``make signoff`` runs it after the sign-off
+of each grade. The chip instantiates ``guadiana_ixe`` from its LEF and
+Liberty only, in a die of 254.016 x 363.690 um with the block at 34.56,
+34.56 um (R0). Every one of the block's 1,227 signal pins is routed to the die
+edge, and its 68 M9 supply pins are joined by straps on the layer above
+through V9 cuts. The chip is then timed at SS and FF in ``func`` and ``shift``
+at the grade's periods, with the chip-side delays that the port budgets
+leave, counted from the block's mean clock arrival, with the driver, load,
+uncertainty and derates of the block's constraints. The flat block is its
+netlist and SPEF timed as its own top under the same port constraints. The
+check fails on a missing view, a log warning that it does not accept, a block
+pin that does not reach an edge, a routing violation, an arc timed in one
+view only, or a difference over the tolerance that its list of differences
+does not explain. The tolerance is 1.0 ps, of which the model may be
+optimistic by 0.5 ps.
 
-In run r10 the chip route left no violation on any pin, all 68 supply pins
-were joined, and every figure of the model lies within 5 ps of the flat
-block's, so the list of differences is empty. The largest difference is
-4.00 ps, on the setup of the ``cmd_`` outputs at SS, where the model is the
-pessimistic one. Over the port groups of ``func`` the two differ by 2.3 to
-4.0 ps, and the model is optimistic by up to 3.1 ps on input setup and output
-hold.
-
-The root clock buffer stands about 100 um from the ``clk_core`` pin. The model
-therefore carries the pin-to-root wire, with the buffer's input, as one lumped
-load of 13.8 fF on its clock pin, where the flat timing sees the resistance of
-the wire shield part of it. With a lumped load in place of the wire, the flat
-timing gives the model's driver delay exactly, and a chip timed on the model
-sees the block's clock about 3.7 to 3.9 ps late at SS with a
-``BUFx4_ASAP7_75t_L`` driver.
+In run r14 the chip route left no violation on any of the 1,227 nets at
+either grade, and all 68 supply pins were joined. The differences over the
+tolerance are the four ``scan_in`` rows of ``flow/chip/differences.txt``,
+which give the reason above. Hold and the ``shift`` figures are the same at
+both grades, and every setup slack of ``func`` is 124 ps larger at 850 MHz,
+the difference of the periods.
 
 The worst slacks at SS are given in the following table, in ps, per port
 group.
 
-=====  ===============  ======  ===========  ===========  ===========  ===========
-Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
-=====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +311.9       +314.9        +43.9        +40.3
-func   ``dma_``         input        +134.3       +137.0        +51.3        +47.9
-func   ``cmd_``         input        +204.2       +207.3        +45.6        +42.8
-func   ``txf_``         input        +144.8       +147.9        +78.6        +75.0
-func   ``cpl_``         input         +62.6        +65.4        +81.4        +78.1
-func   ``reg_``         input        +233.3       +236.3        +68.9        +65.6
-func   ``rx_``          output       +393.0       +389.2        +99.9       +103.0
-func   ``dma_``         output       +245.8       +242.0        +54.4        +57.5
-func   ``cmd_``         output       +110.2       +106.2       +297.7       +300.1
-func   ``txf_``         output       +376.8       +372.9        +78.8        +81.7
-func   ``cpl_``         output       +124.9       +121.0        +77.4        +80.4
-func   ``reg_``         output       +135.6       +131.7       +104.2       +107.3
-func   ``pm_overtemp``  output       +163.5       +159.8       +245.7       +248.0
-func   ``clk_core``     inside        +54.4        +54.4        +26.9       no arc
-shift  ``scan_``        input      +6,657.8     +6,658.4        +30.2        +29.7
-shift  ``scan_``        output     +6,589.4     +6,586.2       +116.2       +118.7
-shift  ``clk_core``     inside     +8,878.4     +8,878.4        +26.9       no arc
-=====  ===============  ======  ===========  ===========  ===========  ===========
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
+                                flat 850    model 850   flat 950    model 950   flat        model
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+func   ``rx_``          input       +316.4      +316.5      +192.4      +192.5       +22.6       +22.5
+func   ``dma_``         input       +198.8      +198.8       +74.8       +74.8       +49.7       +50.0
+func   ``cmd_``         input       +343.3      +343.3      +219.3      +219.3       +33.2       +33.1
+func   ``txf_``         input       +246.9      +247.0      +122.9      +123.0       +49.8       +49.7
+func   ``cpl_``         input       +185.6      +185.6       +61.6       +61.6       +38.5       +38.4
+func   ``reg_``         input       +285.8      +285.6      +161.8      +161.6       +23.5       +23.6
+func   ``rx_``          output      +404.1      +403.6      +280.1      +279.6       +87.0       +87.0
+func   ``dma_``         output      +364.6      +364.2      +240.6      +240.2       +41.1       +41.2
+func   ``cmd_``         output      +312.6      +312.0      +188.6      +188.0      +116.3      +116.3
+func   ``txf_``         output      +332.9      +332.3      +208.9      +208.3       +44.9       +45.0
+func   ``cpl_``         output      +208.4      +207.6       +84.4       +83.6       +69.6       +69.5
+func   ``reg_``         output      +227.5      +227.1      +103.5      +103.1      +140.6      +140.6
+func   ``pm_overtemp``  output      +245.7      +244.8      +121.7      +120.8      +179.4      +179.0
+func   ``clk_core``     inside      +169.4      +169.4       +45.4       +45.4       +24.8      no arc
+shift  ``scan_``        input     +6,729.0    +6,726.5    +6,729.0    +6,726.5       +24.5       +26.7
+shift  ``scan_``        output    +6,556.5    +6,556.2    +6,556.5    +6,556.2      +107.8      +107.7
+shift  ``clk_core``     inside    +8,993.4    +8,993.4    +8,993.4    +8,993.4       +24.8      no arc
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst slacks at FF are given in the following table, in ps.
 
-=====  ===============  ======  ===========  ===========  ===========  ===========
-Mode   Group            Side    Setup flat   Setup model  Hold flat    Hold model
-=====  ===============  ======  ===========  ===========  ===========  ===========
-func   ``rx_``          input        +450.1       +452.8        +16.6        +13.5
-func   ``dma_``         input        +374.8       +377.2        +21.5        +18.5
-func   ``cmd_``         input        +370.0       +372.8        +19.2        +16.1
-func   ``txf_``         input        +353.6       +356.3        +35.8        +32.7
-func   ``cpl_``         input        +251.9       +254.5        +33.4        +30.4
-func   ``reg_``         input        +365.2       +367.7        +30.4        +27.5
-func   ``rx_``          output       +499.7       +496.4        +44.8        +47.4
-func   ``dma_``         output       +451.5       +448.2        +22.4        +25.1
-func   ``cmd_``         output       +321.8       +318.4       +147.8       +150.5
-func   ``txf_``         output       +489.8       +486.5        +34.3        +37.0
-func   ``cpl_``         output       +300.4       +297.1        +38.2        +40.9
-func   ``reg_``         output       +327.3       +324.0        +51.2        +53.9
-func   ``pm_overtemp``  output       +342.3       +339.1       +127.4       +129.9
-func   ``clk_core``     inside       +480.8       +480.3        +10.3       no arc
-shift  ``scan_``        input      +6,800.2     +6,800.4        +19.4        +19.3
-shift  ``scan_``        output     +6,751.2     +6,748.0        +59.0        +61.6
-shift  ``clk_core``     inside     +9,304.8     +9,304.3        +10.3       no arc
-=====  ===============  ======  ===========  ===========  ===========  ===========
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
+                                flat 850    model 850   flat 950    model 950   flat        model
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+func   ``rx_``          input       +453.2      +453.3      +329.2      +329.3       +10.3       +10.2
+func   ``dma_``         input       +407.5      +407.5      +283.5      +283.5       +20.3       +20.2
+func   ``cmd_``         input       +436.9      +436.9      +312.9      +312.9       +12.4       +12.4
+func   ``txf_``         input       +414.7      +414.8      +290.7      +290.8       +21.6       +21.6
+func   ``cpl_``         input       +309.4      +309.4      +185.4      +185.4       +18.4       +18.4
+func   ``reg_``         input       +401.2      +401.2      +277.2      +277.2       +10.5       +10.5
+func   ``rx_``          output      +504.4      +504.2      +380.4      +380.2       +39.1       +39.0
+func   ``dma_``         output      +513.2      +513.1      +389.2      +389.1       +14.9       +14.9
+func   ``cmd_``         output      +422.8      +422.6      +298.8      +298.6       +57.3       +57.2
+func   ``txf_``         output      +471.7      +471.5      +347.7      +347.5       +15.9       +15.9
+func   ``cpl_``         output      +339.1      +338.9      +215.1      +214.9       +32.3       +32.2
+func   ``reg_``         output      +375.6      +375.3      +251.6      +251.3       +81.0       +81.0
+func   ``pm_overtemp``  output      +380.8      +380.6      +256.8      +256.6       +94.1       +94.1
+func   ``clk_core``     inside      +503.1      +503.1      +379.1      +379.1        +9.1      no arc
+shift  ``scan_``        input     +6,809.1    +6,805.9    +6,809.1    +6,805.9       +13.8       +16.2
+shift  ``scan_``        output    +6,724.7    +6,724.6    +6,724.7    +6,724.6       +54.1       +54.0
+shift  ``clk_core``     inside    +9,327.1    +9,327.1    +9,327.1    +9,327.1        +9.1      no arc
+=====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The ``clk_core`` rows compare the model's minimum period with the flat block's
 worst path between registers. The model holds no hold check inside the block,
@@ -575,12 +662,11 @@ registers hang on the clock tree as ordinary sinks and are in no scan chain.
 The cells are named ``spare_cRC_KIND``, where R and C are the row and column
 of the cluster's grid point. The grid has five columns and eight rows at
 36.54 um by 36.55 um over the core, its first point half a step in from the
-core's south-west corner, and the points over
-the task table (rows 0 and 1) and the staging macros (row 4, column 4) have
-no cluster. The following table gives the south-west corner of each cluster's
-lower row in um from the die's south-west corner (run r11). Each cluster
-spans two rows, 0.54 um in all, and about 14 um in x. No placed standard cell
-lies farther than 42.7 um (in x plus y) from a cluster's centre.
+core's south-west corner, and the points over the task table (rows 0 and 1)
+and the staging macros (row 4, column 4) have no cluster. The following table gives the south-west corner of each cluster's
+lower row in um from the die's south-west corner, as the insertion reports it
+in run r14. Each cluster spans two rows, 0.54 um in all, and about 14 um in
+x.
 
 ===  =========  =========  =========  =========  =========
 Row  Column 0   Column 1   Column 2   Column 3   Column 4
@@ -599,31 +685,18 @@ Row  Column 0   Column 1   Column 2   Column 3   Column 4
      92.34      92.07      92.34      92.34      92.34
 ===  =========  =========  =========  =========  =========
 
+Every placed standard cell lies within 40 um (in x plus y) of a cluster's
+centre. In run r14 the farthest of the 75,617 standard cells of the finished
+layout lies 38.7 um away, and the legal placement gives the same figure.
+
+No spare cell is used in release 2.0. The logic that release 1.4 built on
+spare cells is part of the base layout, so every spare cell of release 2.0 is
+as inserted, with its inputs tied low and its output open.
+
 A fix that uses spare cells changes the block's GDS on the metal and via
 layers only, and needs new views. The abstract's pins and obstructions do not
 change, but the timing models must be written again from the changed layout.
-
-11.1 Spares used in release 1.4
--------------------------------
-
-Release 1.4 is a metal-only change of the release 1.3 layout (run r12). Its
-logic (interface, sections 4.3, 5.3 and 10.2) takes 17 spare gates: 4 INVx2,
-8 NAND2x1 and 5 NOR2x1 in clusters 52, 53, 63, 64, 73 and 74. Five spare
-BUFx2 in clusters 22, 30, 40 and 42 delay scan inputs for hold in shift mode.
-Every other spare cell is as inserted. The used cells, with the nets that
-they now drive and read, are given in the table below, which
-``make eco-pictures`` writes from the ECO layout (generated file
-``doc/spares_used.rst``).
-
-.. include:: spares_used.rst
-
-Compared with the release 1.3 GDS layer by layer (``make eco-xor``, a
-KLayout XOR of each layer of the flattened layouts), release 1.4 changes the
-masks M2, M3, M4, M5, M6 and M7 and V1, V2, V3, V4, V5 and V6. Every other
-layer is equal, M1, V0, M8, V7, M9, V8 and the pin and label layers among
-them. The abstract of release 1.4 equals release 1.3's byte for byte; its
-timing models, which the ECO's hold buffers and rewiring change, stand in
-``views/guadiana_ixe_eco``.
+The metal-only ECO flow of the block (``make eco-finish``) makes such a fix.
 
 12. What was not checked
 ========================
@@ -644,8 +717,9 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r10, and
-  the 105,872 markers in rules that stock blocks also break were not judged.
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r14, and
+  the 104,108 markers in 16 rules that stock blocks also break were not
+  judged.
 - The chip-level check times SS and FF only. The TT model is built and
   rebuilt by the sign-off, but no chip was timed with it.
 - The chip-level check compares setup and hold only. Minimum pulse width is

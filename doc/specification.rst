@@ -308,8 +308,11 @@ loaded at the header event, still holds the PDU's own result when the end
 event is registered, because the next PDU's header event comes at least two
 beats after this PDU's last beat. The PDU therefore gets no DATA_DIGEST entry
 and no count in ``DATA_ERRORS`` (interface, sections 4.3 and 5.3). Release
-1.4 makes this change, and the ID revision 0x02, in the metal layers alone,
-on spare cells of the release 1.3 layout (section 5.3).
+1.4 made this change, and the ID revision 0x02, in the metal layers alone,
+on spare cells of the release 1.3 layout. From release 2.0 it stands in the
+RTL. The digest bench builds the closest spacing, in which the next header
+event comes two cycles after the end event, and a bound check holds the flag
+from each PDU's header event to its end event.
 
 3.5 Payload path
 ----------------
@@ -536,10 +539,14 @@ on a regular grid over the core: five columns and eight rows of grid points,
 y) from a grid point. Each cluster sits on the two free rows nearest to its
 point, outside the macro halos and the sensor keep-out. Eleven points lie over
 the task table or the staging macros and get no cluster, which leaves 29
-clusters and 870 cells, about 1% of the placed cells (1.1% of the 76,913 of
-run r11). In r11, 55 of the 71,482 placed standard cells lie 40 to 59 um (in
-x plus y) from the centre of the nearest cluster, in the corners beside the
-points over macros, and the rest within 40 um.
+clusters and 870 cells, about 1% of the placed cells (1.1% of the 76,919 of
+run r14). After the grid, free row space is sampled, and a point that lies
+more than 38 um (in x plus y) from every cluster centre gets a cluster of its
+own, named on from ``spare_c90``; on this floorplan every point lies within
+37.0 um and none is added. On the legal placement and the finished layout of
+run r14 every placed standard cell lies within 38.7 um of a cluster centre.
+r11's count of 55 cells 40 to 59 um away was taken at global placement,
+before legalisation moved them out of the blocked strips beside the macros.
 
 The spare registers are clocked from the tree like any other register, so
 that a metal-only fix that uses one needs no clock wiring, whose skew could

@@ -43,4 +43,15 @@ r11   8b90490      GDS,     65,340 synth,        +49.6     0        +3.1 FF   0 
 r12   683de2c      ECO,     76,913 placed,       +49.6     0        +5.9 FF   0         0      12,911 cells     ``r12_eco.rst``
       (r11 base,   PASS     22 spares used       sign-off           sign-off                   after routing
       eco/)        metal
+r13   6d94416 to   place,   66,041 synth,        +46.7     0        +5.2 FF   0         n/a    12,466 cells     ``r13_trial.rst``
+      ebfd7a1      950 MHz  73,565 placed        placed             placed                     placed, trial 3
+      (RTL 1.4     trials,  (trial 4)            trial 4;
+      folded)      one to                        +45.8
+                   GDS                           sign-off
+                                                 trial 3
+r14   13af99f      GDS,     66,041 synth,        +51.6     0        +6.5 FF   0         0      12,986 cells     ``r14_base.rst``
+      (RTL         PASS at  76,919 placed        sign-off           sign-off                   after routing
+      277de5f)     850 and                       950 MHz
+                   950 MHz                       (+175.6
+                                                 at 850)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
