@@ -1,0 +1,86 @@
+{
+  "top": "guadiana_ixe",
+  "files": [
+    "build/guadiana_ixe_eco/src/rtl/ixe_pkg.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_rx_pkg.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_ctl_pkg.sv",
+    "build/guadiana_ixe_eco/src/rtl/guadiana_ixe.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_clock_buffer.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_clock_gate.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_completion_unit.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_header_parser.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_marker_aligner.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_payload_path.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_register_port.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_reset_sync.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_sensor_if.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_sequence_unit.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_sram_1r1w_128x64.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_sram_sp_256x128.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_sram_sp_64x256.sv",
+    "build/guadiana_ixe_eco/src/rtl/ixe_task_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "guadiana_ixe_tb",
+    "files": [
+      "views/cells/ICGx1_ASAP7_75t_L.v",
+      "views/cells/BUFx4_ASAP7_75t_L.v",
+      "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
+      "build/guadiana_ixe_eco/src/tb/guadiana_ixe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=min_pdu",
+      "+test=latency",
+      "+test=resync",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=commands",
+      "+test=reset",
+      "+test=reset_pulse",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "vt_sensor"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/guadiana_ixe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
