@@ -8,18 +8,20 @@
 # register-by-register equivalence run.
 define eco_compare
 	ECO_LIBERTY='$(abspath $(SS_LIBS))' ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) \
-	ECO_PATCH_PINS=$(abspath $(ECO_PATCH_PINS)) ECO_SPARE_CELLS='$(SPARE_LOGIC_CELLS)' \
+	ECO_PATCH_PINS=$(abspath $(ECO_PATCH_PINS)) ECO_SPARE_CELLS='$(SPARE_LOGIC_CELLS)' ECO_CELLS=$(ECO_CELLS) \
 	EQUIV='$(EQUIV)' ECO_THREADS=$(THREADS) ECO_WALL=$(EQUIV_WALL) \
 	tools/eco_compare.sh $(1) $(2) $(3) > $(3).log 2>&1 \
-	    || { tail -20 $(3).log; exit 1; }
+	    || { rm -f $(3)/patch.json; tail -20 $(3).log; exit 1; }
 	grep '^eco compare:' $(3).log
 	head -5 $(3)/patch.txt
 endef
 
-# The patch module $(1) mapped onto the spare cells' types, written to $(2)
+# The patch module $(1) mapped onto the spare cells' types, or any cells for
+# new ones, written to $(2)
 define eco_patch_synth
 	mkdir -p $(dir $(2))
-	IXE_LIBERTY='$(SS_LIBS)' IXE_SPARE_CELLS='$(SPARE_LOGIC_CELLS)' IXE_PATCH_RTL=$(1) IXE_PATCH_NETLIST=$(2) \
+	IXE_LIBERTY='$(SS_LIBS)' IXE_SPARE_CELLS='$(if $(filter new,$(ECO_CELLS)),,$(SPARE_LOGIC_CELLS))' \
+	IXE_PATCH_RTL=$(1) IXE_PATCH_NETLIST=$(2) \
 	$(SYNTH) tools/eco_patch.tcl > $(dir $(2))patch_synth.log 2>&1 \
 	    || { tail -20 $(dir $(2))patch_synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(dir $(2))patch_synth.log
@@ -30,7 +32,7 @@ endef
 define run_eco_stage
 	rm -f $(4)/$(1).odb $(4)/$(1).def
 	mkdir -p $(4)/logs
-	IXE_BUILD=$(4) IXE_BASE=$(2) IXE_PATCH=$(3) IXE_SDC=$(SDC) IXE_MODE=flow IXE_THREADS=$(THREADS) \
+	IXE_BUILD=$(4) IXE_BASE=$(2) IXE_PATCH=$(3) IXE_SDC=$(SDC) IXE_MODE=flow IXE_THREADS=$(THREADS) IXE_ECO_CELLS=$(ECO_CELLS) \
 	IXE_PNR_HOOKS=$(PNR_HOOKS) \
 	$(PNR) -exit flow/eco/$(1).tcl > $(4)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(4)/logs/$(1).log; exit 1; }

@@ -10,6 +10,7 @@
 # equivalence command, ECO_THREADS and ECO_WALL its threads and time limit.
 #
 # ECO_PATCH_NETLIST is eco/patch.sv mapped onto the spare cells' types,
+# ECO_CELLS says whether its gates become new cells (new) or spares (spare),
 # ECO_PATCH_PINS its table of layout pins, ECO_SPARE_CELLS the spare cells'
 # masters. The layout's netlist is used, not the released synthesis, because
 # layout repair restructures gates that keep their names. Scan outputs are
@@ -35,8 +36,13 @@ strip_suffix() {
     rm "$2.ports"
 }
 strip_suffix "$patched" in/patched.v
+python3 "$scripts/eco_gate_names.py" --released "$released" --patched in/patched.v
 
 liberty_list=$(echo $ECO_LIBERTY | sed 's/ /, /g')
+new_cells=
+if [ "${ECO_CELLS:-spare}" = new ]; then
+    new_cells=--new-cells
+fi
 job() {
     cat > "job_$1.yaml" <<JOB
 input_paths: [in/candidate.v, in/patched.v]
@@ -82,7 +88,12 @@ for round in 0 1; do
         echo "eco compare: round $round proves the patched release equal to the patched RTL"
         exit 0
     fi
-    if [ "$status" -ne 1 ]; then
+    # Registers that the patch adds have no partner in the released layout,
+    # so round 0 has no answer and lists no endpoint. Round 1 still decides.
+    if [ "$round" -eq 0 ] && [ "$status" -eq 2 ] && grep -q '^register' "$ECO_PATCH_PINS" \
+       && grep -q 'unmatched-registers' "eqcheck_0.out"; then
+        echo "eco compare: round 0 has no answer, since the patch adds registers; round 1 proves the patch"
+    elif [ "$status" -ne 1 ]; then
         echo "eco compare: round $round ended with exit $status, no answer"
         exit 1
     fi
@@ -91,9 +102,11 @@ for round in 0 1; do
         differences "report_1.json" | sed 's/^/eco compare: differs at /'
         exit 1
     fi
-    differences "report_$round.json" >> changed.txt
+    if [ "$status" -eq 1 ]; then
+        differences "report_$round.json" >> changed.txt
+    fi
     python3 "$scripts/eco_rectify.py" --released "$released" --patch "$ECO_PATCH_NETLIST" \
-        --pins "$ECO_PATCH_PINS" --changed changed.txt --spare-cells $ECO_SPARE_CELLS \
+        --pins "$ECO_PATCH_PINS" --changed changed.txt --spare-cells $ECO_SPARE_CELLS $new_cells \
         --out patch.json --hybrid in/hybrid.v --report patch.txt
     strip_suffix in/hybrid.v in/candidate.v
 done
