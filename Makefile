@@ -29,16 +29,15 @@ SIGNOFF_CONFIG_950 := signoff/$(DESIGN)_950.toml
 CHECK_GRADE       ?= $(GRADE)
 GRADE_CONFIG      := $(if $(filter 850,$(CHECK_GRADE)),$(SIGNOFF_CONFIG),signoff/$(DESIGN)_$(CHECK_GRADE).toml)
 
-# Metal-only ECO on a finished layout: the start layout's folder (final.v,
-# final.def and the stage databases), the patches, RTL and bench, that make
-# applies to a copy of rtl/ and tb/, the spare-cell patch with its table of
-# layout pins, and the ECO's sign-off configuration. This layout is the start
-# unless ECO_START names another. No ECO is open, so the patches are empty
-# until one is given.
+# Functional ECO of release 2.1 on the finished release 2.0 layout: the start
+# layout's folder (final.v, final.def and the stage databases), the patches,
+# RTL and bench, that make applies to a copy of rtl/ and tb/, the netlist
+# patch with its table of layout pins, and the ECO's sign-off configuration of
+# each grade. This layout is the start unless ECO_START names another.
 ECO_START         ?= $(LAYOUT_DIR)
-ECO_PATCH         ?=
-ECO_PATCH_RTL     ?=
-ECO_PATCH_PINS    ?=
+ECO_PATCH         ?= eco/rtl.patch eco/tb.patch
+ECO_PATCH_RTL     ?= eco/patch.sv
+ECO_PATCH_PINS    ?= eco/patch_pins.txt
 ECO_BUILD         := build/$(DESIGN)_eco
 ECO_SRC           := $(ECO_BUILD)/src
 ECO_STAMPS        := $(ECO_BUILD)/stamps
@@ -47,7 +46,10 @@ ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_COMPARE       := $(ECO_BUILD)/compare
 ECO_PATCH_NETLIST := $(ECO_BUILD)/patch/patch.v
 ECO_LAYOUT        := $(ECO_BUILD)/layout
-ECO_CONFIG        ?= signoff/$(DESIGN)_eco.toml
+ECO_CONFIG        ?= $(if $(filter 850,$(CHECK_GRADE)),signoff/$(DESIGN)_eco.toml,signoff/$(DESIGN)_eco_$(CHECK_GRADE).toml)
+# Gates of the patch as new cells beside their logic (new) or on the spare
+# clusters (spare)
+ECO_CELLS         ?= new
 # Masters of the spare cells that take logic: all but registers and clock gates
 SPARE_LOGIC_CELLS := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$1 != "set" {print $$1}' \
                        | grep -v '^SDF\|^ICG')
@@ -65,7 +67,8 @@ include tools/eco.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench
+        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench \
+        ci-eco-bench signoff-base
 
 all: finish
 
@@ -182,14 +185,14 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
 	$(synthesize)
 
 $(ECO_STAMPS)/patch_synth: $(ECO_PATCH_RTL) tools/eco_patch.tcl tools/eco.mk FORCE | eco-check-patch
-	$(call stamp,libs=$(SS_LIBS) cells=$(SPARE_LOGIC_CELLS))
+	$(call stamp,libs=$(SS_LIBS) cells=$(SPARE_LOGIC_CELLS) mode=$(ECO_CELLS))
 
 $(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch_synth
 	$(call eco_patch_synth,$(ECO_PATCH_RTL),$(ECO_PATCH_NETLIST))
 
 $(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_STAMPS)/patch_synth $(ECO_START_INPUTS) $(ECO_PATCH_PINS) \
-                       scripts/eco_cones.py scripts/eco_rectify.py tools/eco_compare.sh tools/eco.mk FORCE
-	$(call stamp,start=$(ECO_START))
+                       scripts/eco_cones.py scripts/eco_rectify.py scripts/eco_gate_names.py tools/eco_compare.sh tools/eco.mk FORCE
+	$(call stamp,start=$(ECO_START) mode=$(ECO_CELLS))
 
 $(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NETLIST)
 	$(call eco_compare,$(ECO_START)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
@@ -256,7 +259,7 @@ FINAL_LAYOUT      := $(ECO_LAYOUT)
 FINAL_CONFIG      := $(ECO_CONFIG)
 FINAL_RTL_DIR     := $(ECO_SRC)/rtl
 FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
-FINAL_CHAINS      := $(ECO_START)/scan_chains.txt
+FINAL_CHAINS      := $(ECO_LAYOUT)/scan_chains.txt
 FINAL_VIEWS       := views/$(DESIGN)_eco
 FINAL_EXTRA       := eco-equiv eco-synth-equiv eco-xor
 else
@@ -447,8 +450,8 @@ check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
 xcheck: $(FINAL_DB)
 	IXE_RTL_DIR=$(FINAL_RTL_DIR) IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/xcheck.tcl rtl $(FINAL_XCHECK_NETLIST)
 
-# Shift through the chains of the finished layout. An ECO adds and removes no
-# register, so the start layout's chains stand.
+# Shift through the chains of the finished layout. The ECO's patch stage
+# writes the chains with its new registers in place.
 scan_shift: $(FINAL_DB)
 	IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/scan_shift.tcl $(FINAL_LAYOUT)/final.v $(FINAL_CHAINS)
 
@@ -463,19 +466,35 @@ eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
 
 # The bench checks, mutants the longest of them, run beside the flow through
-# placement and its checks, so that CI stays near 20 minutes
+# placement and its checks, and beside the benches of the patched copy, so
+# that CI stays near 20 minutes
+ECO_CI_OUT := build/signoff/ci_eco
+
 ci:
-	$(MAKE) -j2 ci-bench ci-layout
+	$(MAKE) -j3 ci-bench ci-eco-bench ci-layout
 
 ci-layout: early check_floorplan equiv
 
-# The release: the base layout and its views, then for both grades side by
-# side the sign-off and the project's own checks. Every check runs even after
-# a failure, and the target fails at the end.
+ci-eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_CI_OUT) --only lock,design,bench
+
+# The release 2.1: the release 2.0 base layout, the ECO on it and the ECO's
+# views, then for both grades side by side the ECO's sign-off and the
+# project's own checks. Two sign-offs side by side take about 28 GB of the
+# machine's 48 GB, so nothing else may run beside them. Every check runs even
+# after a failure, and the target fails at the end.
 signoff:
+	$(MAKE) eco-finish
+	$(MAKE) views FINAL=eco
+	status=0; \
+	$(MAKE) -j2 -k signoff-850 signoff-950 FINAL=eco SIGNOFF_JOBS=7 || status=1; \
+	exit $$status
+
+# The release 2.0 base's own sign-offs and checks at both grades
+signoff-base:
 	$(MAKE) views
 	status=0; \
-	$(MAKE) -j2 -k signoff-850 signoff-950 SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) -j2 -k signoff-850 signoff-950 FINAL=base SIGNOFF_JOBS=7 || status=1; \
 	exit $$status
 
 signoff-850 signoff-950: $(FINAL_DB) views

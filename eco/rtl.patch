@@ -145,9 +145,9 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
    logic [10:0]        writeback_index;
    task_record_t       writeback_record;
 +  logic               restore_active;
-+  logic [5:0]         check_opcode;
-+  logic [31:0]        check_data_sn;
-+  logic [31:0]        check_buffer_offset;
++  logic               restore_data_in;
++  logic [31:0]        restore_data_sn;
++  logic [31:0]        restore_offset;
  
    always_comb begin
      write_index = table_index;
@@ -157,28 +157,15 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
      end
 +    // A restore puts back the DataSN and offset that the PDU's check found
 +    if (restore_active) begin
-+      write_record.next_datasn = check_data_sn;
-+      if (check_opcode == OPCODE_DATA_IN) begin
-+        write_record.offset = check_buffer_offset;
++      write_record.next_datasn = restore_data_sn;
++      if (restore_data_in) begin
++        write_record.offset = restore_offset;
 +      end
 +    end
    end
  
    // A write replaces a buffered copy of its index in place, unless that copy
-@@ -494,12 +507,9 @@
-   logic [10:0]        check_index;
-   logic               check_snapshot_hit;
-   task_record_t       check_snapshot;
--  logic [5:0]         check_opcode;
-   logic               check_status;
-   logic [8:0]         check_conn;
-   logic [31:0]        check_itt;
--  logic [31:0]        check_data_sn;
--  logic [31:0]        check_buffer_offset;
-   logic [32:0]        check_offset_end;
-   logic [23:0]        check_data_length;
-   payload_kind_t      check_payload;
-@@ -566,6 +576,23 @@
+@@ -566,6 +579,23 @@
      end
    end
  
@@ -202,7 +189,7 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
    // Record: the newest write wins, then the buffer, then the bank
    task_record_t       record;
  
-@@ -587,6 +614,9 @@
+@@ -587,6 +617,9 @@
    logic               is_data_in;
    logic               is_response;
    logic               is_r2t;
@@ -212,7 +199,7 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
    logic               check_pass;
    logic [7:0]         check_error;
    logic [31:0]        check_detail;
-@@ -597,6 +627,9 @@
+@@ -597,6 +630,9 @@
      is_data_in = (check_opcode == OPCODE_DATA_IN);
      is_response = (check_opcode == OPCODE_SCSI_RESPONSE);
      is_r2t = (check_opcode == OPCODE_R2T);
@@ -222,7 +209,7 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
      identity_ok = check_lookup && !check_itt[31] && record.valid && (record.buffer_index == check_itt[30:11]) && (record.conn == check_conn);
      role_ok = is_response || (is_data_in && record.read) || (is_r2t && record.write);
      datasn_ok = (check_data_sn == record.next_datasn);
-@@ -646,6 +679,8 @@
+@@ -646,6 +682,8 @@
    logic [31:0]        result_detail;
    logic [31:0]        result_expected;
    logic               result_writeback;
@@ -231,7 +218,7 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
    logic               result_payload;
    logic               result_payload_pass;
    payload_kind_t      decision_kind;
-@@ -676,7 +711,7 @@
+@@ -676,7 +714,7 @@
        table_done <= 1'b0;
      end else begin
        result_valid <= check_valid;
@@ -240,7 +227,7 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
        result_payload <= check_valid && (check_payload != PAYLOAD_NONE);
        table_done <= check_table || table_write_go;
      end
-@@ -708,6 +743,49 @@
+@@ -708,6 +746,52 @@
      end
    end
  
@@ -264,6 +251,9 @@ diff -ruN a/rtl/ixe_task_unit.sv b/rtl/ixe_task_unit.sv
 +  assign other_write = new_task_go || table_write_go;
 +  assign restore_hit = other_write && (write_index == writeback_index);
 +  assign restore_request = restore_load && !restore_killed && !restore_hit;
++  assign restore_data_in = (check_opcode == OPCODE_DATA_IN);
++  assign restore_data_sn = check_data_sn;
++  assign restore_offset = check_buffer_offset;
 +
 +  always_ff @(posedge clk) begin
 +    if (logic_reset) begin

@@ -131,7 +131,8 @@ module ixe_restore_checks
 
       // (c) A restore writes the record that its PDU was checked against, and
       // never over a new task or table write made after the PDU's write-back.
-      // One in the check cycle is overwritten by the write-back itself.
+      // One in the check cycle is overwritten by the write-back itself, unless
+      // the end was already bad at the check and no write-back was made.
       if (restore_write) begin
         if (!checked || write_index != checked_index || write_record != checked_record) begin
           check_failed($sformatf("task: restore writes %032h to task %0d, checked %032h of task %0d", write_record, write_index, checked_record, checked_index));
@@ -152,7 +153,7 @@ module ixe_restore_checks
         checked_advance = (check_opcode == OPCODE_DATA_IN && !check_status) || check_opcode == OPCODE_R2T;
         checked_index = check_index;
         checked_record = record;
-        checked_touched = 0;
+        checked_touched = end_bad && other_write && write_index == check_index;
       end
 
       // A new task or table write replaces the record that the next check

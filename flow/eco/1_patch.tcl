@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # 1_patch.tcl
-# Spare cells take the patch on the released routed database
+# The patch on the released routed database, in new or spare cells
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -14,12 +14,16 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# new: gates become new cells in free row space beside their logic
+# spare: gates take spare cells, and only metal and via layers change
+set eco_cells [expr {[info exists ::env(IXE_ECO_CELLS)] ? $::env(IXE_ECO_CELLS) : "spare"}]
+
 # ----------------------------------------------------------------------------
 # Released layout
 # ----------------------------------------------------------------------------
 
 # Every cell, fill included, with its master and place: later stages compare
-# the layout with this record, and nothing in it may change
+# the layout with this record
 write_base_cells $build_dir/eco_base_cells.txt
 
 # ----------------------------------------------------------------------------
@@ -27,6 +31,10 @@ write_base_cells $build_dir/eco_base_cells.txt
 # ----------------------------------------------------------------------------
 
 set patch [read_patch $::env(IXE_PATCH)]
+set registers [expr {[dict exists $patch registers] ? [dict get $patch registers] : {}}]
+if {$eco_cells eq "spare" && [llength $registers] > 0} {
+    error "eco: the spare-cell patch takes no register"
+}
 
 proc find_instance {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -42,6 +50,11 @@ proc find_iterm {inst pin} {
         error "eco: [$inst getName] has no pin $pin"
     }
     return $iterm
+}
+
+proc split_pin {text} {
+    set split [string last / $text]
+    return [list [string range $text 0 [expr {$split - 1}]] [string range $text [expr {$split + 1}] end]]
 }
 
 # Nets that the patch reads, as the released layout has them. A source on a
@@ -62,30 +75,12 @@ foreach gate [dict get $patch gates] {
 }
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Targets
 # ----------------------------------------------------------------------------
 
-# Free spares of each master: inputs on a cluster's tie net, output open
-set free [dict create]
-foreach inst [$block getInsts] {
-    if {![is_spare $inst] || [string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set open 1
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set open 0
-        }
-    }
-    if {$open} {
-        set box [$inst getBBox]
-        dict lappend free [[$inst getMaster] getName] \
-            [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-}
-
-# Fixed points of each gate: the driver of each net that it reads and the
-# endpoints that it drives. Gates that feed one another are pulled together.
+# Fixed points of each gate and register: the driver of each net that it
+# reads, the endpoints that it drives, and for a register the register that
+# it joins in the chain. Gates that feed one another are pulled together.
 proc net_driver_point {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -98,41 +93,58 @@ proc net_driver_point {net} {
     error "eco: net [$net getName] has no driver"
 }
 
+proc instance_point {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set anchors [dict create]
 set neighbours [dict create]
 set driven_by [dict create]
 foreach gate [dict get $patch gates] {
-    dict set driven_by [dict get [dict get [dict get $gate pins] Y] new] [dict get $gate name]
+    dict for {pin source} [dict get $gate pins] {
+        if {[dict exists $source new] && $pin eq "Y"} {
+            dict set driven_by [dict get $source new] [dict get $gate name]
+        }
+    }
+    dict set anchors [dict get $gate name] {}
+    dict set neighbours [dict get $gate name] {}
 }
+foreach register $registers {
+    set name [dict get $register name]
+    dict set anchors $name [list [instance_point [find_instance [dict get $register before]]]]
+    dict set neighbours $name {}
+}
+
+proc pull {a b} {
+    dict lappend ::neighbours $a $b
+    dict lappend ::neighbours $b $a
+}
+
 foreach gate [dict get $patch gates] {
     set name [dict get $gate name]
-    dict set anchors $name {}
-    dict set neighbours $name {}
     dict for {pin source} [dict get $gate pins] {
         if {$pin eq "Y"} {
             continue
         }
         if {[dict exists $source cell]} {
             dict lappend anchors $name [net_driver_point [dict get $source_nets "[dict get $source cell]/[dict get $source pin]"]]
+        } elseif {[dict exists $source register]} {
+            pull $name [dict get $source register]
         } else {
-            set other [dict get $driven_by [dict get $source new]]
-            dict lappend neighbours $name $other
-            dict lappend neighbours $other $name
+            pull $name [dict get $driven_by [dict get $source new]]
         }
     }
 }
+foreach register $registers {
+    pull [dict get $register name] [dict get $driven_by [dict get [dict get $register d] new]]
+}
 foreach change [dict get $patch changed] {
-    set endpoint [dict get $change endpoint]
-    set split [string last / $endpoint]
-    set iterm [find_iterm [find_instance [string range $endpoint 0 [expr {$split - 1}]]] \
-                   [string range $endpoint [expr {$split + 1}] end]]
+    lassign [split_pin [dict get $change endpoint]] instance pin
+    set iterm [find_iterm [find_instance $instance] $pin]
     dict lappend anchors [dict get $driven_by [dict get [dict get $change source] new]] [lrange [$iterm getAvgXY] 1 2]
 }
 
-# Targets: each gate at the mean of its fixed points and its neighbours,
-# repeated until the chains settle. Then each gate takes the nearest free
-# spare of its master, and the targets are computed again from the spares
-# taken, twice.
 proc mean_point {points} {
     set x 0.0
     set y 0.0
@@ -143,6 +155,8 @@ proc mean_point {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Each gate at the mean of its fixed points and its neighbours, repeated
+# until the chains settle
 set all_points {}
 dict for {name points} $anchors {
     lappend all_points {*}$points
@@ -163,45 +177,94 @@ set masters [dict create]
 foreach gate [dict get $patch gates] {
     dict set masters [dict get $gate name] [dict get $gate cell]
 }
-# Gates with the most fixed points choose first
-set order [lsort -command {apply {{a b} {
-    expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}
-}}} [dict keys $anchors]]
 
-for {set pass 0} {$pass < 3} {incr pass} {
-    set taken [dict create]
-    set choice [dict create]
-    foreach name $order {
-        lassign [dict get $position $name] x y
-        set best ""
-        set best_distance ""
-        foreach spare [dict get $free [dict get $masters $name]] {
-            lassign $spare spare_name spare_x spare_y
-            if {[dict exists $taken $spare_name]} {
-                continue
-            }
-            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $spare
-                set best_distance $distance
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each gate takes the nearest free spare of its master, and the targets are
+# computed again from the spares taken, twice. Gates with the most fixed
+# points choose first.
+if {$eco_cells eq "spare"} {
+    set free [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst] || [string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set open 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set open 0
             }
         }
-        if {$best eq ""} {
-            error "eco: no free spare [dict get $masters $name] left for gate $name"
+        if {$open} {
+            dict lappend free [[$inst getMaster] getName] [list [$inst getName] {*}[instance_point $inst]]
         }
-        dict set taken [lindex $best 0] 1
-        dict set choice $name $best
     }
-    if {$pass == 2} {
-        break
+
+    set order [lsort -command {apply {{a b} {
+        expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}
+    }}} [dict keys $anchors]]
+
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set taken [dict create]
+        set choice [dict create]
+        foreach name $order {
+            lassign [dict get $position $name] x y
+            set best ""
+            set best_distance ""
+            foreach spare [dict get $free [dict get $masters $name]] {
+                lassign $spare spare_name spare_x spare_y
+                if {[dict exists $taken $spare_name]} {
+                    continue
+                }
+                set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $spare
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no free spare [dict get $masters $name] left for gate $name"
+            }
+            dict set taken [lindex $best 0] 1
+            dict set choice $name $best
+        }
+        if {$pass == 2} {
+            break
+        }
+        set next [dict create]
+        dict for {name points} $anchors {
+            dict set next $name [mean_point [concat $points [lmap other [dict get $neighbours $name] {
+                lrange [dict get $choice $other] 1 2
+            }]]]
+        }
+        set position $next
     }
-    set next [dict create]
-    dict for {name points} $anchors {
-        dict set next $name [mean_point [concat $points [lmap other [dict get $neighbours $name] {
-            lrange [dict get $choice $other] 1 2
-        }]]]
+}
+
+# ----------------------------------------------------------------------------
+# New cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at its target, inside the core
+set core [$block getCoreArea]
+proc new_cell {master_name name} {
+    global db block core position
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
     }
-    set position $next
+    set inst [odb::dbInst_create $block $master $name]
+    set key [expr {[string match eco_* $name] ? [string range $name 4 end] : $name}]
+    lassign [dict get $position $key] x y
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width,  round($x - $width / 2.0)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, round($y - $height / 2.0)))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }
 
 # ----------------------------------------------------------------------------
@@ -222,17 +285,36 @@ proc patch_net {name} {
     return $net
 }
 
+proc source_net {source} {
+    if {[dict exists $source cell]} {
+        set net [dict get $::source_nets "[dict get $source cell]/[dict get $source pin]"]
+        touch $net
+        return $net
+    }
+    if {[dict exists $source register]} {
+        return [patch_net [dict get $source register]_qn]
+    }
+    return [patch_net [dict get $source new]]
+}
+
 set used {}
+set added {}
 foreach gate [dict get $patch gates] {
     set name [dict get $gate name]
-    set spare [find_instance [lindex [dict get $choice $name] 0]]
-    if {[[$spare getMaster] getName] ne [dict get $gate cell]} {
-        error "eco: [$spare getName] is no [dict get $gate cell]"
+    if {$eco_cells eq "new"} {
+        set cell [new_cell [dict get $gate cell] eco_$name]
+        lappend added $cell
+    } else {
+        set cell [find_instance [lindex [dict get $choice $name] 0]]
+        if {[[$cell getMaster] getName] ne [dict get $gate cell]} {
+            error "eco: [$cell getName] is no [dict get $gate cell]"
+        }
+        # Spares are dont_touch from their insertion, and stay so once rewired
+        $cell setDoNotTouch 0
+        lappend used [list [$cell getName] $name]
     }
-    # Spares are dont_touch from their insertion, and stay so once rewired
-    $spare setDoNotTouch 0
     dict for {pin source} [dict get $gate pins] {
-        set iterm [find_iterm $spare $pin]
+        set iterm [find_iterm $cell $pin]
         set old [$iterm getNet]
         if {$old ne "NULL"} {
             touch $old
@@ -242,23 +324,16 @@ foreach gate [dict get $patch gates] {
             $iterm disconnect
             $old setDoNotTouch $held
         }
-        if {[dict exists $source cell]} {
-            set net [dict get $source_nets "[dict get $source cell]/[dict get $source pin]"]
-            touch $net
-        } else {
-            set net [patch_net [dict get $source new]]
-        }
-        $iterm connect $net
+        $iterm connect [source_net $source]
     }
-    $spare setDoNotTouch 1
-    lappend used [list [$spare getName] $name]
+    if {$eco_cells eq "spare"} {
+        $cell setDoNotTouch 1
+    }
 }
 
 foreach change [dict get $patch changed] {
-    set endpoint [dict get $change endpoint]
-    set split [string last / $endpoint]
-    set iterm [find_iterm [find_instance [string range $endpoint 0 [expr {$split - 1}]]] \
-                   [string range $endpoint [expr {$split + 1}] end]]
+    lassign [split_pin [dict get $change endpoint]] instance pin
+    set iterm [find_iterm [find_instance $instance] $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
@@ -266,6 +341,75 @@ foreach change [dict get $patch changed] {
     }
     $iterm connect [patch_net [dict get [dict get $change source] new]]
 }
+
+# Registers of the patch join the chain in front of the register whose clock
+# and scan enable they take
+foreach register $registers {
+    set name [dict get $register name]
+    set before [find_instance [dict get $register before]]
+    set cell [new_cell [dict get $register cell] $name]
+    lappend added $cell
+    foreach pin {CLK SE} {
+        set net [[find_iterm $before $pin] getNet]
+        [find_iterm $cell $pin] connect $net
+        if {$pin ne "CLK"} {
+            touch $net
+        }
+    }
+    set chain_in [find_iterm $before SI]
+    set chain_net [$chain_in getNet]
+    touch $chain_net
+    $chain_in disconnect
+    [find_iterm $cell SI] connect $chain_net
+    set output [patch_net ${name}_qn]
+    [find_iterm $cell QN] connect $output
+    $chain_in connect $output
+    [find_iterm $cell D] connect [patch_net [dict get [dict get $register d] new]]
+    # The clock net takes a sink: it is routed again with the others
+    touch [[find_iterm $before CLK] getNet]
+}
+
+# Chains of the ECO layout for the scan shift check
+set chains_in [open $::env(IXE_BASE)/scan_chains.txt]
+set chain_lines [split [string trimright [read $chains_in]] \n]
+close $chains_in
+set inserted [dict create]
+foreach register $registers {
+    dict lappend inserted [string map {[ \\[ ] \\]} [dict get $register before]] \
+        [string map {[ \\[ ] \\]} [dict get $register name]]
+}
+set chains_out [open $build_dir/scan_chains.txt w]
+set chain {}
+proc write_chain {out chain} {
+    if {[llength $chain] == 0} {
+        return
+    }
+    lassign [lindex $chain 0] word number first last
+    puts $out "chain $number $first $last [expr {[llength $chain] - 1}]"
+    foreach line [lrange $chain 1 end] {
+        puts $out "    $line"
+    }
+}
+foreach line $chain_lines {
+    if {[string match chain* $line]} {
+        write_chain $chains_out $chain
+        set chain [list $line]
+        continue
+    }
+    set member [string trim $line]
+    if {[dict exists $inserted $member]} {
+        lappend chain {*}[dict get $inserted $member]
+    }
+    lappend chain $member
+}
+write_chain $chains_out $chain
+close $chains_out
+
+# ----------------------------------------------------------------------------
+# Placement of new cells
+# ----------------------------------------------------------------------------
+
+set removed_fill [place_new_cells $added]
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -278,6 +422,15 @@ foreach entry [lsort $used] {
 }
 close $used_file
 
+set added_file [open $build_dir/eco_cells_added.txt w]
+puts $added_file "# new cell, master, x, y (um)"
+foreach cell $added {
+    lassign [$cell getLocation] x y
+    puts $added_file [format "%s %s %.3f %.3f" [$cell getName] [[$cell getMaster] getName] \
+                          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $added_file
+
 set touched_file [open $build_dir/1_patch_nets.txt w]
 puts $touched_file [join [lsort [dict keys $touched_nets]] \n]
 close $touched_file
@@ -287,30 +440,55 @@ check_eco_spares 1_patch $build_dir/eco_spares_used.txt
 
 set distance 0.0
 set farthest ""
-foreach gate [dict get $patch gates] {
-    set name [dict get $gate name]
-    lassign [dict get $choice $name] spare x y
-    lassign [dict get $position $name] target_x target_y
+foreach cell $added {
+    set name [$cell getName]
+    set key [expr {[string match eco_* $name] ? [string range $name 4 end] : $name}]
+    lassign [dict get $position $key] target_x target_y
+    lassign [instance_point $cell] x y
     set gap [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]
     if {$gap > $distance} {
         set distance $gap
-        set farthest $spare
+        set farthest $name
+    }
+}
+if {$eco_cells eq "spare"} {
+    foreach gate [dict get $patch gates] {
+        set name [dict get $gate name]
+        lassign [dict get $choice $name] spare x y
+        lassign [dict get $position $name] target_x target_y
+        set gap [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]
+        if {$gap > $distance} {
+            set distance $gap
+            set farthest $spare
+        }
     }
 }
 
 set report [open $build_dir/1_patch.rpt w]
+puts $report [format "%-30s %9s" "cells of the patch" $eco_cells]
 puts $report [format "%-30s %9d" "patch gates" [llength [dict get $patch gates]]]
+puts $report [format "%-30s %9d" "patch registers" [llength $registers]]
 puts $report [format "%-30s %9d" "spare cells used" [llength $used]]
-puts $report [format "%-30s %9d" "endpoints rewired" [llength [dict get $patch changed]]]
+puts $report [format "%-30s %9d" "new cells" [llength $added]]
+puts $report [format "%-30s %9d" "fill cells taken out" $removed_fill]
+puts $report [format "%-30s %9d" "pins rewired" [llength [dict get $patch changed]]]
 puts $report [format "%-30s %9d" "nets touched" [dict size $touched_nets]]
 foreach kind {added removed resized moved} {
     puts $report [format "%-30s %9d" "cells $kind" [dict get $counts $kind]]
 }
-puts $report [format "%-30s %9.1f um (%s)" "farthest spare from its target" $distance $farthest]
+puts $report [format "%-30s %9.1f um (%s)" "farthest cell from its target" $distance $farthest]
 close $report
 puts [exec cat $build_dir/1_patch.rpt]
 
-foreach kind {added removed resized moved} {
+# Only new cells are added, only fill is taken out, and no released cell
+# moves or changes size
+if {[dict get $counts added] != [llength $added]} {
+    error "eco: [dict get $counts added] cells added, [llength $added] new cells"
+}
+if {[dict get $counts removed] != $removed_fill} {
+    error "eco: [dict get $counts removed] cells removed, $removed_fill fill cells taken out"
+}
+foreach kind {resized moved} {
     if {[dict get $counts $kind] > 0} {
         error "eco: [dict get $counts $kind] cells $kind"
     }

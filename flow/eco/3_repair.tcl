@@ -22,6 +22,8 @@ set_thread_count $thread_count
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set block [ord::get_db_block]
+set eco_cells [expr {[info exists ::env(IXE_ECO_CELLS)] ? $::env(IXE_ECO_CELLS) : "spare"}]
+set new_buffers {}
 
 proc endpoint_iterm {name} {
     set split [string last / $name]
@@ -71,11 +73,19 @@ dict for {endpoint record} $hold_points {
     }
     lassign [$iterm getAvgXY] found x y
     incr count
-    lassign [spare_buffer [$iterm getNet] [list $iterm] $x $y eco_hold_$count] buffer nets
+    if {$eco_cells eq "new"} {
+        lassign [new_buffer [$iterm getNet] [list $iterm] $x $y eco_hold_$count] buffer_inst nets
+        lappend new_buffers $buffer_inst
+        set buffer [$buffer_inst getName]
+    } else {
+        lassign [spare_buffer [$iterm getNet] [list $iterm] $x $y eco_hold_$count] buffer nets
+    }
     foreach net $nets {
         dict set changed_nets $net 1
     }
-    puts $used_file [list $buffer hold:$endpoint]
+    if {$eco_cells eq "spare"} {
+        puts $used_file [list $buffer hold:$endpoint]
+    }
     lappend repairs [list hold $endpoint $slack $mode $corner $buffer -]
 }
 
@@ -93,6 +103,7 @@ dict for {endpoint record} $setup_points {
     lappend repairs [list setup $endpoint $slack $mode $corner - "left: no metal-only repair"]
 }
 close $used_file
+set removed_fill [place_new_cells $new_buffers]
 
 # ----------------------------------------------------------------------------
 # Routing and reports
@@ -125,9 +136,13 @@ if {$violations > 0 || $antenna_count > 0} {
 }
 
 set counts [compare_base_cells $build_dir/eco_base_cells.txt]
-foreach kind {added removed resized moved} {
-    if {[dict get $counts $kind] > 0} {
-        error "eco: [dict get $counts $kind] cells $kind"
+if {$eco_cells eq "new"} {
+    check_new_cells $counts
+} else {
+    foreach kind {added removed resized moved} {
+        if {[dict get $counts $kind] > 0} {
+            error "eco: [dict get $counts $kind] cells $kind"
+        }
     }
 }
 check_eco_spares 3_repair $build_dir/eco_spares_used_repair.txt

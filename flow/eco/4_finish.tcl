@@ -16,7 +16,12 @@ set_thread_count $thread_count
 
 set block [ord::get_db_block]
 
-# Fill stays as released: no cell moved, so no gap opened or closed
+# Fill stays as released in a metal-only ECO. New cells took fill out, and
+# the gaps left are filled again under names of their own.
+set eco_cells [expr {[info exists ::env(IXE_ECO_CELLS)] ? $::env(IXE_ECO_CELLS) : "spare"}]
+if {$eco_cells eq "new"} {
+    filler_placement -prefix ECOFILL_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -39,6 +44,31 @@ if {[file exists $build_dir/4_finish_drc.rpt]} {
 set antenna_count [check_antennas -report_file $build_dir/4_antenna.rpt]
 
 set counts [compare_base_cells $build_dir/eco_base_cells.txt]
+
+# New cells other than fill, with their places, for the record and picture
+set base_names [dict create]
+set base_file [open $build_dir/eco_base_cells.txt]
+while {[gets $base_file line] >= 0} {
+    dict set base_names [lindex $line 0] 1
+}
+close $base_file
+set added_file [open $build_dir/cells_added.txt w]
+puts $added_file "# new cell, master, x, y (um)"
+set fill_added 0
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+    if {[dict exists $base_names [$inst getName]]} {
+        continue
+    }
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        incr fill_added
+        continue
+    }
+    lassign [$inst getLocation] x y
+    puts $added_file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+                          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $added_file
 check_eco_spares 4_finish $build_dir/eco_spares_used_repair.txt
 file copy -force $build_dir/eco_spares_used_repair.txt $build_dir/spares_used.txt
 
@@ -105,6 +135,7 @@ set report [open $build_dir/4_finish.rpt w]
 foreach kind {added removed resized moved} {
     puts $report [format "cells %-15s %9d" $kind [dict get $counts $kind]]
 }
+puts $report [format "fill cells added      %9d" $fill_added]
 puts $report [format "nets routed by the ECO %6d" [dict size $routed]]
 puts $report [format "router violations     %9d" $violations]
 puts $report [format "antenna violations    %9d" $antenna_count]
@@ -115,9 +146,13 @@ foreach mode {func shift} {
 close $report
 puts [exec cat $build_dir/4_finish.rpt]
 
-foreach kind {added removed resized moved} {
-    if {[dict get $counts $kind] > 0} {
-        error "eco: [dict get $counts $kind] cells $kind"
+if {$eco_cells eq "new"} {
+    check_new_cells $counts
+} else {
+    foreach kind {added removed resized moved} {
+        if {[dict get $counts $kind] > 0} {
+            error "eco: [dict get $counts $kind] cells $kind"
+        }
     }
 }
 if {$violations > 0 || $antenna_count > 0} {

@@ -95,6 +95,87 @@ proc compare_base_cells {path} {
 }
 
 # ----------------------------------------------------------------------------
+# New cells
+# ----------------------------------------------------------------------------
+
+# Fill is taken out, the new cells are legalized with every other cell
+# locked, and each fill cell that no new cell overlaps goes back under its
+# name, master and place. The finish stage fills the gaps that are left.
+# Returns the number of fill cells that did not go back.
+proc place_new_cells {cells} {
+    if {[llength $cells] == 0} {
+        return 0
+    }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set fill {}
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+        }
+    }
+
+    set new_names [dict create]
+    foreach cell $cells {
+        dict set new_names [$cell getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # New cells by row and 2 um tile
+    set tile [expr {2 * [$block getDefUnits]}]
+    set boxes [dict create]
+    foreach cell $cells {
+        set box [$cell getBBox]
+        for {set t [expr {[$box xMin] / $tile}]} {$t <= [$box xMax] / $tile} {incr t} {
+            dict lappend boxes [$box yMin],$t [list [$box xMin] [$box xMax]]
+        }
+    }
+    set masters [dict create]
+    set left 0
+    foreach record $fill {
+        lassign $record name master_name x y orient
+        if {![dict exists $masters $master_name]} {
+            dict set masters $master_name [$db findMaster $master_name]
+        }
+        set master [dict get $masters $master_name]
+        set right [expr {$x + [$master getWidth]}]
+        set overlap 0
+        for {set t [expr {$x / $tile}]} {$t <= $right / $tile && !$overlap} {incr t} {
+            if {![dict exists $boxes $y,$t]} {
+                continue
+            }
+            foreach span [dict get $boxes $y,$t] {
+                if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+                    set overlap 1
+                    break
+                }
+            }
+        }
+        if {$overlap} {
+            incr left
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return $left
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
@@ -243,4 +324,40 @@ proc spare_buffer {net loads x y net_name} {
     }
     $buffer setDoNotTouch 1
     return [list [$buffer getName] [list [$net getName] [$tie getName] $net_name]]
+}
+
+# A new buffer at (x, y) in front of the loads, placed by place_new_cells
+proc new_buffer {net loads x y net_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::eco_buffer_master]
+    set buffer [odb::dbInst_create $block $master eco_buffer_$net_name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set new_net [odb::dbNet_create $block $net_name]
+    [$buffer findITerm Y] connect $new_net
+    foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+    }
+    return [list $buffer [list [$net getName] $net_name]]
+}
+
+# Released cells that changed: only fill may be taken out, and none may move
+# or change size. Cells added are new cells and fill.
+proc check_new_cells {counts} {
+    foreach kind {resized moved} {
+        if {[dict get $counts $kind] > 0} {
+            error "eco: [dict get $counts $kind] cells $kind"
+        }
+    }
+    set base_file [open $::build_dir/eco_base_cells.txt]
+    set block [ord::get_db_block]
+    while {[gets $base_file line] >= 0} {
+        lassign $line name master
+        if {[$block findInst $name] eq "NULL" && ![string match FILLER* $master]} {
+            error "eco: $name ($master) was removed"
+        }
+    }
+    close $base_file
 }
