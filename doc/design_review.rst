@@ -18,7 +18,11 @@ RTL against the interface added E1. The plan of the 950 MHz grade was
 reviewed before its limits were locked, which added S1 to S4, and its timing
 plan and RTL changes were reviewed before layout from the requirements, the
 plan and the changed specification alone, which added T1 to T5. Writing the
-digest bench for release 2.0 added T6. Each finding is listed in
+digest bench for release 2.0 added T6. The plan of release 2.1 was reviewed
+before its job was filed, which added U1 to U6. Designing the change and
+its bench added U7, U8, U12 and U13, and one fresh review of the changed
+specification and RTL before layout, from the requirements, the plan and
+the changed specification alone, added U9 to U11. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -270,7 +274,72 @@ The findings are given in the following table.
      - A framed Data-In with 8 data bytes whose burst ends 2 bytes short, inside its data digest: the interface drops a burst that ends before its PDU length, but the RTL still sends the data on ``dma_`` and advances the task's DataSN, so the next Data-In of the task fails its DataSN check. No committed run cuts a burst after its header
      - medium
      - None in release 2.0, whose function is release 1.4's cycle for cycle. Left open for the next change of function
-     - found while the digest bench was written, on a bench run outside the committed runs; listed open in the README
+     - found while the digest bench was written; built by the framing bench (``data_in``, ``long``, ``closest``), which fails on release 2.0 and passes on release 2.1 (run r15)
+   * - U1
+     - A SCSI Response with 100 bytes of sense data for task 5 is cut at byte 120. Its check at cycle 6 clears the valid bit and the write-back at cycle 7 frees index 5, which a command takes in that cycle; a restore at the end would overwrite the new command's record
+     - high
+     - A status PDU frees its task at cycle 7 as in release 2.0, only updates that advance a task are put back, and a valid bit is never restored (interface section 4.4)
+     - framing bench ``reuse`` (a command swept across the free) and ``closest`` (the retransmission at the closest spacing), run r15
+   * - U2
+     - A long Data-In for task 9 passes its check, software frees task 9 by a table write and a new command takes index 9, and then the burst is cut; a late task write lands on index 9 after both writes
+     - high
+     - The write-back of a framing error is dropped when a table write or a new task has written the index after the PDU's update (interface section 10.4)
+     - framing bench ``late_write``; restore checks (c), run r15
+   * - U3
+     - A cut Data-In without S, a cut Data-In with S and a cut SCSI Response give the same PROTOCOL entry, so software either kills open reads or leaks tags
+     - medium
+     - The PROTOCOL entry of a status PDU that freed its task carries the flag ``ended`` in bit 105 (interface section 8.1)
+     - framing bench ``flags`` and every run's entry check, run r15
+   * - U4
+     - A SCSI Response whose burst is 8 bytes longer than the PDU gets the same entry as a cut one, while the first draft covered short bursts only
+     - medium
+     - The rule applies to every framed burst whose length differs from its PDU's after a whole header
+     - framing bench ``long`` (one byte and one beat too long, each kind and an R2T), run r15
+   * - U5
+     - A Data-In with 200 data bytes cut after 52: the transfer is counted from the PDU's length, so ``dma_`` carries lanes past the burst's end and the first bytes of the next burst, possibly of another connection
+     - high
+     - The transfer ends at the last payload byte received (interface section 9, specification section 12.3)
+     - framing bench ``neighbours`` (every cut length, next burst back to back on another connection, descriptor against transfer), run r15
+   * - U6
+     - The new registers, taken from the spare clusters, would be the block's only functional registers outside the chains
+     - medium
+     - The ECO's five registers are new scan cells, each put into a chain in front of a register of the task unit; the patch stage writes the chains
+     - scan shift check on the ECO netlist and the sign-off's shift mode, run r15
+   * - U7
+     - A Data-In of 200 bytes whose end comes 8 cycles after its check, with a command held for the write buffer: withholding the write-back until the end moves the write slot's busy cycle from cycle 7 to the end, so the new task takes the slot a cycle earlier, and a table read during the PDU returns the old record; traffic without framing errors then differs from release 2.0 at ``cmd_ready`` and ``reg_rdata``
+     - high
+     - The write-back stays at cycle 7 and the old next DataSN and offset are written back after a length-error end (specification section 12.2), which the plan allows as a better rule, since it keeps the plan's five properties
+     - lockstep of the release 2.0 and 2.1 RTL on every run of the four benches and the proof of round 1 of ``make eco-compare``, run r15
+   * - U8
+     - A Data-In cut after 120 bytes, with a table write of its task that lands in the PDU's check cycle: the write-back at cycle 7 overwrites the table write, as in release 2.0; dropping the restore for that write left the cut PDU's advanced record, which is neither the old nor the written one
+     - medium
+     - The restore is dropped only by writes after the write-back, so the record is the one before the PDU, and interface section 10.4 states that a write in the check cycle is overwritten by the PDU's update. Release 2.0 loses such a table write to a whole PDU too, and 2.1 keeps that
+     - framing bench ``late_write`` (the table write swept across the check), run r15
+   * - U9
+     - The same table write against a Data-In whose burst ends in the beat of its last header byte: the end is bad at the check, no write-back is made, and the table write stands, while the first text of section 10.4 said that it is overwritten
+     - medium
+     - Section 10.4 says that the PDU's update overwrites it where the PDU makes one, and section 4.4 that a PDU whose end has come by its check makes no update; the restore checks count such a write as a later one
+     - framing bench ``late_write`` (cut after 12 data bytes); restore checks (c), run r15
+   * - U10
+     - A Data-In with a 64-byte header and 70 data bytes, a marker at burst byte 96, cut at byte 104: ``dma_`` gives a full beat without ``dma_tlast`` and then an empty beat with it, where the first text of section 9 promised ``dma_tlast`` on the beat with the last byte
+     - low
+     - Section 9 says that the empty beat follows when the burst's last beat held only a marker; the RTL is kept, since holding such beats back would add a cycle to traffic without framing errors
+     - seen on a review bench; no committed run builds a cut burst that ends on a marker at a shift of 0, listed open in the README
+   * - U11
+     - A cut R2T's R2T entry is replaced by PROTOCOL, which the first list of section 4.4 left out, and section 5.2 said that every Data-In's task returns to its old values, while a Data-In with S frees it
+     - low
+     - Text corrected (interface sections 4.4 and 5.2)
+     - framing bench ``long`` and ``flags``, run r15
+   * - U12
+     - An R2T with 3 AHS words, whose header ends on a 32-byte beat boundary, in a burst one beat too long: the parser takes the end at the header's last beat, reports no length error, and the R2T advances its task (release 2.0 and 2.1)
+     - medium
+     - None in release 2.1: seeing the error needs the end event to wait for the burst's last beat, which moves the end of such a PDU in traffic without framing errors when an empty beat after a marker follows. Left open
+     - seen on a bench run of the RTL change, not committed; listed open in the README
+   * - U13
+     - A cut transfer's last beat holds bytes of the next burst in lanes where ``dma_tkeep`` is 0, as release 2.0's last beats do for whole PDUs
+     - low
+     - Section 9 says that lanes where ``dma_tkeep`` is 0 carry no data; clearing them would change ``dma_tdata`` for traffic without framing errors
+     - parser bench of the RTL change (not committed), which checks only kept lanes; listed open in the README
 
 3. Notes kept without a change
 ==============================

@@ -223,8 +223,57 @@ no task and sends no payload, and an ERROR completion (HEADER_DIGEST) reports
 its connection. Its data digest is not checked: a bad data digest as
 well adds no DATA_DIGEST completion and no count in ``DATA_ERRORS`` (section
 5.3). This holds from release 1.4; releases up to 1.3 counted such a PDU in
-``DATA_ERRORS`` when its data digest failed too. A framed burst that ends before or after the PDU length that
-its BHS gives is dropped with an ERROR completion (PROTOCOL).
+``DATA_ERRORS`` when its data digest failed too.
+
+A framed burst that ends before or after the PDU length that its BHS gives
+has a framing error. When the burst ends before the header and its digest
+are whole, the PDU is dropped whole with an ERROR completion (PROTOCOL) that
+reports its connection. When the header is whole and its digest is good or
+off, the PDU is handled as section 4.4 gives.
+
+4.4 Framing errors after the header
+-----------------------------------
+
+By the time the engine sees that a burst has the wrong length, it has already
+acted on the PDU's header: the task check, the StatSN retire and the free of
+a task are made in cycles 6 and 7 of section 8.2, and payload leaves on
+``dma_`` before the PDU's end is known, since the payload staging holds 4 KB,
+less than a PDU may carry. From release 2.1 such a PDU is handled as follows.
+
+- Payload beats already taken stay sent. The transfer ends with ``dma_tlast``
+  on the beat that holds the last payload byte received, so it holds no byte
+  from outside the burst and can be shorter than its descriptor (section 9).
+  A burst that is too long sends the PDU's whole payload, which ends before
+  the burst does.
+- A Data-In without S and an R2T that pass their checks leave the task as it
+  was before the PDU. The task's next DataSN and offset are written back to
+  their old values in the cycle after the PDU's end. A PDU whose end event
+  has come by its check (cycle 6), such as one without data or one whose
+  burst ends in the beat with its last header byte, makes no update at all. A retransmission
+  of the PDU is therefore checked against the old values, also when its
+  header follows the cut burst's last beat by two beats. The write-back is
+  dropped when a table write or a new task has written the task entry after
+  the PDU's update (section 10.4), because that write came later at the task
+  table.
+- A Data-In with S and a SCSI Response that pass their checks and are not
+  stale retire their StatSN and free the task, as a whole PDU does, because
+  both are done before the end is seen, and a retransmission would be
+  dropped as stale. The ERROR entry of such a PDU carries the flag
+  ``ended`` (section 8.1). Software then ends the command without its status
+  and never frees the task index, which may already belong to a new command.
+- A PDU that also fails its task check, or a stale status PDU, keeps that
+  ERROR code, and its task is unchanged as section 5.2 gives.
+- The ERROR entry (PROTOCOL, with the connection and the ITT) stands in place
+  of the PDU's RESPONSE, R2T, NOP or CONTROL entry. It is offered after the last
+  beat of the PDU's transfer has been taken and before any later completion.
+  ``DATA_ERRORS`` does not count the PDU, whose data digest is not checked. A
+  control PDU still retires its StatSN (section 6.2).
+
+Traffic without framing errors behaves at the ports exactly as in release
+2.0, cycle for cycle, and resync bursts are unchanged. Release 2.0 reported
+the same ERROR entry without the flag, but left a Data-In's or an R2T's task
+advanced, so that a retransmission failed its DataSN check, and could send
+bytes after the burst's end on ``dma_``.
 
 5. Tasks
 ========
@@ -253,14 +302,17 @@ Order  Condition                                                       Error cod
 =====  ==============================================================  =============
 
 When every check passes, the task's next DataSN grows by 1 and its offset by
-DataSegmentLength, and the data goes to DMA. When a check fails, the data is
+DataSegmentLength, and the data goes to DMA. When the burst of a Data-In
+without S then has a framing error, the task returns to the values before
+the PDU (section 4.4). When a check fails, the data is
 dropped, the task is unchanged and an ERROR completion is sent. A failed
 Data-In with S still retires its StatSN, and its ERROR completion stands in
 place of the RESPONSE.
 
 A SCSI Response is checked by check 1 without the read condition. An R2T is
 checked by check 1 with a write task in place of a read task, and its R2TSN
-must equal the task's next DataSN (DATASN otherwise), which then grows by 1.
+must equal the task's next DataSN (DATASN otherwise), which then grows by 1,
+unless its burst has a framing error (section 4.4).
 
 5.3 Data digest
 ---------------
@@ -289,11 +341,17 @@ the ERROR entry STATSN_STALE, with neither a DATA_DIGEST entry nor the flag.
 
 Each of the 512 connections has the 128-bit record of the following table.
 Software writes a connection's record before its first command, and writes it
-again only while the connection is idle, with no command of it between
-``cmd_`` and its ``txf_`` entry or refusal and no PDU of it between ``rx_`` and
-its completion. A table write is made in two steps, the ``cmd_sn`` field last,
-so a retire or command that meets it on its connection can act on a mix of
-the old and the new record.
+again only while the connection is idle: from the write of TABLE_COMMAND
+until TABLE_COMMAND reads 0 in bit 0, no command of the connection may be
+between ``cmd_`` and its ``txf_`` entry or refusal, and no PDU of it between
+``rx_`` and its retire in cycle 6 of section 8.2. A PDU with a completion has
+retired when its completion is offered, a Data-In without status when the
+last beat of its data has been taken on ``dma_``, and one without a data
+segment seven cycles after the beat that holds its last header byte. A table
+write is made in two steps, the ``cmd_sn`` field last, five cycles after the
+write of TABLE_COMMAND at the earliest, so only a PDU in flight during the
+write can meet it, and a retire or command that meets it on its connection
+can act on a mix of the old and the new record.
 
 =========  ==============  ========================================================
 Bits       Field           Meaning
@@ -395,8 +453,8 @@ Kind   Name      Fields
 3      NOP       [104:96] connection, [95:64] StatSN, [63:32] TTT, [31:0] ITT
 4      CONTROL   [117:112] opcode, [104:96] connection, [95:64] StatSN,
                  [63:32] payload length in bytes, [31:0] ITT
-5      ERROR     [123:116] code, [104:96] connection, [95:64] the PDU's value,
-                 [63:32] the expected value, [31:0] ITT
+5      ERROR     [123:116] code, [105] ended, [104:96] connection, [95:64] the
+                 PDU's value, [63:32] the expected value, [31:0] ITT
 6      REFUSED   [123:116] reason, [104:96] connection, [31:12] buffer index
 7      RESYNC    [123:116] PDUs dropped, [104:96] connection,
                  [63:32] sequence number of the first byte not processed,
@@ -418,6 +476,12 @@ Code   Name            [95:64]                            [63:32]
 7      STATSN_STALE    StatSN                             stat_sn
 8      PROTOCOL        0                                  0
 =====  ==============  =================================  =========================
+
+The flag ``ended`` (bit 105) is 1 only in the PROTOCOL entry of a Data-In
+with S or a SCSI Response whose burst has a framing error after the PDU has
+freed its task (section 4.4). It tells software to end the command without
+its status and to leave the task index alone. It is 0 in every other ERROR
+entry, and release 2.0 and earlier never set it.
 
 The REFUSED reasons are 1 (WINDOW, the window is closed) and 2 (NO_TAG, all
 2,048 tasks are in use).
@@ -473,6 +537,14 @@ the data segment of the SCSI Response, and that of a CONTROL transfer is the
 PDU from BHS byte 0 to the end of its padded data segment (header digest
 included, data digest excluded).
 
+A transfer whose burst ends before the PDU's length (section 4.4) ends at the
+last payload byte received, and is then shorter than the length in its
+descriptor, which comes from the BHS. The DMA engine must end every transfer
+at ``dma_tlast``. ``dma_tlast`` comes on the beat that holds the last byte
+received, or on an empty beat (``dma_tkeep`` at 0) right after it when no
+payload byte was received or the burst's last beat held only a marker. Lanes
+where ``dma_tkeep`` is 0 carry no data.
+
 10. Register port
 =================
 
@@ -496,9 +568,9 @@ The registers are listed in the following table.
 Address    Name                 Access  Content
 =========  ===================  ======  ========================================================
 0x000      ID                   RO      0x1C5E00RR, RR the revision: 0x01 up to release 1.3,
-                                        0x02 from release 1.4, in release 2.0 at both speed
+                                        0x02 from release 1.4 and in release 2.0 at both speed
                                         grades, since the revision counts behaviour at the
-                                        ports and a grade changes none
+                                        ports and a grade changes none, 0x03 from release 2.1
 0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below
                                         9 gives 9 and one above 16 gives 16
@@ -565,7 +637,12 @@ Requests                                        Outcome
 ==============================================  ===============================================
 table write and a PDU on the same task entry    in the order of arrival at the task table: a PDU
                                                 whose header reached the table before the write
-                                                completes is checked against the old record
+                                                completes is checked against the old record. A
+                                                table write or new task that writes the entry in
+                                                the PDU's check cycle (cycle 6) is overwritten by
+                                                the PDU's update in cycle 7, where the PDU makes
+                                                one; one that writes it later stands, and drops
+                                                the write-back of a framing error (section 4.4)
 table write and a retire on one connection      not allowed: software writes a record only while
                                                 its connection is idle (section 6.1)
 table read and traffic on the entry             the read returns the record as it was at some

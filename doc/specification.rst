@@ -409,6 +409,21 @@ the table write's retire fields beside the old ``cmd_sn``. Software therefore
 writes a connection's record only while the connection is idle (interface
 specification, sections 6.1 and 10.4).
 
+The retire loop also takes ``cmd_sn`` from a table write's ``cmd_sn`` part when
+that part is made in the retire cycle on the stage's connection. Under the
+interface no input reaches that source. The ``cmd_sn`` part is made five
+cycles after the write of TABLE_COMMAND at the earliest, so for it to meet a
+PDU's retire in cycle 6 of section 8.2, the write of TABLE_COMMAND comes in
+cycle 1 of that PDU or earlier, and TABLE_COMMAND reads busy until cycle 8 at
+the earliest. The PDU is then between ``rx_`` and its retire while the table
+write is busy, which interface section 6.1 excludes. A copy of the RTL with
+that source held off passed every run, and a run that breaks the rule
+cannot tell the two apart either, because section 6.1 lets such a retire act
+on a mix of the old and the new record. The source is kept from release
+1.4, whose retire took ``cmd_sn`` through the same multiplexer, and ``make
+from-equiv`` proves the release 2.0 synthesis equal to the release 1.4 RTL,
+which is its cover.
+
 4. Memories
 ===========
 
@@ -871,3 +886,73 @@ each 128x64 at 1.35 mW and each 64x256 at 2.80 mW; the sensor stays at 0.4
 mW. The limits stay at 3% on each rail and 2% at the sensor's supply pins.
 The workload's power at 950 MHz is reported by the 950 MHz sign-off from the
 same workload run, timed at the shorter period.
+
+12. Framing errors after the header (release 2.1)
+=================================================
+
+12.1 Rule
+---------
+
+Release 2.1 mends review item T6 on the release 2.0 layout, at both grades,
+and keeps release 2.0's behaviour at the ports for traffic without framing
+errors. A framed burst whose length differs from its PDU's, after a whole
+header with a good header digest, is handled as interface section 4.4 gives:
+the payload already taken stays sent and its transfer ends at the last byte
+received, a Data-In without S or an R2T leaves its task as it was, a status
+PDU frees its task as a whole one does and its PROTOCOL entry carries the
+flag ``ended``, and the ID reads 0x1C5E0003.
+
+12.2 Task record
+----------------
+
+The plan kept an advancing PDU's task write-back back until the PDU's end
+event. That moves the write-back of every data PDU from cycle 7 to its end,
+and with it the cycle in which the write slot is busy and the record that a
+table read returns during the PDU. New tasks then take the slot a cycle
+earlier or later than in release 2.0, and ``cmd_ready`` and ``txf_`` change
+for traffic without framing errors. Release 2.1 therefore keeps release
+2.0's write-back in cycle 7 and puts the old values back after a bad end.
+
+An advancing PDU whose check passes and whose end has not come by its check
+arms a restore from cycle 7 on. When its end event reports a length error,
+the unit sets ``result_writeback`` again for the next cycle, and the write
+of that cycle takes the PDU's DataSN and Buffer Offset in place of the
+advanced fields. The check proved them equal to the old record's, and the
+check registers still hold them, because the next header event comes at
+least one cycle after this PDU's end event. The restore goes through the
+write slot, the write buffer and the forward register as a write-back does,
+so a check two cycles after the end event, that of a retransmission whose
+header event comes two beats after the cut burst's last beat, reads the
+restored record. ``retire_result.stale`` is 0 in the restore's cycle, since
+no PDU is in the retire stage then. A new task or table write on the index
+after the write-back drops the restore. One in the check cycle is already
+overwritten by the write-back in cycle 7, as in release 2.0, and the restore
+then leaves the record as it was before the PDU. A PDU whose end has come by
+its check makes no write-back.
+
+The change adds five registers (``end_seen``, ``end_error``,
+``restore_armed``, ``restore_killed``, ``restore_active``). The restore's
+multiplexer sits on the 64 bits of ``write_record`` that hold the next
+DataSN and offset, after the existing choice of write source, and the only
+new term on the write slot is one more input of ``result_writeback``, a
+register. The free map and the command path see no new logic.
+
+12.3 Payload of a cut burst
+---------------------------
+
+The parser counted a transfer's bytes from the PDU's length, so the last
+output beat of a cut burst could cover lanes past the burst's end, and with
+a shift those lanes held the first bytes of the next burst. On a burst's
+last beat, the byte count of the output beat that starts in it is clipped
+to the bytes received after the shift, and a last beat that ends within the
+shift completes the held output beat, which becomes the transfer's last. A
+burst without a length error always reaches the payload's end, so the clip
+never acts on it and the counts are release 2.0's.
+
+12.4 Completion and ID
+----------------------
+
+Where a length error replaces the head entry by the PROTOCOL entry, bit 105
+is set when the replaced entry is a RESPONSE, which only a status PDU that
+passed its check and was not stale has. The register port's ID value
+becomes 0x1C5E0003.
