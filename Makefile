@@ -68,7 +68,7 @@ include tools/eco.mk
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
         eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench \
-        ci-eco-bench signoff-base
+        ci-eco-bench signoff-base eco-lockstep
 
 all: finish
 
@@ -201,7 +201,7 @@ eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)
 
 define eco_stage
 $(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl \
-                     flow/eco/route_held.tcl scripts/def_splice.py flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
+                     flow/eco/route_held.tcl scripts/def_splice.py scripts/eco_blocking_nets.py flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
 	$$(call stamp)
 
 $(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
@@ -370,13 +370,15 @@ eco-pictures: $(ECO_LAYOUT)/4_finish.odb
 	python3 scripts/spare_usage.py --spares $(ECO_LAYOUT)/4_finish_spares.txt --used $(ECO_LAYOUT)/spares_used.txt \
 	    --out doc/spares_used.rst
 
-# Layer by layer comparison of the ECO's GDS with the start layout's: it
-# fails if any layer but metal and via differs
+# Layer by layer comparison of the ECO's GDS with the start layout's: for a
+# metal-only ECO it fails if any layer but metal and via differs, and for new
+# cells it lists the layers that differ
 ECO_XOR := $(ECO_BUILD)/xor
 
 eco-xor: $(ECO_LAYOUT)/4_finish.odb
 	$${PYTHON_EXE:-python3} scripts/gds_xor.py --old $(ECO_START)/final.gds --new $(ECO_LAYOUT)/final.gds \
-	    --top $(DESIGN) --out $(ECO_XOR) --threads $(THREADS) > $(ECO_BUILD)/xor.log 2>&1 \
+	    --top $(DESIGN) --out $(ECO_XOR) --threads $(THREADS) $(if $(filter new,$(ECO_CELLS)),--any-layer) \
+	    > $(ECO_BUILD)/xor.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/xor.log; exit 1; }
 	tail -1 $(ECO_XOR)/layers.txt
 
@@ -432,8 +434,11 @@ EARLY_OUT := build/signoff/early
 bench:
 	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
 
-# Cores of the sign-off's own jobs; CI runs them beside the layout's
+# Cores of the sign-off's own jobs; CI runs them beside the layout's. Extra
+# options of the release's sign-off runs, such as --record, go in
+# SIGNOFF_ARGS.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
@@ -464,6 +469,11 @@ check_targets: $(FINAL_DB)
 # them, run in the coverage check.
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
+
+# Release 2.0 and the patched RTL side by side under every run of the four
+# benches, ports compared each edge until a run's first length error
+eco-lockstep: $(ECO_SRC)/patched
+	RUN_JOBS=$(THREADS) tb/lockstep/lockstep.sh rtl $(ECO_SRC)/rtl build/lockstep
 
 # The bench checks, mutants the longest of them, run beside the flow through
 # placement and its checks, and beside the benches of the patched copy, so
@@ -502,7 +512,7 @@ signoff-850 signoff-950: $(FINAL_DB) views
 
 signoff-layout: $(FINAL_DB) views
 	status=0; \
-	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k xcheck scan_shift check_targets views-check $(FINAL_EXTRA) || status=1; \
 	exit $$status
 

@@ -150,7 +150,9 @@ module ixe_eco_patch (
 
   logic [5:0]         aligned_count;
   logic [5:0]         shift_bytes;
-  logic signed [26:0] payload_reach;
+  logic [26:0]        payload_left;
+  logic [6:0]         reach_low;
+  logic               reach_past;
   logic [5:0]         received_bytes;
   logic               payload_cut;
   logic               shift_cut;
@@ -163,9 +165,18 @@ module ixe_eco_patch (
 
   assign aligned_count = ~aligned_count_n;
   assign shift_bytes = {1'b0, ~pdu_shift_n, 2'b00};
-  assign payload_reach = $signed(~payload_left_n) + $signed(27'(shift_bytes));
+  assign payload_left = ~payload_left_n;
   assign received_bytes = aligned_count - shift_bytes;
-  assign payload_cut = !aligned_last_n && ((payload_reach > 27'sd32) || (aligned_count < payload_reach[5:0]));
+
+  // The payload's end lies past the beat (payload_left + 4 * shift > 32, in
+  // 27 signed bits) when payload_left is positive and above 63 and the sum
+  // does not wrap, or when payload_left is below 64 and its low six bits and
+  // the shift, at most 28, add to more than 32. This keeps the 27-bit sum off
+  // the path.
+  assign reach_low = {1'b0, payload_left[5:0]} + {1'b0, shift_bytes};
+  assign reach_past = !payload_left[26] && ((payload_left[25:6] != 20'd0) ? !((&payload_left[25:6]) && reach_low[6])
+                                                                          : (reach_low > 7'd32));
+  assign payload_cut = !aligned_last_n && (reach_past || (aligned_count < reach_low[5:0]));
   assign shift_cut = aligned_count < shift_bytes;
   assign shift_ends = !aligned_last_n && !payload_started_n && (pdu_shift_n != 3'b111) && (aligned_count <= shift_bytes);
 

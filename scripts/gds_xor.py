@@ -9,8 +9,8 @@ that either holds, with the labels compared by string and place.
 A metal-only ECO may change the metal and via layers of the block's stack
 (M1 to M9, V0 to V8) with every purpose that the layer map gives them. A
 layer that the layer map does not name counts as another layer. The script
-exits 1 when any other layer differs, and also when a file cannot be read or
-lacks the top cell.
+exits 1 when any other layer differs, unless --any-layer is given for an ECO
+that adds cells, and also when a file cannot be read or lacks the top cell.
 """
 
 import argparse
@@ -129,6 +129,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--any-layer", action="store_true",
+                        help="an ECO with new cells: list every layer that differs, and fail on none")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -232,7 +234,10 @@ def main():
     print(f"gds_xor: differ: {', '.join(differing) if differing else 'none'}")
     print(f"gds_xor: done in {time.time() - started:.0f} s")
     if forbidden:
-        fail(f"layers other than metal and via differ: {', '.join(forbidden)}")
+        if arguments.any_layer:
+            print(f"gds_xor: layers other than metal and via differ, as new cells change them: {', '.join(forbidden)}")
+        else:
+            fail(f"layers other than metal and via differ: {', '.join(forbidden)}")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,12 @@
 source flow/settings.tcl
 source flow/eco/eco_spares.tcl
 
+read_timing_libraries
 read_db $::env(IXE_BASE)/11_finish.odb
+set ::clock_tree_built 1
+set ::IXE_MODE func
+read_sdc $::env(IXE_SDC)
+set_parasitic_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $thread_count
 
@@ -98,12 +103,15 @@ proc instance_point {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Output pins of the cells that a patch may hold
+set output_pins {Y CON SN}
+
 set anchors [dict create]
 set neighbours [dict create]
 set driven_by [dict create]
 foreach gate [dict get $patch gates] {
     dict for {pin source} [dict get $gate pins] {
-        if {[dict exists $source new] && $pin eq "Y"} {
+        if {[dict exists $source new] && $pin in $output_pins} {
             dict set driven_by [dict get $source new] [dict get $gate name]
         }
     }
@@ -124,7 +132,7 @@ proc pull {a b} {
 foreach gate [dict get $patch gates] {
     set name [dict get $gate name]
     dict for {pin source} [dict get $gate pins] {
-        if {$pin eq "Y"} {
+        if {$pin in $output_pins} {
             continue
         }
         if {[dict exists $source cell]} {
@@ -256,7 +264,10 @@ proc new_cell {master_name name} {
         error "eco: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    set key [expr {[string match eco_* $name] ? [string range $name 4 end] : $name}]
+    set key $name
+    if {[string match eco_* $name]} {
+        set key [string range $name 4 end]
+    }
     lassign [dict get $position $key] x y
     set width  [$master getWidth]
     set height [$master getHeight]
@@ -285,9 +296,39 @@ proc patch_net {name} {
     return $net
 }
 
+# With new cells, the patch reads each released net through a buffer placed
+# at the net's driver, so that the patch's wires load no released path.
+set taps [dict create]
+set tap_master BUFx4_ASAP7_75t_L
+proc tap_net {net} {
+    global taps tap_master db block core added
+    if {[dict exists $taps [$net getName]]} {
+        return [dict get $taps [$net getName]]
+    }
+    set count [expr {[dict size $taps] + 1}]
+    set master [$db findMaster $tap_master]
+    set buffer [odb::dbInst_create $block $master eco_tap_$count]
+    lassign [net_driver_point $net] x y
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block eco_tap_$count]
+    [$buffer findITerm Y] connect $output
+    touch $net
+    touch $output
+    lappend added $buffer
+    dict set taps [$net getName] $output
+    return $output
+}
+
 proc source_net {source} {
     if {[dict exists $source cell]} {
         set net [dict get $::source_nets "[dict get $source cell]/[dict get $source pin]"]
+        if {$::eco_cells eq "new"} {
+            return [tap_net $net]
+        }
         touch $net
         return $net
     }
@@ -412,6 +453,76 @@ close $chains_out
 set removed_fill [place_new_cells $added]
 
 # ----------------------------------------------------------------------------
+# Setup repair of the new cells
+# ----------------------------------------------------------------------------
+
+# The patch is mapped without timing. The resizer sizes and buffers the new
+# cells and their nets on placement estimates, with every released cell and
+# net held, and the cells it adds or resizes are legalized again.
+if {$eco_cells eq "new"} {
+    set new_names [dict create]
+    foreach cell $added {
+        dict set new_names [$cell getName] 1
+    }
+    set held_insts {}
+    set held_places [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
+            dict set held_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    repair_timing -setup -setup_margin [expr {$eco_setup_margin + 20}] -skip_gate_cloning
+    report_worst_slack -max -digits 1
+
+    # The resizer may shift held cells aside for a larger one: they go back
+    set returned 0
+    foreach inst $held_insts {
+        $inst setDoNotTouch 0
+        lassign [dict get $held_places [$inst getName]] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr returned
+        }
+    }
+    puts "eco: $returned held cells returned to their places after the resizer"
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+    # Cells that the resizer added are new cells too
+    set base_names [dict create]
+    set base_file [open $build_dir/eco_base_cells.txt]
+    while {[gets $base_file line] >= 0} {
+        dict set base_names [lindex $line 0] 1
+    }
+    close $base_file
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_names [$inst getName]]} {
+            lappend added $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    touch [$iterm getNet]
+                }
+            }
+        }
+    }
+    incr removed_fill [place_new_cells $added]
+}
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 
@@ -431,8 +542,11 @@ foreach cell $added {
 }
 close $added_file
 
+# Nets that the resizer took out in rebuilt logic are gone
 set touched_file [open $build_dir/1_patch_nets.txt w]
-puts $touched_file [join [lsort [dict keys $touched_nets]] \n]
+puts $touched_file [join [lsort [lmap name [dict keys $touched_nets] {
+    expr {[$block findNet $name] eq "NULL" ? [continue] : $name}
+}]] \n]
 close $touched_file
 
 set counts [compare_base_cells $build_dir/eco_base_cells.txt]
@@ -442,7 +556,14 @@ set distance 0.0
 set farthest ""
 foreach cell $added {
     set name [$cell getName]
-    set key [expr {[string match eco_* $name] ? [string range $name 4 end] : $name}]
+    set key $name
+    if {[string match eco_* $name]} {
+        set key [string range $name 4 end]
+    }
+    # Buffers at taps and the resizer's cells have no target
+    if {![dict exists $position $key]} {
+        continue
+    }
     lassign [dict get $position $key] target_x target_y
     lassign [instance_point $cell] x y
     set gap [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($dbu)}]
@@ -470,6 +591,7 @@ puts $report [format "%-30s %9d" "patch gates" [llength [dict get $patch gates]]
 puts $report [format "%-30s %9d" "patch registers" [llength $registers]]
 puts $report [format "%-30s %9d" "spare cells used" [llength $used]]
 puts $report [format "%-30s %9d" "new cells" [llength $added]]
+puts $report [format "%-30s %9d" "of them buffers at taps" [dict size $taps]]
 puts $report [format "%-30s %9d" "fill cells taken out" $removed_fill]
 puts $report [format "%-30s %9d" "pins rewired" [llength [dict get $patch changed]]]
 puts $report [format "%-30s %9d" "nets touched" [dict size $touched_nets]]

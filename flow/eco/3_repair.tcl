@@ -110,6 +110,14 @@ set removed_fill [place_new_cells $new_buffers]
 # ----------------------------------------------------------------------------
 
 set nets [lsort [dict keys $changed_nets]]
+if {[llength $new_buffers] > 0} {
+    set buffers_file [open $build_dir/3_repair_buffers.txt w]
+    foreach buffer $new_buffers {
+        puts $buffers_file [$buffer getName]
+    }
+    close $buffers_file
+    set nets [lsort -unique [concat $nets [blocking_nets $build_dir/3_repair_buffers.txt $build_dir/3_repair]]]
+}
 set nets_file [open $build_dir/3_repair_nets.txt w]
 puts $nets_file [join $nets \n]
 close $nets_file

@@ -73,7 +73,7 @@ check_eco_spares 4_finish $build_dir/eco_spares_used_repair.txt
 file copy -force $build_dir/eco_spares_used_repair.txt $build_dir/spares_used.txt
 
 set routed [dict create]
-foreach stage {1_patch 3_repair} {
+foreach stage {2_route 3_repair} {
     set nets_file [open $build_dir/${stage}_nets.txt]
     foreach name [split [string trim [read $nets_file]] \n] {
         if {$name ne "" && [$block findNet $name] ne "NULL"} {

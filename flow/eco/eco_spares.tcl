@@ -361,3 +361,21 @@ proc check_new_cells {counts} {
     }
     close $base_file
 }
+
+# Nets whose M1 or M2 wiring lies over the new cells listed in cells_file, so
+# that they are routed again with the ECO's nets: the router reaches a new
+# cell's pins from there. Returns the list of names.
+proc blocking_nets {cells_file prefix} {
+    global cell_lefs
+    write_def ${prefix}_placed.def
+    set arguments [list --def ${prefix}_placed.def --cells $cells_file --out ${prefix}_blocking.txt]
+    foreach lef $cell_lefs {
+        lappend arguments --lef $lef
+    }
+    puts [exec python3 scripts/eco_blocking_nets.py {*}$arguments]
+    file delete ${prefix}_placed.def
+    set handle [open ${prefix}_blocking.txt]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    return [lsearch -all -inline -not -exact $names ""]
+}

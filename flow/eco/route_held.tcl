@@ -144,9 +144,21 @@ proc load_net_wiring {path} {
                 if {$layer eq "NULL"} {
                     error "route_held: net $name: no layer $token"
                 }
-                $encoder newPath $layer ROUTED
-                set new_path 0
                 incr index
+                # A net with a non-default rule keeps it on every path but
+                # one marked TAPER, which takes the default width
+                set rule NULL
+                if {[lindex $tokens $index] eq "TAPER"} {
+                    incr index
+                } elseif {[$net getNonDefaultRule] ne "NULL"} {
+                    set rule [[$net getNonDefaultRule] getLayerRule $layer]
+                }
+                if {$rule ne "NULL"} {
+                    $encoder newPath $layer ROUTED $rule
+                } else {
+                    $encoder newPath $layer ROUTED
+                }
+                set new_path 0
                 continue
             }
             switch -- $token {
