@@ -68,7 +68,7 @@ include tools/eco.mk
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
         eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench \
-        ci-eco-bench signoff-base eco-lockstep
+        ci-eco-bench signoff-base eco-lockstep mutant102
 
 all: finish
 
@@ -469,6 +469,12 @@ check_targets: $(FINAL_DB)
 # them, run in the coverage check.
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
+
+# Formal runs on the marker aligner behind the written proof of the control
+# draw's mutant 102 (run record r15): prove and cover pass, the power-up and
+# sanity runs must fail
+mutant102:
+	sh model/mutant102/run.sh build/mutant102
 
 # Release 2.0 and the patched RTL side by side under every run of the four
 # benches, ports compared each edge until a run's first length error
