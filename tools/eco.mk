@@ -59,6 +59,7 @@ define eco_equivalence
 	    sed -E 's/^(\s+\S+\s+\\\S+)\$$_[A-Z0-9_]+_ /\1 /' $(3)/in/$${side%%:*}.ports.v > $(3)/in/$${side%%:*}.v; \
 	    rm $(3)/in/$${side%%:*}.ports.v; \
 	done
+	python3 scripts/eco_gate_names.py --released $(3)/in/layout.v --patched $(3)/in/patched.v
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(abspath $(SS_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
 	    tools/eco_equiv.yaml > $(3)/job.yaml
 	cd $(3) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
