@@ -76,6 +76,16 @@ for difference in report['comparison']['differences']:
 strip_suffix "$released" in/candidate.v
 : > changed.txt
 for round in 0 1; do
+    # Registers that the patch adds have no partner in the released layout,
+    # so round 0 cannot list the changed endpoints. Round 1 still decides.
+    if [ "$round" -eq 0 ] && grep -q '^register' "$ECO_PATCH_PINS"; then
+        echo "eco compare: round 0 skipped, since the patch adds registers; round 1 proves the patch"
+        python3 "$scripts/eco_rectify.py" --released "$released" --patch "$ECO_PATCH_NETLIST" \
+            --pins "$ECO_PATCH_PINS" --changed changed.txt --spare-cells $ECO_SPARE_CELLS $new_cells \
+            --out patch.json --hybrid in/hybrid.v --report patch.txt
+        strip_suffix in/hybrid.v in/candidate.v
+        continue
+    fi
     job "$round"
     status=0
     $EQUIV --config "job_$round.yaml" > "eqcheck_$round.out" 2>&1 || status=$?
@@ -88,12 +98,7 @@ for round in 0 1; do
         echo "eco compare: round $round proves the patched release equal to the patched RTL"
         exit 0
     fi
-    # Registers that the patch adds have no partner in the released layout,
-    # so round 0 has no answer and lists no endpoint. Round 1 still decides.
-    if [ "$round" -eq 0 ] && [ "$status" -eq 2 ] && grep -q '^register' "$ECO_PATCH_PINS" \
-       && grep -q 'unmatched-registers' "eqcheck_0.out"; then
-        echo "eco compare: round 0 has no answer, since the patch adds registers; round 1 proves the patch"
-    elif [ "$status" -ne 1 ]; then
+    if [ "$status" -ne 1 ]; then
         echo "eco compare: round $round ended with exit $status, no answer"
         exit 1
     fi
@@ -102,9 +107,7 @@ for round in 0 1; do
         differences "report_1.json" | sed 's/^/eco compare: differs at /'
         exit 1
     fi
-    if [ "$status" -eq 1 ]; then
-        differences "report_$round.json" >> changed.txt
-    fi
+    differences "report_$round.json" >> changed.txt
     python3 "$scripts/eco_rectify.py" --released "$released" --patch "$ECO_PATCH_NETLIST" \
         --pins "$ECO_PATCH_PINS" --changed changed.txt --spare-cells $ECO_SPARE_CELLS $new_cells \
         --out patch.json --hybrid in/hybrid.v --report patch.txt
