@@ -49,6 +49,31 @@ built     = "build/guadiana_ixe_eco/views/guadiana_ixe_*.lib"
 [frozen]
 start  = "build/guadiana_ixe/layout/final.def"
 keep   = ["pins", "pin_order", "outline", "ports", "placement", "clock_tree"]
+except = ["u_task.end_error", "u_task.end_seen", "u_task.restore_active", "u_task.restore_armed", "u_task.restore_killed"]
+reason = "the five new scan registers of the patch are new sinks of the leaf net of the task unit's result stage; the tree's cells and places stay"
+
+# Bounds from run r15's figures (732 cells added, 2,008 nets rerouted), with
+# 2% of room for a rebuild. Only new cells are added: the patch's gates and
+# registers, the buffers at its taps, the resizer's and the hold repair's.
+[[goal]]
+figure = "cells_added"
+max    = 747
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2048
 
 # ----------------------------------------------------------------------------
 # Scan and crossings

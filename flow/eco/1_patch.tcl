@@ -314,7 +314,8 @@ proc tap_net {net} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block eco_tap_$count]
+    # The net's name differs from the buffer's, which a netlist reader needs
+    set output [odb::dbNet_create $block eco_tap_${count}_y]
     [$buffer findITerm Y] connect $output
     touch $net
     touch $output
