@@ -54,6 +54,7 @@ ECO_CELLS         ?= new
 SPARE_LOGIC_CELLS := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$1 != "set" {print $$1}' \
                        | grep -v '^SDF\|^ICG')
 ECO_START_INPUTS  := $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(STAMPS)/11_finish,$(ECO_START)/final.v $(ECO_START)/final.def)
+FINAL_DB_BASE     := $(LAYOUT_DIR)/11_finish.odb
 
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
 CI_STAGE          ?= 6_place_repair
@@ -194,7 +195,9 @@ $(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_STAMPS)/patch_synth $(ECO_START
                        scripts/eco_cones.py scripts/eco_rectify.py scripts/eco_gate_names.py tools/eco_compare.sh tools/eco.mk FORCE
 	$(call stamp,start=$(ECO_START) mode=$(ECO_CELLS))
 
-$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NETLIST)
+# The start layout is built first when it is this layout
+$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NETLIST) \
+                           $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(FINAL_DB_BASE))
 	$(call eco_compare,$(ECO_START)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
 
 eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
