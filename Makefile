@@ -69,7 +69,7 @@ include tools/eco.mk
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
         eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench \
-        ci-eco-bench signoff-base eco-lockstep mutant102
+        ci-eco-bench signoff-base eco-lockstep mutant102 eco-cells-picture
 
 all: finish
 
@@ -372,6 +372,12 @@ eco-pictures: $(ECO_LAYOUT)/4_finish.odb
 	convert $(ECO_LAYOUT)/spare_cells.svg $(ECO_LAYOUT)/spare_cells.png
 	python3 scripts/spare_usage.py --spares $(ECO_LAYOUT)/4_finish_spares.txt --used $(ECO_LAYOUT)/spares_used.txt \
 	    --out doc/spares_used.rst
+
+# Map of the cells that the ECO added, over the die
+eco-cells-picture: $(ECO_LAYOUT)/4_finish.odb
+	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	    --cells $(ECO_LAYOUT)/cells_added.txt --out $(ECO_LAYOUT)/eco_cells.svg
+	convert $(ECO_LAYOUT)/eco_cells.svg $(ECO_LAYOUT)/eco_cells.png
 
 # Layer by layer comparison of the ECO's GDS with the start layout's: for a
 # metal-only ECO it fails if any layer but metal and via differs, and for new
