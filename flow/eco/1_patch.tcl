@@ -524,6 +524,58 @@ if {$eco_cells eq "new"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register takes the free-running leaf clock net of the nearest
+# released register where it was placed, one register a leaf net, so that no
+# leaf net takes more than one sink and its wire stays short (all five on
+# the leaf of u_task.result_writeback gave 65.5 ps of clock slew at TT,
+# against the limit of 60).
+if {[llength $registers] > 0} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [regexp {^clknet_leaf_\d+_clk_core$} [$net getName]]} {
+            lappend leaves [list {*}[instance_point $inst] $net]
+        }
+    }
+    set clock_report {}
+    set taken_leaves {}
+    foreach register $registers {
+        set cell [find_instance [dict get $register name]]
+        lassign [instance_point $cell] x y
+        set best ""
+        set best_distance ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_x leaf_y net
+            if {[lsearch -exact $taken_leaves [$net getName]] >= 0} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set clock_pin [find_iterm $cell CLK]
+        set old [$clock_pin getNet]
+        if {$old ne $best} {
+            touch $old
+            $clock_pin disconnect
+            $clock_pin connect $best
+        }
+        touch $best
+        lappend taken_leaves [$best getName]
+        lappend clock_report [format "%s on %s" [$cell getName] [$best getName]]
+    }
+    puts "eco: clocks of the new registers: [join $clock_report {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 
