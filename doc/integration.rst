@@ -11,13 +11,21 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-Release 2.0 is a new base layout of the release 1.4 function. The layout is
-built and repaired for 950 MHz and signed off from the same database at two
-speed grades, 850 MHz and 950 MHz (section 4.3). Its outline, pin map and
-layers are those of release 1.4, and its LEF abstract is release 1.4's byte
-for byte. The figures
-in this document come from run r14, the full sign-off of the release 2.0
-layout at both grades.
+Release 2.1 is a functional ECO on the release 2.0 layout: it changes what
+the block does with a framed burst whose length differs from its PDU's after
+a whole header (section 12, interface specification section 4.4), and
+nothing at the ports for traffic without framing errors. The change takes
+new cells in free row space, every release 2.0 cell stays where it is, and
+the layout is signed off from one database at two speed grades, 850 MHz and
+950 MHz (section 4.3). Its outline, pin map and layers are those of release
+1.4, and its LEF abstract is release 2.0's byte for byte; its timing models
+are new. The scan chains of section 6 and sections 12 and 13 describe
+release 2.1. The other sections keep the figures of run r14, the release
+2.0 base; run r15, the full sign-off of the release 2.1 layout at both
+grades, moved them by little (setup at SS at 950 MHz +49.2 ps against
++51.6, hold at FF +7.0 ps against +6.5, clock-pin skew 36.5 ps against
+34.4, clock slew at TT 44.5 ps against 39.9, IR drop at the sensor pins
+unchanged), and the README and run record r15 give its figures.
 
 Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
 8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
@@ -278,14 +286,19 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r14 are given in the following table.
+lengths in the final layout of run r15 are given in the following table.
+Release 2.1 added its five registers to chain 6, in front of
+``u_task.result_writeback``, so that chain is five longer and no longer
+inverts, and test patterns of release 2.0 do not serve release 2.1.
 
 ==========================  =========  =========  ===================================
 Chains                      Registers  Inverting  Note
 ==========================  =========  =========  ===================================
-0 to 2, 4 to 9, 11, 13, 15  1,155      yes        odd length
+0 to 2, 4, 5, 7 to 9, 11,   1,155      yes        odd length
+13, 15
 3, 10, 12, 14               1,156      no         even length
-all                         18,484
+6                           1,160      no         even length, 1,155 in release 2.0
+all                         18,489
 ==========================  =========  =========  ===================================
 
 The scan registers (SDFH) have only a complement output, so every register
@@ -689,16 +702,54 @@ Every placed standard cell lies within 40 um (in x plus y) of a cluster's
 centre. In run r14 the farthest of the 75,617 standard cells of the finished
 layout lies 38.7 um away, and the legal placement gives the same figure.
 
-No spare cell is used in release 2.0. The logic that release 1.4 built on
-spare cells is part of the base layout, so every spare cell of release 2.0 is
-as inserted, with its inputs tied low and its output open.
+No spare cell is used in release 2.0 or 2.1. The logic that release 1.4
+built on spare cells is part of the base layout, and release 2.1's change
+needed more gates, and faster ones, than the clusters near its logic hold
+(run record r15, section 4), so it took new cells. Every spare cell is as
+inserted, with its inputs tied low and its output open.
 
 A fix that uses spare cells changes the block's GDS on the metal and via
 layers only, and needs new views. The abstract's pins and obstructions do not
 change, but the timing models must be written again from the changed layout.
 The metal-only ECO flow of the block (``make eco-finish``) makes such a fix.
 
-12. What was not checked
+12. DMA engine and software
+===========================
+
+From release 2.1 a transfer can end before its descriptor's length. When a
+framed burst ends before its PDU's length after a whole header, the
+transfer ends with ``dma_tlast`` on the beat that holds the last payload
+byte received, or on an empty beat (``dma_tkeep`` at 0) right after it,
+while the descriptor keeps the length that the BHS gives (interface
+specification, section 9). The DMA engine must end every transfer at
+``dma_tlast`` and take the length from the beats. Lanes where ``dma_tkeep``
+is 0 carry no data, and may hold bytes of the stream.
+
+Software acts on the ERROR entry of such a PDU, code PROTOCOL, as the
+following table gives. The entry comes after the last beat of the PDU's
+transfer and before any later completion, and ``DATA_ERRORS`` does not
+count the PDU.
+
+====================================  ===========  ====================================================
+PDU                                   ``ended``    Task and what software does
+====================================  ===========  ====================================================
+Data-In without S, R2T, check passed  0            the task is as it was before the PDU; software
+                                                   expects the PDU again (a retransmission is checked
+                                                   against the old DataSN and offset) and treats the
+                                                   bytes already written as not received
+Data-In with S or SCSI Response,      1            the task is freed and its StatSN retired; software
+check passed, not stale                            ends the command without its status and never frees
+                                                   the task index, which a new command may hold
+failed task check or stale status     0            the entry keeps that code (UNKNOWN_TASK to
+                                                   STATSN_STALE); the task is unchanged
+control PDU, NOP-In                   0            no task; a control PDU still retires its StatSN
+====================================  ===========  ====================================================
+
+A table write or new task that writes a task entry in the check cycle of a
+PDU of that task is overwritten by the PDU's update, as in release 2.0, and
+one after it stands (interface specification, section 10.4).
+
+13. What was not checked
 ========================
 
 The following is not covered by the figures in this document.
