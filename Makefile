@@ -85,7 +85,8 @@ all: finish
 # change anywhere upstream reaches every later stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next.$$$$; \
+	@sums=$$(sha256sum $(filter-out FORCE,$^)) || { echo "$@: cannot hash its inputs"; exit 1; }; \
+	{ echo "$$sums"; echo '$(1)'; } | sha256sum > $@.next.$$$$; \
 	if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; echo "inputs of $(@F) changed"; fi
 endef
 
@@ -163,7 +164,7 @@ eco-check-patch:
 $(ECO_STAMPS)/rtl: $(RTL) $(ECO_PATCH) FORCE | eco-check-patch
 	$(call stamp)
 
-$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(wildcard tb/*)) $(ECO_PATCH) FORCE
+$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(shell find tb -type f)) $(ECO_PATCH) FORCE
 	$(call stamp)
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/source
