@@ -505,22 +505,27 @@ ci-eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_CI_OUT) --only lock,design,bench
 
 # The release 2.1: the release 2.0 base layout, the ECO on it and the ECO's
-# views, then for both grades side by side the ECO's sign-off and the
-# project's own checks. Two sign-offs side by side take about 28 GB of the
-# machine's 48 GB, so nothing else may run beside them. Every check runs even
-# after a failure, and the target fails at the end.
+# views, then for each grade in turn the ECO's sign-off and the project's
+# own checks. One sign-off at 8 threads takes about 20 GB of the machine's
+# 48 GB; two side by side were stopped by the kernel for lack of memory,
+# three times, so the grades run one after the other and nothing else may run
+# beside them. Every check runs even after a failure, and the target fails at
+# the end.
 signoff:
 	$(MAKE) eco-finish
 	$(MAKE) views FINAL=eco
 	status=0; \
-	$(MAKE) -j2 -k signoff-850 signoff-950 FINAL=eco SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) -k signoff-850 FINAL=eco || status=1; \
+	$(MAKE) -k signoff-950 FINAL=eco || status=1; \
 	exit $$status
 
-# The release 2.0 base's own sign-offs and checks at both grades
+# The release 2.0 base's own sign-offs and checks at both grades, one after
+# the other
 signoff-base:
 	$(MAKE) views
 	status=0; \
-	$(MAKE) -j2 -k signoff-850 signoff-950 FINAL=base SIGNOFF_JOBS=7 || status=1; \
+	$(MAKE) -k signoff-850 FINAL=base || status=1; \
+	$(MAKE) -k signoff-950 FINAL=base || status=1; \
 	exit $$status
 
 signoff-850 signoff-950: $(FINAL_DB) views

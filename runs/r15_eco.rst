@@ -235,10 +235,13 @@ reaches it. On the patched design the draw's survivors are the same four
 design is 98.9% of lines and 98.0% of branches by the design's own bench.
 
 The 950 MHz release run of release 2.0 was killed for memory beside another
-sign-off and the project's checks. ``make signoff`` runs at most two
-sign-offs side by side (about 28 GB of the machine's 48 GB, seven jobs
-each), and the release runs of this record ran after it, two side by side,
-with nothing else.
+sign-off and the project's checks. ``make signoff`` of commit af1dce8 ran
+the two grades' sign-offs side by side at seven jobs each, with nothing
+else, and on a clean clone with an empty build folder the kernel still
+stopped the 950 MHz one after eight minutes, in its bench checks (the
+sign-off's own process held 9.3 GB); the 850 MHz one alone then held about
+20 GB. That was the third such stop. ``make signoff`` now runs the grades one
+after the other, and the release runs of this record ran one at a time.
 
 A run of the main bench with ``+seed=32`` fails on release 2.0 and 2.1
 alike (22 misses): the locked reference model starts connection 103's first
