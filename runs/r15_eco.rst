@@ -144,10 +144,10 @@ leaf clock net of the nearest released register, one register a leaf net
 cells stand where fill was, under released M1 and M2 wiring, which shut
 pins in on the first route (DRT-0073), so the 1,271 non-clock nets with M1
 or M2 wiring over a new cell are routed again with the patch's 1,075 nets.
-The routing holds every other net's wiring. Hold repair added 18 buffers
+The routing holds every other net's wiring. Hold repair added 14 buffers
 (9 ps margin in the flow).
 
-The map below shows the 732 cells that the ECO added (patch gates, taps,
+The map below shows the 728 cells that the ECO added (patch gates, taps,
 the resizer's buffers, registers and hold buffers) over the parser (top),
 the completion unit and the task unit's result stage (middle).
 
@@ -157,42 +157,42 @@ the completion unit and the task unit's result stage (middle).
 
 The flow's figures are given in the following table.
 
-==========================================  ==============
-Figure                                      Flow
-==========================================  ==============
-new cells (patch, taps, resizer, registers) 714
-hold buffers                                18
-fill cells taken out, put back as new fill  2,907, 938
-nets routed by the ECO                      2,190
-router and antenna violations               0, 0
-setup, func, SS, 950 MHz                    +30.5 ps
-hold, func and shift, FF                    +9.0 ps
-==========================================  ==============
+=============================================  ==============
+Figure                                         Flow
+=============================================  ==============
+new cells (patch, taps, resizer, registers)    714
+hold buffers                                   14
+fill cells taken out, put back as new fill     2,895, 938
+nets routed by the ECO                         2,190
+router and antenna violations                  0, 0
+setup, func, SS, 950 MHz                       +30.5 ps
+hold, func and shift, FF                       +9.0 ps
+=============================================  ==============
 
 The sign-off figures against run r14 are given in the following table.
 
-==================================  ==========  ==========  ==========  ==========
-Figure                                 r14 850     r15 850     r14 950     r15 950
-==================================  ==========  ==========  ==========  ==========
-setup, func, SS (ps)                    +175.6      +173.2       +51.6       +49.2
-setup, func, TT (ps)                    +269.3      +268.5      +145.3      +144.5
-setup, func, FF (ps)                    +308.5      +308.1      +184.5      +184.1
-setup, shift, SS (ps)                   +558.8      +559.0      +496.8      +497.0
-hold, func and shift, SS (ps)            +20.7       +21.8       +20.7       +21.8
-hold, func and shift, TT (ps)            +13.9       +15.1       +13.9       +15.1
-hold, func and shift, FF (ps)             +6.5        +7.0        +6.5        +7.0
-clock-pin skew, SS (ps)                   34.4        36.5        34.4        36.5
-port register skew (ps)                   17.5        18.2        17.5        18.2
-clock-pin slew, TT (ps)                   39.9        44.5        39.9        44.5
-placed cells                            76,919      77,647      76,919      77,647
-cell area (um2)                       12,986.5    13,048.7    12,986.5    13,048.7
-power, workload, TT (mW)                116.30      116.38      129.78      129.87
-IR drop, rails (%)                        0.88        0.88        0.98        0.98
-DRC violations                               0           0           0           0
-router violations                            0           0           0           0
-cells added, removed, resized, moved           -  728, 0, 0, 0           -  728, 0, 0, 0
-nets rerouted                                -       1,995           -       1,995
-==================================  ==========  ==========  ==========  ==========
+====================================  ============  ============  ============  ============
+Figure                                     r14 850       r15 850       r14 950       r15 950
+====================================  ============  ============  ============  ============
+setup, func, SS (ps)                        +175.6        +173.2         +51.6         +49.2
+setup, func, TT (ps)                        +269.3        +268.5        +145.3        +144.5
+setup, func, FF (ps)                        +308.5        +308.1        +184.5        +184.1
+setup, shift, SS (ps)                       +558.8        +559.0        +496.8        +497.0
+hold, func and shift, SS (ps)                +20.7         +21.8         +20.7         +21.8
+hold, func and shift, TT (ps)                +13.9         +15.1         +13.9         +15.1
+hold, func and shift, FF (ps)                 +6.5          +7.0          +6.5          +7.0
+clock-pin skew, SS (ps)                       34.4          36.5          34.4          36.5
+port register skew (ps)                       17.5          18.2          17.5          18.2
+clock-pin slew, TT (ps)                       39.9          44.5          39.9          44.5
+placed cells                                76,919        77,647        76,919        77,647
+cell area (um2)                           12,986.5      13,048.7      12,986.5      13,048.7
+power, workload, TT (mW)                    116.30        116.38        129.78        129.87
+IR drop, rails (%)                            0.88          0.88          0.98          0.98
+DRC violations                                   0             0             0             0
+router violations                                0             0             0             0
+cells added, removed, resized, moved             -  728, 0, 0, 0             -  728, 0, 0, 0
+nets rerouted                                    -         1,995             -         1,995
+====================================  ============  ============  ============  ============
 
 6. Findings of release 2.0
 ==========================

@@ -54,4 +54,9 @@ r14   13af99f      GDS,     66,041 synth,        +51.6     0        +6.5 FF   0 
       277de5f)     850 and                       950 MHz
                    950 MHz                       (+175.6
                                                  at 850)
+r15   1643624      ECO,     77,647 placed,       +49.2     0        +7.0 FF   0         0      13,049 cells     ``r15_eco.rst``
+      (r14 base,   PASS at  728 added            sign-off           sign-off                   after routing
+      eco/rtl.     850 and                       950 MHz
+      patch)       950 MHz                       (+173.2
+                                                 at 850)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
