@@ -21,7 +21,11 @@ The first such run failed clock slew at TT at both grades (65.5 ps at
 ``u_task.end_error/CLK``, limit 60 ps): all five new registers hung on one
 leaf clock net. Commit 1643624 gives each its own nearest leaf net, and the
 figures below are of that layout. The 850 MHz run was once killed for
-memory beside a check outside the clone and was run again alone.
+memory beside a check outside the clone and was run again alone. A clean
+clone of commit b93f46c, whose flow is that of 1643624, then rebuilt the
+base, the ECO and both sign-offs from an empty build folder with the same
+figures (section 5), and the release runs followed on that build (the
+README, section 3.1).
 
 1. The cases
 ============
@@ -169,7 +173,13 @@ setup, func, SS, 950 MHz                       +30.5 ps
 hold, func and shift, FF                       +9.0 ps
 =============================================  ==============
 
-The sign-off figures against run r14 are given in the following table.
+The sign-off figures against run r14 are given in the following table. The
+r15 columns come from ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of commit b93f46c with an empty build folder; every figure equals that of
+the first build of commit 1643624 but the simulator's run time, and the ECO's
+final DEF and timing models are equal byte for byte. The r14 columns come
+from the release 2.0 sign-offs of run r14. The sign-off gives the same hold
+slack in both modes at each corner.
 
 ====================================  ============  ============  ============  ============
 Figure                                     r14 850       r15 850       r14 950       r15 950
@@ -178,19 +188,28 @@ setup, func, SS (ps)                        +175.6        +173.2         +51.6  
 setup, func, TT (ps)                        +269.3        +268.5        +145.3        +144.5
 setup, func, FF (ps)                        +308.5        +308.1        +184.5        +184.1
 setup, shift, SS (ps)                       +558.8        +559.0        +496.8        +497.0
-hold, func and shift, SS (ps)                +20.7         +21.8         +20.7         +21.8
-hold, func and shift, TT (ps)                +13.9         +15.1         +13.9         +15.1
-hold, func and shift, FF (ps)                 +6.5          +7.0          +6.5          +7.0
+setup, shift, TT (ps)                       +566.9        +567.0        +504.9        +505.0
+setup, shift, FF (ps)                       +572.9        +572.9        +510.9        +510.9
+hold, func, SS (ps)                          +20.7         +21.8         +20.7         +21.8
+hold, func, TT (ps)                          +13.9         +15.1         +13.9         +15.1
+hold, func, FF (ps)                           +6.5          +7.0          +6.5          +7.0
+hold, shift, SS (ps)                         +20.7         +21.8         +20.7         +21.8
+hold, shift, TT (ps)                         +13.9         +15.1         +13.9         +15.1
+hold, shift, FF (ps)                          +6.5          +7.0          +6.5          +7.0
 clock-pin skew, SS (ps)                       34.4          36.5          34.4          36.5
 port register skew (ps)                       17.5          18.2          17.5          18.2
 clock-pin slew, TT (ps)                       39.9          44.5          39.9          44.5
 placed cells                                76,919        77,647        76,919        77,647
 cell area (um2)                           12,986.5      13,048.7      12,986.5      13,048.7
+wire length (um)                           857,902       869,094       857,902       869,094
+vias                                       894,177       903,284       894,177       903,284
 power, workload, TT (mW)                    116.30        116.38        129.78        129.87
 IR drop, rails (%)                            0.88          0.88          0.98          0.98
 DRC violations                                   0             0             0             0
 router violations                                0             0             0             0
+LVS items                             pass, 7 of 7  pass, 7 of 7  pass, 7 of 7  pass, 7 of 7
 cells added, removed, resized, moved             -  728, 0, 0, 0             -  728, 0, 0, 0
+spare cells used                                 -             0             -             0
 nets rerouted                                    -         1,995             -         1,995
 ====================================  ============  ============  ============  ============
 
