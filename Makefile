@@ -29,32 +29,9 @@ SIGNOFF_CONFIG_950 := signoff/$(DESIGN)_950.toml
 CHECK_GRADE       ?= $(GRADE)
 GRADE_CONFIG      := $(if $(filter 850,$(CHECK_GRADE)),$(SIGNOFF_CONFIG),signoff/$(DESIGN)_$(CHECK_GRADE).toml)
 
-# Functional ECO of release 2.1 on the finished release 2.0 layout: the start
-# layout's folder (final.v, final.def and the stage databases), the patches,
-# RTL and bench, that make applies to a copy of rtl/ and tb/, the netlist
-# patch with its table of layout pins, and the ECO's sign-off configuration of
-# each grade. This layout is the start unless ECO_START names another.
-ECO_START         ?= $(LAYOUT_DIR)
-ECO_PATCH         ?= eco/rtl.patch eco/tb.patch
-ECO_PATCH_RTL     ?= eco/patch.sv
-ECO_PATCH_PINS    ?= eco/patch_pins.txt
-ECO_BUILD         := build/$(DESIGN)_eco
-ECO_SRC           := $(ECO_BUILD)/src
-ECO_STAMPS        := $(ECO_BUILD)/stamps
-ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
-ECO_NETLIST       := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_COMPARE       := $(ECO_BUILD)/compare
-ECO_PATCH_NETLIST := $(ECO_BUILD)/patch/patch.v
-ECO_LAYOUT        := $(ECO_BUILD)/layout
-ECO_CONFIG        ?= $(if $(filter 850,$(CHECK_GRADE)),signoff/$(DESIGN)_eco.toml,signoff/$(DESIGN)_eco_$(CHECK_GRADE).toml)
-# Gates of the patch as new cells beside their logic (new) or on the spare
-# clusters (spare)
-ECO_CELLS         ?= new
-# Masters of the spare cells that take logic: all but registers and clock gates
-SPARE_LOGIC_CELLS := $(shell sed -n '/^set spare_cluster {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$1 != "set" {print $$1}' \
-                       | grep -v '^SDF\|^ICG')
-ECO_START_INPUTS  := $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(STAMPS)/11_finish,$(ECO_START)/final.v $(ECO_START)/final.def)
-FINAL_DB_BASE     := $(LAYOUT_DIR)/11_finish.odb
+# Copy of tb/ in which tb/locked_bench.patch sets the release's ID in the
+# locked benches. Every bench of the sign-off runs from it.
+SRC               := $(BUILD)/src
 
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
 CI_STAGE          ?= 6_place_repair
@@ -62,14 +39,12 @@ EQUIV_STAGE       ?= $(CI_STAGE)
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eco.mk
 -include model/model.mk
 
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
-        pictures pin_map clean FORCE eco-source eco-synth eco-compare eco-patch eco-repair eco-route eco-finish \
-        eco-bench eco-equiv from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 eco-synth-equiv eco-xor eco-pictures eco-check-patch ci-bench \
-        ci-eco-bench signoff-base eco-lockstep mutant102 eco-cells-picture
+        pictures pin_map clean FORCE bench-source from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
+        mutant102
 
 all: finish
 
@@ -148,136 +123,32 @@ eco:            $(LAYOUT_DIR)/10_eco.odb
 finish:         $(LAYOUT_DIR)/11_finish.odb
 
 # ----------------------------------------------------------------------------
-# ECO flow
+# Bench source
 # ----------------------------------------------------------------------------
 
-# The patches of ECO_PATCH are applied to a copy of rtl/ and tb/, which is
-# synthesized with the same script. The changed endpoints are found by rounds
-# of equivalence between the start layout's netlist and the patched netlist,
-# their cones are copied into the start layout, and four layout stages patch,
-# repair, route and finish it.
-eco-check-patch:
-	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
-	@test -n "$(ECO_PATCH_RTL)" || { echo "ECO_PATCH_RTL names no spare-cell patch"; exit 1; }
-	@test -n "$(ECO_PATCH_PINS)" || { echo "ECO_PATCH_PINS names no pin table"; exit 1; }
-
-$(ECO_STAMPS)/rtl: $(RTL) $(ECO_PATCH) FORCE | eco-check-patch
+$(STAMPS)/bench_source: $(sort $(shell find tb -type f)) FORCE
 	$(call stamp)
 
-$(ECO_STAMPS)/source: $(ECO_STAMPS)/rtl $(sort $(shell find tb -type f)) $(ECO_PATCH) FORCE
-	$(call stamp)
-
-$(ECO_SRC)/patched: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCH); do \
-	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+$(SRC)/patched: $(STAMPS)/bench_source
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r tb $(SRC)/
+	patch -s -d $(SRC) -p1 --no-backup-if-mismatch < tb/locked_bench.patch
 	touch $@
 
-$(ECO_STAMPS)/synth: $(ECO_STAMPS)/rtl $(SDC) $(SENSOR_VIEWS) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,depth=$(COMPLETION_DEPTH) libs=$(SS_LIBS) leak=$(LEAK_PRICE))
-
-$(ECO_NETLIST): RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_NETLIST): NETLIST := $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_STAMPS)/synth | $(ECO_SRC)/patched
-	@mkdir -p $(ECO_SYNTH_DIR)
-	$(synthesize)
-
-$(ECO_STAMPS)/patch_synth: $(ECO_PATCH_RTL) tools/eco_patch.tcl tools/eco.mk FORCE | eco-check-patch
-	$(call stamp,libs=$(SS_LIBS) cells=$(SPARE_LOGIC_CELLS) mode=$(ECO_CELLS))
-
-$(ECO_PATCH_NETLIST): $(ECO_STAMPS)/patch_synth
-	$(call eco_patch_synth,$(ECO_PATCH_RTL),$(ECO_PATCH_NETLIST))
-
-$(ECO_STAMPS)/compare: $(ECO_STAMPS)/synth $(ECO_STAMPS)/patch_synth $(ECO_START_INPUTS) $(ECO_PATCH_PINS) \
-                       scripts/eco_cones.py scripts/eco_rectify.py scripts/eco_gate_names.py tools/eco_compare.sh tools/eco.mk FORCE
-	$(call stamp,start=$(ECO_START) mode=$(ECO_CELLS))
-
-# The start layout is built first when it is this layout
-$(ECO_COMPARE)/patch.json: $(ECO_STAMPS)/compare | $(ECO_NETLIST) $(ECO_PATCH_NETLIST) \
-                           $(if $(filter $(LAYOUT_DIR),$(ECO_START)),$(FINAL_DB_BASE))
-	$(call eco_compare,$(ECO_START)/final.v,$(ECO_NETLIST),$(ECO_COMPARE))
-
-eco_output = $(if $(filter compare,$(1)),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT)/$(1).odb)
-
-define eco_stage
-$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(2) flow/eco/$(1).tcl flow/eco/eco_spares.tcl \
-                     flow/eco/route_held.tcl scripts/def_splice.py scripts/eco_blocking_nets.py flow/settings.tcl $(PNR_HOOKS) $(SDC) $(SENSOR_VIEWS) FORCE
-	$$(call stamp)
-
-$(ECO_LAYOUT)/$(1).odb: $(ECO_STAMPS)/$(1) | $(call eco_output,$(2))
-	$(if $(3),$$(call run_eco_timing,$(2),$(ECO_LAYOUT)))
-	$$(call run_eco_stage,$(1),$(ECO_START),$(ECO_COMPARE)/patch.json,$(ECO_LAYOUT))
-endef
-
-$(eval $(call eco_stage,1_patch,compare))
-$(eval $(call eco_stage,2_route,1_patch))
-$(eval $(call eco_stage,3_repair,2_route,timed))
-$(eval $(call eco_stage,4_finish,3_repair,timed))
-
-$(ECO_STAMPS)/4_finish: flow/merge_gds.py
-$(ECO_STAMPS)/3_repair $(ECO_STAMPS)/4_finish: flow/eco/timing.tcl
-
-# The project's own equivalence of the ECO layout with the patched netlist
-eco-equiv: $(ECO_LAYOUT)/4_finish.odb
-	$(call eco_equivalence,$(ECO_LAYOUT)/final.v,$(ECO_NETLIST),$(realpath $(ECO_BUILD))/equiv)
-
-# The 1.3 layout's netlist with the patch, which the ECO sign-off's equivalence
-# takes in place of the patched RTL's synthesis. Round 1 of the comparison
-# proves it equal to that synthesis, register by register, and this proves the
-# synthesis equal to the patched RTL, as the base flow's equivalence does.
-ECO_HYBRID := $(ECO_COMPARE)/in/hybrid.v
-
-$(ECO_BUILD)/synth_equiv:
-	mkdir -p $@
-
-eco-synth-equiv: BUILD := $(ECO_BUILD)/synth_equiv
-eco-synth-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-synth-equiv: RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-eco-synth-equiv: $(ECO_NETLIST) | $(ECO_BUILD)/synth_equiv
-	$(call check_equivalence,$(ECO_NETLIST))
-
-eco-source:  $(ECO_SRC)/patched
-eco-synth:   $(ECO_NETLIST)
-eco-compare: $(ECO_COMPARE)/patch.json
-eco-patch:   $(ECO_LAYOUT)/1_patch.odb
-eco-route:   $(ECO_LAYOUT)/2_route.odb
-eco-repair:  $(ECO_LAYOUT)/3_repair.odb
-eco-finish:  $(ECO_LAYOUT)/4_finish.odb
+bench-source: $(SRC)/patched
 
 # ----------------------------------------------------------------------------
 # Layout of the release
 # ----------------------------------------------------------------------------
 
-# FINAL=eco makes the views, checks and sign-off of the ECO layout instead of
-# the base layout
-FINAL             ?= base
-ifeq ($(FINAL),eco)
-FINAL_BUILD       := $(ECO_BUILD)
-FINAL_STAMP       := $(ECO_STAMPS)/4_finish
-FINAL_DB          := $(ECO_LAYOUT)/4_finish.odb
-FINAL_LAYOUT      := $(ECO_LAYOUT)
-FINAL_CONFIG      := $(ECO_CONFIG)
-FINAL_RTL_DIR     := $(ECO_SRC)/rtl
-FINAL_XCHECK_NETLIST := $(ECO_LAYOUT)/final.v
-FINAL_CHAINS      := $(ECO_LAYOUT)/scan_chains.txt
-FINAL_VIEWS       := views/$(DESIGN)_eco
-FINAL_EXTRA       := eco-equiv eco-synth-equiv eco-xor
-else
 FINAL_BUILD       := $(BUILD)
 FINAL_STAMP       := $(STAMPS)/11_finish
 FINAL_DB          := $(LAYOUT_DIR)/11_finish.odb
 FINAL_LAYOUT      := $(LAYOUT_DIR)
 FINAL_CONFIG      := $(GRADE_CONFIG)
-FINAL_RTL_DIR     := rtl
-FINAL_XCHECK_NETLIST := $(NETLIST)
 FINAL_CHAINS      := $(LAYOUT_DIR)/scan_chains.txt
 FINAL_VIEWS       := views/$(DESIGN)
-FINAL_EXTRA       :=
-endif
 FINAL_CHECKS      := $(FINAL_BUILD)/checks_$(CHECK_GRADE)
 
 # ----------------------------------------------------------------------------
@@ -364,34 +235,6 @@ pictures: $(FINAL_DB)
 	    --out $(FINAL_LAYOUT)/spare_cells.svg
 	convert $(FINAL_LAYOUT)/spare_cells.svg $(FINAL_LAYOUT)/spare_cells.png
 
-# The ECO's spare cells: the map with the used ones marked, and the table of
-# the integration notes
-eco-pictures: $(ECO_LAYOUT)/4_finish.odb
-	awk '!/^#/ && NF {print $$1}' $(ECO_LAYOUT)/spares_used.txt > $(ECO_LAYOUT)/spares_used_names.txt
-	python3 scripts/spare_picture.py --def $(ECO_LAYOUT)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
-	    --used $(ECO_LAYOUT)/spares_used_names.txt --out $(ECO_LAYOUT)/spare_cells.svg
-	convert $(ECO_LAYOUT)/spare_cells.svg $(ECO_LAYOUT)/spare_cells.png
-	python3 scripts/spare_usage.py --spares $(ECO_LAYOUT)/4_finish_spares.txt --used $(ECO_LAYOUT)/spares_used.txt \
-	    --out doc/spares_used.rst
-
-# Map of the cells that the ECO added, over the die
-eco-cells-picture: $(ECO_LAYOUT)/4_finish.odb
-	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
-	    --cells $(ECO_LAYOUT)/cells_added.txt --out $(ECO_LAYOUT)/eco_cells.svg
-	convert $(ECO_LAYOUT)/eco_cells.svg $(ECO_LAYOUT)/eco_cells.png
-
-# Layer by layer comparison of the ECO's GDS with the start layout's: for a
-# metal-only ECO it fails if any layer but metal and via differs, and for new
-# cells it lists the layers that differ
-ECO_XOR := $(ECO_BUILD)/xor
-
-eco-xor: $(ECO_LAYOUT)/4_finish.odb
-	$${PYTHON_EXE:-python3} scripts/gds_xor.py --old $(ECO_START)/final.gds --new $(ECO_LAYOUT)/final.gds \
-	    --top $(DESIGN) --out $(ECO_XOR) --threads $(THREADS) $(if $(filter new,$(ECO_CELLS)),--any-layer) \
-	    > $(ECO_BUILD)/xor.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/xor.log; exit 1; }
-	tail -1 $(ECO_XOR)/layers.txt
-
 # Worst setup paths at SS in func mode by register group, of one layout
 # stage (PATHS_STAGE)
 PATHS_STAGE ?= 6_place_repair
@@ -441,7 +284,7 @@ BENCH_OUT := build/signoff/bench
 CI_OUT    := build/signoff/ci
 EARLY_OUT := build/signoff/early
 
-bench:
+bench: $(SRC)/patched
 	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
 
 # Cores of the sign-off's own jobs; CI runs them beside the layout's. Extra
@@ -450,7 +293,7 @@ bench:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-ci-bench:
+ci-bench: $(SRC)/patched
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
 
 # The early sign-off of the placed layout at the faster grade
@@ -460,13 +303,11 @@ early: $(LAYOUT_DIR)/$(CI_STAGE).odb
 check_floorplan: $(LAYOUT_DIR)/$(CI_STAGE).odb
 	IXE_BUILD=$(LAYOUT_DIR) IXE_DEF=$(LAYOUT_DIR)/$(CI_STAGE).def openroad -exit scripts/check_floorplan.tcl
 
-# Four-state check of the RTL and of a netlist: the synthesized one of the
-# base layout, the ECO layout's of an ECO
+# Four-state check of the RTL and of the synthesized netlist
 xcheck: $(FINAL_DB)
-	IXE_RTL_DIR=$(FINAL_RTL_DIR) IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/xcheck.tcl rtl $(FINAL_XCHECK_NETLIST)
+	IXE_RTL_DIR=rtl IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/xcheck.tcl rtl $(NETLIST)
 
-# Shift through the chains of the finished layout. The ECO's patch stage
-# writes the chains with its new registers in place.
+# Shift through the chains of the finished layout
 scan_shift: $(FINAL_DB)
 	IXE_CHECKS=$(FINAL_CHECKS) tclsh scripts/scan_shift.tcl $(FINAL_LAYOUT)/final.v $(FINAL_CHAINS)
 
@@ -475,66 +316,39 @@ check_targets: $(FINAL_DB)
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir IXE_GRADE=$(CHECK_GRADE) \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# The benches of the patched copy. The extra benches, the ECO bench among
-# them, run in the coverage check.
-eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --out build/signoff/eco_bench --only lock,design,bench,coverage
-
 # Formal runs on the marker aligner behind the written proof of the control
 # draw's mutant 102 (run record r15): prove and cover pass, the power-up and
 # sanity runs must fail
 mutant102:
 	sh model/mutant102/run.sh build/mutant102
 
-# Release 2.0 and the patched RTL side by side under every run of the four
-# benches, ports compared each edge until a run's first length error
-eco-lockstep: $(ECO_SRC)/patched
-	RUN_JOBS=$(THREADS) tb/lockstep/lockstep.sh rtl $(ECO_SRC)/rtl build/lockstep
-
 # The bench checks, mutants the longest of them, run beside the flow through
-# placement and its checks, and beside the benches of the patched copy, so
-# that CI stays near 20 minutes
-ECO_CI_OUT := build/signoff/ci_eco
-
+# placement and its checks, so that CI stays near 20 minutes
 ci:
-	$(MAKE) -j3 ci-bench ci-eco-bench ci-layout
+	$(MAKE) -j2 ci-bench ci-layout
 
 ci-layout: early check_floorplan equiv
 
-ci-eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_CI_OUT) --only lock,design,bench
-
-# The release 2.1: the release 2.0 base layout, the ECO on it and the ECO's
-# views, then for each grade in turn the ECO's sign-off and the project's
-# own checks. One sign-off at 8 threads takes about 20 GB of the machine's
-# 48 GB; two side by side were stopped by the kernel for lack of memory,
-# three times, so the grades run one after the other and nothing else may run
-# beside them. Every check runs even after a failure, and the target fails at
-# the end.
+# The release: the layout and its views, then for each grade in turn the
+# sign-off and the project's own checks. One sign-off at 8 threads takes
+# about 20 GB of the machine's 48 GB; two side by side were stopped by the
+# kernel for lack of memory, three times, so the grades run one after the
+# other and nothing else may run beside them. Every check runs even after a
+# failure, and the target fails at the end.
 signoff:
-	$(MAKE) eco-finish
-	$(MAKE) views FINAL=eco
-	status=0; \
-	$(MAKE) -k signoff-850 FINAL=eco || status=1; \
-	$(MAKE) -k signoff-950 FINAL=eco || status=1; \
-	exit $$status
-
-# The release 2.0 base's own sign-offs and checks at both grades, one after
-# the other
-signoff-base:
 	$(MAKE) views
 	status=0; \
-	$(MAKE) -k signoff-850 FINAL=base || status=1; \
-	$(MAKE) -k signoff-950 FINAL=base || status=1; \
+	$(MAKE) -k signoff-850 || status=1; \
+	$(MAKE) -k signoff-950 || status=1; \
 	exit $$status
 
 signoff-850 signoff-950: $(FINAL_DB) views
 	$(MAKE) signoff-layout CHECK_GRADE=$(subst signoff-,,$@)
 
-signoff-layout: $(FINAL_DB) views
+signoff-layout: $(FINAL_DB) views $(SRC)/patched
 	status=0; \
 	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k xcheck scan_shift check_targets views-check $(FINAL_EXTRA) || status=1; \
+	$(MAKE) -k xcheck scan_shift check_targets views-check || status=1; \
 	exit $$status
 
 clean:

@@ -105,16 +105,19 @@ reason = "every issued ITT has ITT[31] = 0 (interface, section 5.1)"
 # Bench with the checks bound into the units
 # ----------------------------------------------------------------------------
 
-# The design's own bench may not reach inside the engine, so the checks of
-# tb/ixe_tb_checks.sv run in a second bench of the same runs.
+# Every bench runs from the copy of tb/ that make bench-source writes, in
+# which the locked benches expect the release's ID. The design's own bench
+# may not reach inside the engine, so the checks of tb/ixe_tb_checks.sv and
+# tb/ixe_restore_checks.sv run in a second bench of the same runs.
 [[extra_bench]]
 top      = "guadiana_ixe_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "tb/ixe_tb_pkg.sv",
-    "tb/ixe_tb_checks.sv",
-    "tb/guadiana_ixe_tb.sv",
+    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_tb_checks.sv",
+    "build/guadiana_ixe/src/tb/ixe_restore_checks.sv",
+    "build/guadiana_ixe/src/tb/guadiana_ixe_tb.sv",
 ]
 plusargs = [
     "+test=workload",
@@ -138,9 +141,9 @@ top      = "ixe_latency_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "tb/ixe_tb_pkg.sv",
-    "tb/ixe_latency_pkg.sv",
-    "tb/ixe_latency_tb.sv",
+    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_latency_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_latency_tb.sv",
 ]
 plusargs = [
     "+test=latency_both",
@@ -165,10 +168,10 @@ top      = "ixe_eco_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "tb/ixe_tb_pkg.sv",
-    "tb/ixe_eco_pkg.sv",
-    "tb/ixe_eco_probe.sv",
-    "tb/ixe_eco_tb.sv",
+    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_eco_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_eco_probe.sv",
+    "build/guadiana_ixe/src/tb/ixe_eco_tb.sv",
 ]
 plusargs = [
     "+test=held_table",
@@ -189,13 +192,40 @@ top      = "ixe_digest_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "tb/ixe_tb_pkg.sv",
-    "tb/ixe_digest_pkg.sv",
-    "tb/ixe_digest_tb.sv",
+    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_digest_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_digest_tb.sv",
 ]
 plusargs = [
     "+test=data_then_header",
     "+test=header_then_data",
     "+test=hold_full",
+]
+timescale = "1ns/1ps"
+
+# Framed bursts whose length differs from their PDU's after a whole header,
+# with the restore checks bound into the task unit
+[[extra_bench]]
+top      = "ixe_framing_tb"
+files    = [
+    "views/cells/ICGx1_ASAP7_75t_L.v",
+    "views/cells/BUFx4_ASAP7_75t_L.v",
+    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_framing_pkg.sv",
+    "build/guadiana_ixe/src/tb/ixe_restore_checks.sv",
+    "build/guadiana_ixe/src/tb/ixe_framing_tb.sv",
+]
+plusargs = [
+    "+test=id",
+    "+test=data_in",
+    "+test=data_in_status",
+    "+test=sense",
+    "+test=control",
+    "+test=long",
+    "+test=flags",
+    "+test=neighbours",
+    "+test=closest",
+    "+test=reuse",
+    "+test=late_write",
 ]
 timescale = "1ns/1ps"
