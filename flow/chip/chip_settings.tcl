@@ -63,5 +63,6 @@ set port_groups {
     cpl_            cpl_*           func
     reg_            reg_*           func
     pm_overtemp     pm_overtemp     func
+    rst_n           rst_n           func
     scan_           scan_*          shift
 }
