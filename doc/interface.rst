@@ -95,17 +95,33 @@ The reset behaviour seen at the ports is as follows.
 - A port closes one edge before the logic behind it enters reset, and opens
   at the edge at which the logic leaves it. A beat, command or register
   request offered in the first cycle after the ports open is accepted
-  normally.
+  normally. ``reg_`` has no ready, so a ``reg_req`` sampled at the edge at
+  which the ports open is answered as well. One sampled at the last edge
+  before the ports close, or while they are closed, gets no answer.
 - The block ends every reset with empty queues, every counter at 0, every
-  register at its reset value, and ``CONTROL.enable`` at 0. The task table and
-  the sequence records are memories and keep their contents; software must
-  write every record it uses after a reset.
+  register at the reset value of section 10.2 (TABLE_DATA0 to 3 are not
+  reset), and ``CONTROL.enable`` at 0. The task table and the sequence
+  records are memories and keep their contents, so software must write every
+  record it uses after a reset. After a reset every task index is free,
+  whatever the table holds. A task write with valid 1 marks its index used.
 - A command taken on ``cmd_`` whose ``txf_`` entry has not been offered when the
   logic enters reset is dropped without a completion, and its write of
   ``cmd_sn`` may or may not have been made. Software treats every command open
   at a reset as lost, and takes the ``cmd_sn`` it writes back from the ``txf_``
   entries it has received.
 - ``rx_tready`` and ``cmd_ready`` stay 0 while ``CONTROL.enable`` is 0.
+- A reset ends an open ``dma_`` transfer without ``dma_tlast``, drops the
+  descriptors, ``txf_`` entries and completions that have not been taken,
+  even one already offered, and drops the accepted part of an open ``rx_``
+  burst. The next beat accepted after ``CONTROL.enable`` is set is read as
+  the first beat of a burst. The offload engine, the DMA engine, the
+  transmit framer and the host queue manager are therefore reset together
+  with the block, as AXI4-Stream resets both sides of an interface together.
+  A neighbour that is not reset with the block must drop its own side. The
+  offload engine drops the rest of an open burst, the DMA engine drops the
+  open transfer and every transfer or descriptor that it has not yet
+  paired, and the transmit framer and the host queue manager must accept a
+  ``txf_valid`` or ``cpl_valid`` that falls without a transfer.
 
 4. Receive stream
 =================
@@ -126,19 +142,41 @@ Markers that fall inside it are part of it. A marker never starts at the first
 byte of a framed burst, because it belongs to the end of the previous burst.
 
 A resync burst (``rx_resync`` = 1) is a TCP segment that the offload engine
-could not frame. The engine finds the first whole marker in it, takes the next
-PDU boundary from the marker's pointer, drops the bytes before the boundary,
-processes every whole PDU from there on, and drops the incomplete PDU at the
-end. The engine takes whole PDUs of up to 64 bytes from a resync burst. A
-longer PDU ends the processing of the burst and counts as the dropped one,
-because its end cannot be confirmed in time. A resync burst with no whole
-valid marker is dropped completely. After
-each resync burst a RESYNC completion reports the connection and the TCP
-sequence number of the first byte that was not processed, which is the start
-of the dropped incomplete PDU, or the burst's end when none was dropped, or the
-boundary that the marker gave when it lies beyond the burst. Software hands
-this number to the offload engine, which delivers the stream from there as
-framed bursts.
+could not frame. The engine finds the first whole valid marker in it, takes
+the next PDU boundary from the marker's pointer, drops the bytes before the
+boundary, processes every whole PDU from there on, and drops the incomplete
+PDU at the end. The engine takes whole PDUs of up to 64 bytes from a resync
+burst. A longer PDU ends the processing of the burst and counts as the
+dropped one, because its end cannot be confirmed in time. The length in the
+BHS of each processed PDU leads to the next PDU and to the reported sequence
+number, also when the PDU's header digest fails. Such a PDU is dropped with
+a HEADER_DIGEST entry as in a framed burst. A resync burst with no whole
+valid marker is dropped completely.
+
+After each resync burst a RESYNC completion (section 8.1) reports the
+connection, the PDUs dropped, a TCP sequence number and the bytes dropped.
+The bytes dropped are the burst's length less the lengths of the PDUs
+processed from it, so every byte of a marker counts as dropped, also one
+inside a processed PDU. The PDUs dropped and the sequence number are given
+in the following table.
+
+==============================================  ============  ========================
+Burst                                           PDUs dropped  Sequence number
+==============================================  ============  ========================
+valid marker, ends in an incomplete PDU         1             start of that PDU
+valid marker, PDU over 64 bytes                 1             start of that PDU
+valid marker, boundary beyond the burst         0             the boundary
+valid marker, ends at a PDU boundary            0             the burst's end
+no whole valid marker                           0             the burst's end
+==============================================  ============  ========================
+
+Software hands the sequence number to the offload engine, which delivers the
+stream from there as framed bursts. An entry with the burst's end as its
+number and the burst's whole length as bytes dropped gives no PDU boundary,
+because a burst without a whole valid marker and a burst whose boundary lies
+exactly at its end report the same. For such an entry the offload engine, which
+knows the burst's length, goes on delivering the connection's stream as
+resync bursts from that number.
 
 Framed bursts are accepted at one beat a cycle. ``rx_tready`` falls only while
 ``CONTROL.enable`` is 0, while the payload staging or the completion staging is
@@ -283,7 +321,10 @@ bytes after the burst's end on ``dma_``.
 
 The engine holds 2,048 tasks. The ITT of every task that it issues has
 ITT[31] = 0, ITT[30:11] = the command's buffer index and ITT[10:0] = the task
-index. A new task takes the lowest free task index.
+index. A new task takes the lowest task index that is free in its command's
+decision cycle (section 10.4). An index that a PDU frees is free from the
+cycle after the PDU's check (cycle 7 of the count of section 8.2), and one
+that a task write frees is free before TABLE_COMMAND reads 0 in bit 0.
 
 5.2 Data-In checks
 ------------------
@@ -322,16 +363,19 @@ fails, an ERROR completion (DATA_DIGEST) with the PDU's ITT is sent after the
 last beat of that data has been taken on ``dma_`` and before any later
 completion. When the PDU has its own RESPONSE completion (a Data-In with S, or
 a SCSI Response with sense data), that completion carries the
-``data_digest_error`` flag in place of a separate ERROR entry.
+``data_digest_error`` flag in place of a separate ERROR entry. A control PDU,
+or a NOP-In with data, sends its CONTROL entry first and the DATA_DIGEST entry
+right after it. A PDU that fails a task check gets only that ERROR entry, and
+a stale status PDU only its STATSN_STALE entry. Neither gets a DATA_DIGEST
+entry or the flag, and neither sends its data on ``dma_``.
 
 ``DATA_ERRORS`` counts every PDU with a good header digest whose data digest
 fails, whatever else becomes of the PDU, because the host reads it as the
 count of corrupted data on the link. A PDU whose header digest fails is not counted,
 whatever its data digest, because its length and its connection are not
-known to be right (release 1.4 on). A status PDU dropped for a stale StatSN
-(section 6.2) is therefore counted in both ``STATSN_ERRORS`` and
-``DATA_ERRORS``. Its data is not sent on ``dma_``, and its one completion is
-the ERROR entry STATSN_STALE, with neither a DATA_DIGEST entry nor the flag.
+known to be right (release 1.4 on). A PDU that fails a task check is
+therefore counted in both ``TASK_ERRORS`` and ``DATA_ERRORS``, and a stale
+status PDU (section 6.2) in both ``STATSN_ERRORS`` and ``DATA_ERRORS``.
 
 6. Command numbering and retire
 ===============================
@@ -452,13 +496,14 @@ Kind   Name      Fields
                  [31:0] desired data transfer length
 3      NOP       [104:96] connection, [95:64] StatSN, [63:32] TTT, [31:0] ITT
 4      CONTROL   [117:112] opcode, [104:96] connection, [95:64] StatSN,
-                 [63:32] payload length in bytes, [31:0] ITT
+                 [63:32] bytes of the CONTROL transfer, as in its descriptor,
+                 [31:0] ITT
 5      ERROR     [123:116] code, [105] ended, [104:96] connection, [95:64] the
                  PDU's value, [63:32] the expected value, [31:0] ITT
 6      REFUSED   [123:116] reason, [104:96] connection, [31:12] buffer index
 7      RESYNC    [123:116] PDUs dropped, [104:96] connection,
-                 [63:32] sequence number of the first byte not processed,
-                 [31:0] bytes dropped
+                 [63:32] sequence number, [31:0] bytes dropped, all as section
+                 4.1 gives
 =====  ========  =======================================================================
 
 The ERROR codes are given in the following table, with the values that an
@@ -477,6 +522,9 @@ Code   Name            [95:64]                            [63:32]
 8      PROTOCOL        0                                  0
 =====  ==============  =================================  =========================
 
+The ITT of a PROTOCOL entry whose burst delivers fewer than 20 bytes of the
+BHS is undefined.
+
 The flag ``ended`` (bit 105) is 1 only in the PROTOCOL entry of a Data-In
 with S or a SCSI Response whose burst has a framing error after the PDU has
 freed its task (section 4.4). It tells software to end the command without
@@ -489,26 +537,31 @@ The REFUSED reasons are 1 (WINDOW, the window is closed) and 2 (NO_TAG, all
 8.2 Order and timing
 --------------------
 
-Completions leave in the order of the PDUs that caused them, and a refusal
-takes its place among them in the order of arrival. The RESYNC completion of a
-resync burst follows the completions of the PDUs taken from that burst and
-precedes those of any later burst. A completion is never
-offered before every payload transfer of its own and earlier PDUs has been
-taken on ``dma_`` (last beat and descriptor both) and its data digest has been
-checked. A long stall of ``dma_`` or ``cpl_`` delays completions but never
-loses or reorders them.
+Completions leave in the order in which their entries are assembled, which
+is the order of the PDUs that caused them. A PDU's entry is assembled in
+cycle 8 of the count below, or later when the aligner holds the PDU's beats.
+A REFUSED entry is assembled in the first cycle, three or more cycles after
+its command's decision cycle (section 10.4), in which no PDU or RESYNC entry
+is assembled and completion staging has room. The decision cycle is not
+fixed, so a REFUSED entry may come before or after the completion of any PDU
+whose last header byte is accepted in or after the cycle in which ``cmd_``
+takes the command. The RESYNC completion of a resync burst follows the
+completions of the PDUs taken from that burst and precedes those of any
+later burst. A completion is never offered before every payload transfer of
+its own and earlier PDUs has been taken on ``dma_`` (last beat and descriptor
+both) and its data digest has been checked. A long stall of ``dma_`` or
+``cpl_`` delays completions but never loses or reorders them.
 
-The completion latency of a status PDU without a data segment is at most 11
-cycles without contention. It is counted from the cycle in which the beat
-holding the last header byte (the last header digest byte when the header
-digest is on) is accepted, to the first cycle in which ``cpl_valid`` is 1 with
-that entry. A status PDU with a data segment waits for its data, its data
-digest and its payload's last handshake on ``dma_``. Its latency is counted
-from the cycle in which the beat holding the PDU's last byte is accepted, and
-is at most 11 cycles without contention. A response of kind CONTROL passes its
-whole PDU on ``dma_`` and also waits for that transfer. Without a data segment
-it completes within 11 cycles of its last header byte, like any header-only
-response.
+Every header-only PDU, R2T and NOP-In included, completes within 11 cycles
+of its last header byte without contention. The count runs from the cycle in
+which the beat holding the last header byte (the last header digest byte
+when the header digest is on) is accepted, to the first cycle in which
+``cpl_valid`` is 1 with that entry. A response of kind CONTROL passes its
+whole PDU on ``dma_``, and without a data segment its entry waits for that
+transfer within the same bound. The completion of a PDU with a data segment
+waits for its data, its data digest and its payload's last handshake on
+``dma_``. Its latency is counted from the cycle in which the beat holding the
+PDU's last byte is accepted, and is at most 11 cycles without contention.
 
 9. DMA
 ======
@@ -535,7 +588,9 @@ Bits        Field            Meaning
 The payload of a DATA transfer is the data segment, that of a SENSE transfer is
 the data segment of the SCSI Response, and that of a CONTROL transfer is the
 PDU from BHS byte 0 to the end of its padded data segment (header digest
-included, data digest excluded).
+included, data digest excluded). A Data-In, SCSI Response, R2T or NOP-In
+without a data segment sends no transfer. A control PDU sends its CONTROL
+transfer also without one.
 
 A transfer whose burst ends before the PDU's length (section 4.4) ends at the
 last payload byte received, and is then shorter than the length in its
@@ -554,10 +609,11 @@ where ``dma_tkeep`` is 0 carry no data.
 A request is a one-cycle pulse on ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata``. The answer is a one-cycle pulse on ``reg_ack``, with
 ``reg_rdata`` for a read (0 for a write), some cycles later. Only one request
-may be outstanding. A ``reg_req`` while one is outstanding is ignored and
-counted. Addresses are byte addresses of 32-bit registers; ``reg_addr[1:0]`` is
-ignored. Reads of addresses not in the map return 0 and writes to them have no
-effect.
+may be outstanding. A request is outstanding until the cycle of its
+``reg_ack``, in which ``reg_req`` starts a new one. A ``reg_req`` while one is
+outstanding is ignored and counted. Addresses are byte addresses of 32-bit
+registers; ``reg_addr[1:0]`` is ignored. Reads of addresses not in the map
+return 0 and writes to them have no effect.
 
 10.2 Register map
 -----------------
@@ -571,37 +627,48 @@ Address    Name                 Access  Content
                                         0x02 from release 1.4 and in release 2.0 at both speed
                                         grades, since the revision counts behaviour at the
                                         ports and a grade changes none, 0x03 from release 2.1
-0x004      CONTROL              RW      [0] enable (reset 0), [1] header_digest, [2] data_digest
+0x004      CONTROL              RW      [0] enable, [1] header_digest, [2] data_digest, all
+                                        reset 0
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below
                                         9 gives 9 and one above 16 gives 16
-0x00C      SENSOR_CONTROL       RW      [0] sensor enable, [15:8] sensor configuration
+0x00C      SENSOR_CONTROL       RW      [0] sensor enable, [15:8] sensor configuration, both
+                                        reset 0
 0x010      OVERTEMP_THRESHOLD   RW      [9:0] set level (reset 0x3FF), [25:16] clear level
                                         (reset 0x3FF)
-0x014      SENSOR_STATUS        RO      [9:0] last code, [16] a code was taken, [17] pm_overtemp
-0x020      PDUS                 RC      PDUs received (header digest good or bad)
+0x014      SENSOR_STATUS        RO      [9:0] last code, [16] a code was taken, [17] pm_overtemp,
+                                        all reset 0
+0x020      PDUS                 RC      PDUs received (header digest good or bad, truncated
+                                        headers included)
 0x024      HEADER_ERRORS        RC      header digest errors
 0x028      DATA_ERRORS          RC      data digest errors (section 5.3)
 0x02C      TASK_ERRORS          RC      task check errors (UNKNOWN_TASK to OVERRUN)
 0x030      STATSN_ERRORS        RC      stale StatSN
 0x034      RESYNC_BURSTS        RC      resync bursts
-0x038      RESYNC_BYTES         RC      bytes dropped in resync bursts
+0x038      RESYNC_BYTES         RC      bytes dropped in resync bursts, markers included
+                                        (section 4.1)
 0x03C      COMMANDS_ISSUED      RC      commands issued
 0x040      COMMANDS_REFUSED     RC      commands refused
 0x044      COMPLETIONS          RC      completions taken on ``cpl_``
 0x048      PAYLOAD_BEATS        RC      beats taken on ``dma_``
 0x04C      IGNORED_REQUESTS     RC      register requests ignored
-0x100      TABLE_SELECT         RW      [0] table (0 task, 1 sequence), [26:16] index
-0x104      TABLE_DATA0          RW      record bits [31:0]
-0x108      TABLE_DATA1          RW      record bits [63:32]
-0x10C      TABLE_DATA2          RW      record bits [95:64]
-0x110      TABLE_DATA3          RW      record bits [127:96]
+0x100      TABLE_SELECT         RW      [0] table (0 task, 1 sequence), [26:16] index, both
+                                        reset 0
+0x104      TABLE_DATA0          RW      record bits [31:0], not reset
+0x108      TABLE_DATA1          RW      record bits [63:32], not reset
+0x10C      TABLE_DATA2          RW      record bits [95:64], not reset
+0x110      TABLE_DATA3          RW      record bits [127:96], not reset
 0x114      TABLE_COMMAND        RW      write 1: read the entry into TABLE_DATA, write 2: write
-                                        TABLE_DATA into the entry; read: [0] busy
+                                        TABLE_DATA into the entry; read: [0] busy (reset 0)
 =========  ===================  ======  ========================================================
 
 RC counters are 32-bit, wrap at 2^32, read their value, and are cleared by a
 write of any value. The sequence index is 0 to 511 and the task index 0 to
 2,047; higher bits are ignored.
+
+Software changes CONTROL.header_digest, CONTROL.data_digest and
+MARKER_SPACING only while no burst is between ``rx_`` and its completion,
+that is while every PDU taken on ``rx_`` has retired as section 6.1 gives
+and every resync burst has sent its RESYNC completion.
 
 10.3 Table access
 -----------------
@@ -651,9 +718,10 @@ command issue and retire on one connection      both take effect; each sees the 
                                                 from the next cycle on, and in the same cycle
                                                 each acts on the record as it was before. A
                                                 retire acts in cycle 6 of the count of section
-                                                8.2; a command acts in one cycle after the one
-                                                in which ``cmd_`` takes it and before its
-                                                ``txf_`` entry is offered, which is not fixed.
+                                                8.2; a command acts in its decision cycle,
+                                                four or more cycles after the one in which
+                                                ``cmd_`` takes it and before its ``txf_`` entry
+                                                is offered, which is not fixed.
                                                 A command's update counts as made from the next
                                                 cycle on even while its write waits for the
                                                 record bank
@@ -672,7 +740,8 @@ The sensor is clocked at ``clk_core``/4. ``SENSOR_CONTROL.enable`` starts
 conversions. A code is taken when the sensor marks it valid while the sensor
 is enabled, because its valid output is unknown from power-up.
 ``pm_overtemp`` sets when a taken code is at or above the set level, clears
-when a taken code is below the clear level, and is 0 after reset.
+when a taken code is below the clear level, and is 0 after reset. When both
+hold, the flag sets.
 
 12. Scan
 ========
