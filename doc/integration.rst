@@ -279,6 +279,13 @@ in the first cycle after the ports open is accepted normally. After reset
 sets it. The task table and the sequence records keep their contents over a
 reset.
 
+A reset of the block in mid-traffic ends an open ``dma_`` transfer without
+``dma_tlast`` and drops the part of an ``rx_`` burst that was accepted. The
+chip therefore resets the offload engine, the DMA engine, the transmit framer
+and the host queue manager together with the block, or each of them drops its
+own side of the open transfers as the interface specification gives in its
+section 3.
+
 6. Scan
 =======
 
