@@ -620,11 +620,14 @@ subtract its own drop from that figure.
 7. Test
 =======
 
-The design has full scan with 16 chains of about 670 registers, stitched by
-location after the first global placement. The registers are swapped to scan
-registers after the floorplan. ASAP7 scan registers have QN only, so chains
-invert. Clock gates take ``scan_en`` on their test enable. Cells from the LVT
-and SLVT libraries are used, with SLVT on at most 35% of cells.
+The design has full scan with 16 chains. The registers are swapped to scan
+registers after the floorplan and stitched by location after global
+placement. After the clock tree the chains are stitched again in the order of
+a walk down the tree, so that a shift path mostly joins registers of one leaf
+net. The integration notes (section 6) give the chain lengths of the current
+layout. ASAP7 scan registers have QN only, so every register inverts the data
+that it passes on. Clock gates take ``scan_en`` on their test enable. Cells
+from the LVT and SLVT libraries are used, with SLVT on at most 35% of cells.
 
 The registers in the following table are left out of the chains.
 
