@@ -36,8 +36,9 @@ if {$::chip_mode eq "func"} {
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 
-# Half the functional period of the grade, in both modes, as the block's
-# constraints bound it
+# Half the functional period of the grade, in both modes. The models fold the
+# block's clock insertion into the reset arc, so the bound counts clock
+# latency here, where the block's own constraints ignore it.
 set_input_delay -clock clk_core 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency [expr {$::func_period / 2}] -from [get_ports rst_n]
+set_max_delay [expr {$::func_period / 2}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
