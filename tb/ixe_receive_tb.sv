@@ -1,0 +1,853 @@
+// ----------------------------------------------------------------------------
+// ixe_receive_tb.sv
+// Testbench of long PDUs, long headers, markers and control streams
+// ----------------------------------------------------------------------------
+
+module ixe_receive_tb;
+
+  import ixe_pkg::*;
+  import ixe_tb_pkg::*;
+  import ixe_receive_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk_core = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [255:0] rx_tdata = '0;
+  logic [31:0]  rx_tkeep = '0;
+  logic         rx_tlast = 1'b0;
+  logic         rx_tvalid = 1'b0;
+  logic [8:0]   rx_conn = '0;
+  logic [31:0]  rx_seq = '0;
+  logic         rx_resync = 1'b0;
+  logic         rx_tready;
+  logic [255:0] dma_tdata;
+  logic [31:0]  dma_tkeep;
+  logic         dma_tlast;
+  logic         dma_tvalid;
+  logic         dma_tready;
+  logic [127:0] dma_desc_data;
+  logic         dma_desc_valid;
+  logic         dma_desc_ready;
+  logic [127:0] cmd_data = '0;
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [95:0]  txf_data;
+  logic         txf_valid;
+  logic         txf_ready;
+  logic [127:0] cpl_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         pm_overtemp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  guadiana_ixe dut (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .rx_tdata       (rx_tdata),
+    .rx_tkeep       (rx_tkeep),
+    .rx_tlast       (rx_tlast),
+    .rx_tvalid      (rx_tvalid),
+    .rx_conn        (rx_conn),
+    .rx_seq         (rx_seq),
+    .rx_resync      (rx_resync),
+    .rx_tready      (rx_tready),
+    .dma_tdata      (dma_tdata),
+    .dma_tkeep      (dma_tkeep),
+    .dma_tlast      (dma_tlast),
+    .dma_tvalid     (dma_tvalid),
+    .dma_tready     (dma_tready),
+    .dma_desc_data  (dma_desc_data),
+    .dma_desc_valid (dma_desc_valid),
+    .dma_desc_ready (dma_desc_ready),
+    .cmd_data       (cmd_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .txf_data       (txf_data),
+    .txf_valid      (txf_valid),
+    .txf_ready      (txf_ready),
+    .cpl_data       (cpl_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .pm_overtemp    (pm_overtemp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock, run arguments and bookkeeping
+  // ==========================================================================
+
+  real period_ns = 1.176;
+  int seed = 1;
+  ixe_receive_bench bench = new();
+  int cycle = 0;
+  int cycle_limit = 100000;
+
+  initial begin
+    if (!$value$plusargs("test=%s", bench.test_name)) bench.test_name = "long_payload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    bench.random = new(seed);
+    bench.model.verbose = $test$plusargs("verbose");
+    forever #(period_ns / 2.0 * 1ns) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  always @(negedge clk_core) bench.cycle = cycle;
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (cycle == cycle_limit) begin
+      bench.miss($sformatf("watchdog: run %s still going after %0d cycles", bench.test_name, cycle_limit));
+      bench.finish_bench();
+    end
+  end
+
+  // ==========================================================================
+  // Receive driver
+  // ==========================================================================
+
+  // While a stream is measured, a cycle without rx_tvalid is a gap of the
+  // bench's own, which would hide a stall
+  int rx_gap_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (bench.rx_measure && bench.rx_first_cycle >= 0 && bench.rx_queue.size() > 0) begin
+      if (rx_tvalid && !rx_tready) begin
+        bench.rx_stall_cycles++;
+        if (bench.rx_stall_first.size() < 8) bench.rx_stall_first.push_back(cycle);
+      end
+      if (!rx_tvalid) rx_gap_cycles++;
+    end
+    if (rx_tvalid && rx_tready && bench.rx_current != null) begin
+      bench.rx_beat_taken(bench.rx_current, cycle);
+      if (bench.rx_measure) begin
+        if (bench.rx_first_cycle < 0) bench.rx_first_cycle = cycle;
+        bench.rx_last_cycle = cycle;
+        bench.rx_measured_bytes += $countones(rx_tkeep);
+        if (rx_tlast) bench.rx_measured_bursts++;
+      end
+      bench.rx_current = null;
+    end
+    if (bench.rx_current == null) begin
+      if (bench.rx_queue.size() > 0 && !(bench.registers_block_traffic && bench.registers_busy())) begin
+        bench.rx_current = bench.rx_queue.pop_front();
+        rx_tdata <= bench.rx_current.data;
+        rx_tkeep <= bench.rx_current.keep;
+        rx_tlast <= bench.rx_current.last;
+        rx_conn <= bench.rx_current.conn;
+        rx_seq <= bench.rx_current.seq;
+        rx_resync <= bench.rx_current.resync;
+        rx_tvalid <= 1'b1;
+      end else begin
+        rx_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Command driver
+  // ==========================================================================
+
+  bit outputs_ignored = 1;
+
+  always @(posedge clk_core) begin
+    if (cmd_valid && cmd_ready) begin
+      if (!outputs_ignored) bench.model.issue_command(cmd_data);
+      bench.cmd_busy = 0;
+    end
+    if (!bench.cmd_busy) begin
+      if (bench.cmd_queue.size() > 0 && !(bench.registers_block_traffic && bench.registers_busy())) begin
+        cmd_data <= bench.cmd_queue.pop_front();
+        cmd_valid <= 1'b1;
+        bench.cmd_busy = 1;
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+
+  // Every ready high, so that latencies are those without contention
+  assign dma_tready = 1'b1;
+  assign dma_desc_ready = 1'b1;
+  assign txf_ready = 1'b1;
+  assign cpl_ready = 1'b1;
+
+  bit show_outputs = 0;
+  int cpl_first_valid = -1;
+
+  always @(posedge clk_core) begin
+    if (!outputs_ignored) begin
+      if (cpl_valid) begin
+        if (cpl_first_valid < 0) cpl_first_valid = cycle;
+        if (cpl_ready) begin
+          if (show_outputs) $display("cycle %0d: cpl_ %s", cycle, bench.describe_completion(cpl_data));
+          bench.completion_taken(cpl_data, cpl_first_valid);
+          bench.model.counters[COUNT_COMPLETIONS]++;
+          cpl_first_valid = -1;
+        end
+      end
+
+      if (dma_tvalid && dma_tready) begin
+        if (show_outputs) $display("cycle %0d: dma_ tkeep %08h tlast %b", cycle, dma_tkeep, dma_tlast);
+        bench.model.counters[COUNT_PAYLOAD_BEATS]++;
+        bench.dma_beat_taken(dma_tdata, dma_tkeep, dma_tlast);
+      end
+
+      if (dma_desc_valid && dma_desc_ready) begin
+        if (show_outputs) $display("cycle %0d: dma_desc_ %032h", cycle, dma_desc_data);
+        bench.descriptor_taken(dma_desc_data);
+      end
+
+      if (txf_valid && txf_ready) begin
+        if (bench.model.entries.size() == 0) begin
+          bench.case_miss($sformatf("txf_: unexpected entry %024h", txf_data));
+        end else begin
+          ixe_expected_entry expected;
+          expected = bench.model.entries.pop_front();
+          if (txf_data != expected.data) bench.case_miss($sformatf("txf_: expected {ExpStatSN, CmdSN, ITT} %024h, seen %024h", expected.data, txf_data));
+        end
+      end
+    end else begin
+      cpl_first_valid = -1;
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit reg_outstanding = 0;
+  int reg_wait = 0;
+  int reg_polls = 0;
+
+  always @(posedge clk_core) begin
+    if (reg_ack && !outputs_ignored) begin
+      if (!reg_outstanding || bench.reg_current == null) begin
+        bench.miss("reg_: reg_ack without a request");
+      end else begin
+        reg_outstanding = 0;
+        bench.reg_current.answer = reg_rdata;
+        if (bench.reg_current.check && reg_rdata != bench.reg_current.expected) begin
+          bench.case_miss($sformatf("reg_: %s (%03h) reads %08h, expected %08h", bench.reg_current.name, bench.reg_current.address, reg_rdata, bench.reg_current.expected));
+        end
+        if (bench.reg_current.poll && reg_rdata[0] && reg_polls < 100) begin
+          reg_polls++;
+          bench.reg_current.done = 0;
+        end else begin
+          if (bench.reg_current.poll && reg_rdata[0]) bench.miss("reg_: TABLE_COMMAND busy does not fall");
+          bench.reg_current.done = 1;
+          bench.reg_current = null;
+        end
+      end
+    end
+  end
+
+  // Requests are driven at the falling edge
+  always @(negedge clk_core) begin
+    if (reg_req) begin
+      reg_req = 1'b0;
+    end else if (bench.reg_current != null && !reg_outstanding && !bench.reg_current.done) begin
+      reg_req = 1'b1;
+      reg_outstanding = 1;
+      reg_wait = 0;
+    end else if (bench.reg_current == null && bench.reg_queue.size() > 0) begin
+      bench.reg_current = bench.reg_queue.pop_front();
+      reg_polls = 0;
+      reg_req = 1'b1;
+      reg_we = bench.reg_current.write;
+      reg_addr = bench.reg_current.address;
+      reg_wdata = bench.reg_current.data;
+      reg_outstanding = 1;
+      reg_wait = 0;
+    end else if (reg_outstanding) begin
+      reg_wait++;
+      if (reg_wait > 200) begin
+        bench.miss($sformatf("reg_: no reg_ack for the %s of %03h", bench.reg_current.write ? "write" : "read", bench.reg_current.address));
+        reg_outstanding = 0;
+        bench.reg_current = null;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic reg_sync();
+    while (bench.registers_busy()) @(negedge clk_core);
+  endtask
+
+  task automatic table_read(bit sequence_table, int index, output bit [127:0] record);
+    ixe_register_request request;
+    ixe_register_request words[4];
+    bench.reg_write(ADDRESS_TABLE_SELECT, {5'd0, 11'(index), 15'd0, sequence_table});
+    bench.reg_write(ADDRESS_TABLE_COMMAND, 32'd1);
+    request = bench.reg_push(1'b0, ADDRESS_TABLE_COMMAND, 32'h0);
+    request.poll = 1;
+    for (int i = 0; i < 4; i++) words[i] = bench.reg_push(1'b0, ADDRESS_TABLE_DATA + 4 * i, 32'h0);
+    reg_sync();
+    for (int i = 0; i < 4; i++) record[32 * i +: 32] = words[i].answer;
+  endtask
+
+  string counter_names[COUNTERS] = '{"PDUS", "HEADER_ERRORS", "DATA_ERRORS", "TASK_ERRORS", "STATSN_ERRORS", "RESYNC_BURSTS",
+                                     "RESYNC_BYTES", "COMMANDS_ISSUED", "COMMANDS_REFUSED", "COMPLETIONS", "PAYLOAD_BEATS",
+                                     "IGNORED_REQUESTS"};
+
+  task automatic expect_counters();
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i != COUNT_IGNORED_REQUESTS) bench.reg_expect(ADDRESS_COUNTERS + 4 * i, bench.model.counters[i], counter_names[i]);
+    end
+    reg_sync();
+  endtask
+
+  task automatic expect_record(int conn);
+    bit [127:0] read_back;
+    seq_record_t seen;
+    seq_record_t expected;
+    table_read(1'b1, conn, read_back);
+    seen = read_back;
+    expected = bench.model.seq[conn];
+    if (seen.stat_sn != expected.stat_sn) begin
+      bench.case_miss($sformatf("table: stat_sn of connection %0d is %08h, expected %08h", conn, seen.stat_sn, expected.stat_sn));
+    end else if (read_back != 128'(expected)) begin
+      bench.case_miss($sformatf("table: connection %0d reads %032h, expected %032h", conn, read_back, 128'(expected)));
+    end
+  endtask
+
+  task automatic expect_task(int task_index);
+    bit [127:0] read_back;
+    task_record_t seen;
+    task_record_t expected;
+    table_read(1'b0, task_index, read_back);
+    seen = read_back;
+    expected = bench.model.tasks[task_index];
+    if (seen.next_datasn != expected.next_datasn) begin
+      bench.case_miss($sformatf("table: task %0d has next DataSN %0d, expected %0d", task_index, seen.next_datasn, expected.next_datasn));
+    end else if (read_back != 128'(expected)) begin
+      bench.case_miss($sformatf("table: task %0d reads %032h, expected %032h", task_index, read_back, 128'(expected)));
+    end
+  endtask
+
+  // A case that times out leaves the engine in an unknown state, so the
+  // next case starts from a reset
+  bit engine_dirty = 1;
+
+  task automatic wait_case(int limit = 2000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 16 && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+      if (bench.drivers_idle() && bench.model.idle() && !bench.registers_busy() && !cpl_valid && !dma_tvalid && !dma_desc_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 16) begin
+      bench.case_miss($sformatf("outputs not complete after %0d cycles: %s", limit, bench.pending_outputs()));
+      bench.clear_outputs();
+      bench.rx_queue = {};
+      bench.rx_current = null;
+      bench.cmd_queue = {};
+      engine_dirty = 1;
+    end
+  endtask
+
+  task automatic start(bit header_digest, bit data_digest);
+    bench.model.reset();
+    bench.clear_outputs();
+    @(posedge clk_core);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    outputs_ignored = 1;
+    wait_cycles(8);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    outputs_ignored = 0;
+    bench.configure(header_digest, data_digest);
+    reg_sync();
+    engine_dirty = 0;
+  endtask
+
+  // ==========================================================================
+  // Connections and tasks
+  // ==========================================================================
+
+  localparam int CASE_CONN = 33;
+  localparam bit [31:0] LONG_TASK_LENGTH = 32'h7FFF_FFFF;
+
+  int next_buffer = 20'h5_0000;
+
+  // Tasks opened by commands through the model, found by buffer index
+  task automatic open_tasks(int conn, int count, bit write, bit [31:0] length, ref int tasks[$]);
+    int first;
+    first = next_buffer;
+    next_buffer += count;
+    for (int i = 0; i < count; i++) bench.issue(conn, 0, !write, write, 20'(first + i), length);
+    wait_case();
+    for (int i = 0; i < count; i++) begin
+      int found;
+      found = -1;
+      for (int index = 0; index < TASKS; index++) begin
+        if (bench.model.task_used[index] && bench.model.tasks[index].buffer_index == 20'(first + i)) found = index;
+      end
+      if (found < 0) bench.miss($sformatf("bench: no task for buffer index %05h", first + i));
+      else tasks.push_back(found);
+    end
+  endtask
+
+  function automatic int take_task(ref int tasks[$]);
+    if (tasks.size() == 0) begin
+      bench.miss("bench: out of fresh tasks");
+      return 0;
+    end
+    return tasks.pop_front();
+  endfunction
+
+  // Reset, digests, one connection and its tasks
+  task automatic setup(bit header_digest, bit data_digest, int read_count, int write_count, bit [31:0] length,
+                       ref int read_tasks[$], ref int write_tasks[$]);
+    start(header_digest, data_digest);
+    bench.open_connection(CASE_CONN, 32'h3300, 32'h0033_0000, 4000);
+    read_tasks = {};
+    write_tasks = {};
+    if (read_count > 0) open_tasks(CASE_CONN, read_count, 0, length, read_tasks);
+    if (write_count > 0) open_tasks(CASE_CONN, write_count, 1, length, write_tasks);
+  endtask
+
+  // Markers of the connection, with the next burst's byte at which one starts
+  task automatic set_marker(int conn, bit enable, int burst_byte);
+    seq_record_t record;
+    bit [31:0] spacing;
+    record = bench.model.seq[conn];
+    spacing = 32'd1 << bench.model.spacing_log2;
+    record.marker_enable = enable;
+    record.marker_phase = 16'((bench.model.stream_seq[conn] + burst_byte) & (spacing - 1));
+    bench.table_write(1'b1, conn, record);
+    bench.model.seq[conn] = record;
+    reg_sync();
+  endtask
+
+  function automatic string digest_label();
+    return $sformatf("digests %0d/%0d", bench.model.header_digest, bench.model.data_digest);
+  endfunction
+
+  // ==========================================================================
+  // Data and sense segments past 8 KB
+  // ==========================================================================
+
+  localparam int KIND_DATA_IN = 0;
+  localparam int KIND_DATA_IN_STATUS = 1;
+  localparam int KIND_SENSE = 2;
+  localparam int KIND_TEXT = 3;
+
+  // A Data-In without S is followed by a SCSI Response of its task, whose
+  // completion must follow the Data-In's whole transfer
+  task automatic long_segment(int kind, int length, bit header_digest, bit data_digest);
+    int read_tasks[$];
+    int write_tasks[$];
+    int task_index;
+    int beats;
+    ixe_pdu pdu;
+    string name;
+
+    setup(header_digest, data_digest, kind == KIND_TEXT ? 0 : 1, 0, LONG_TASK_LENGTH, read_tasks, write_tasks);
+    task_index = kind == KIND_TEXT ? 0 : take_task(read_tasks);
+    case (kind)
+      KIND_DATA_IN: begin
+        pdu = bench.data_in(task_index, length);
+        name = "Data-In";
+      end
+      KIND_DATA_IN_STATUS: begin
+        pdu = bench.data_in(task_index, length, 1);
+        name = "Data-In with S";
+      end
+      KIND_SENSE: begin
+        pdu = bench.scsi_response(task_index, length);
+        name = "SCSI Response with sense";
+      end
+      default: begin
+        pdu = bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, length);
+        name = "Text Response (CONTROL)";
+      end
+    endcase
+    beats = (bench.wire_size(pdu) + 31) / 32;
+    bench.begin_case($sformatf("%s, DataSegmentLength %0d, %0d-byte burst of %0d beats, %s", name, length, pdu.bytes.size(), beats, digest_label()));
+    bench.send(pdu);
+    case (kind)
+      KIND_DATA_IN: begin
+        bench.send(bench.scsi_response(task_index, 0));
+        bench.name_last_completion($sformatf("RESPONSE of the task after its %0d-byte Data-In", length));
+      end
+      KIND_DATA_IN_STATUS: bench.name_last_completion($sformatf("RESPONSE of the %0d-byte Data-In with S", length));
+      KIND_SENSE: bench.name_last_completion($sformatf("RESPONSE with %0d bytes of sense", length));
+      default: bench.name_last_completion($sformatf("CONTROL entry of the %0d-byte Text Response", length));
+    endcase
+    wait_case(beats + 1000);
+    if (!engine_dirty) expect_counters();
+    bench.end_case();
+  endtask
+
+  task automatic run_long_payload();
+    int lengths[4] = '{8225, 8256, 20000, 65536};
+    foreach (lengths[i]) long_segment(KIND_DATA_IN, lengths[i], 0, 0);
+    long_segment(KIND_DATA_IN_STATUS, 20000, 1, 1);
+    long_segment(KIND_DATA_IN, 8205, 0, 1);
+    long_segment(KIND_SENSE, 9000, 0, 0);
+    long_segment(KIND_SENSE, 70000, 0, 0);
+    long_segment(KIND_TEXT, 9000, 0, 1);
+    long_segment(KIND_TEXT, 9000, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Control PDUs with headers past 96 bytes
+  // ==========================================================================
+
+  task automatic long_header(string name, bit [5:0] opcode, int ahs_words, int data_length, bit header_digest, bit bad_digest = 0);
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdu;
+    string digest_note;
+    setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
+    if (opcode == OPCODE_NOP_IN) pdu = bench.nop_with_data(CASE_CONN, ahs_words, data_length);
+    else pdu = bench.control_response(CASE_CONN, opcode, ahs_words, data_length);
+    pdu.bad_header_digest = bad_digest;
+    void'(bench.wire_size(pdu));
+    digest_note = "";
+    if (bad_digest) digest_note = ", wrong header digest";
+    bench.begin_case($sformatf("%s, TotalAHSLength %0d (%0d-byte header), %0d data bytes, %s%s", name, ahs_words, pdu.header_length,
+                               data_length, digest_label(), digest_note));
+    bench.send(pdu);
+    if (bad_digest) bench.name_last_completion("HEADER_DIGEST entry");
+    else bench.name_last_completion($sformatf("CONTROL entry of the %0d-byte PDU", pdu.padded_end));
+    wait_case(400);
+    expect_record(CASE_CONN);
+    expect_counters();
+    bench.end_case();
+  endtask
+
+  task automatic run_long_ahs();
+    long_header("opcode 3C", OPCODE_VENDOR, 13, 16, 0);
+    long_header("NOP-In with data", OPCODE_NOP_IN, 13, 16, 0);
+    long_header("opcode 3C", OPCODE_VENDOR, 12, 16, 1);
+    long_header("NOP-In with data", OPCODE_NOP_IN, 12, 16, 1);
+    long_header("Task Management Response", OPCODE_TASK_RESPONSE, 40, 0, 0);
+    long_header("Text Response", OPCODE_TEXT_RESPONSE, 100, 16, 1);
+    long_header("Reject", OPCODE_REJECT, 255, 48, 0);
+    long_header("Logout Response", OPCODE_LOGOUT_RESPONSE, 255, 0, 1);
+    long_header("Text Response", OPCODE_TEXT_RESPONSE, 255, 16, 1, 1);
+    long_header("NOP-In with data", OPCODE_NOP_IN, 30, 16, 1, 1);
+  endtask
+
+  // ==========================================================================
+  // Header-only PDUs whose header ends on a beat edge, in longer bursts
+  // ==========================================================================
+
+  localparam int EDGE_R2T = 0;
+  localparam int EDGE_NOP = 1;
+  localparam int EDGE_CONTROL = 2;
+
+  function automatic string edge_name(int kind);
+    case (kind)
+      EDGE_R2T: return "R2T";
+      EDGE_NOP: return "NOP-In";
+      default: return "Task Management Response";
+    endcase
+  endfunction
+
+  function automatic ixe_pdu edge_pdu(int kind, int ahs_words, int task_index);
+    ixe_pdu pdu;
+    case (kind)
+      EDGE_R2T: pdu = bench.r2t(task_index);
+      EDGE_NOP: pdu = bench.nop_in(CASE_CONN, 1);
+      default: pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, ahs_words);
+    endcase
+    pdu.ahs_words = 8'(ahs_words);
+    return pdu;
+  endfunction
+
+  task automatic edge_setup(ref int write_tasks[$]);
+    int read_tasks[$];
+    setup(1, 0, 0, 40, 32'h0010_0000, read_tasks, write_tasks);
+    bench.set_spacing(9);
+    reg_sync();
+  endtask
+
+  // The long burst, then for an R2T its retransmission, which passes only
+  // when the task was left as it was
+  task automatic edge_case(int kind, int ahs_words, int extra, ref int write_tasks[$]);
+    ixe_pdu pdu;
+    ixe_pdu again;
+    int task_index;
+    task_index = kind == EDGE_R2T ? take_task(write_tasks) : 0;
+    pdu = edge_pdu(kind, ahs_words, task_index);
+    void'(bench.wire_size(pdu));
+    bench.begin_case($sformatf("%s, %0d-byte header, burst of %0d + %0d bytes", edge_name(kind), pdu.header_length, pdu.header_length, extra));
+    @(negedge clk_core);
+    bench.enqueue_burst(bench.long_burst(pdu, extra));
+    if (kind == EDGE_R2T) begin
+      again = bench.copy_pdu(pdu);
+      bench.send(again);
+      bench.name_last_completion($sformatf("R2T entry of the retransmission (R2TSN %0d)", again.data_sn));
+    end
+    wait_case();
+    if (engine_dirty) edge_setup(write_tasks);
+    else if (kind == EDGE_R2T) expect_task(task_index);
+    bench.end_case();
+  endtask
+
+  // A header that ends on a beat edge, then a marker alone in the burst's
+  // last beat, is a whole PDU, whose entry must come within the bound. The
+  // same PDU without the marker goes first. Where that PDU misses the bound,
+  // as a control response whose header takes three beats does, the marker
+  // case is held to its time instead.
+  task automatic edge_whole_case(int kind, int ahs_words, bit marker, inout int reference, ref int write_tasks[$]);
+    ixe_pdu pdu;
+    int task_index;
+    bit [31:0] first_seq;
+    int length;
+    int latency;
+    task_index = kind == EDGE_R2T ? take_task(write_tasks) : 0;
+    pdu = edge_pdu(kind, ahs_words, task_index);
+    void'(bench.wire_size(pdu));
+    if (marker) begin
+      set_marker(CASE_CONN, 1, pdu.bytes.size());
+      bench.begin_case($sformatf("%s, %0d-byte header, marker alone in the last beat", edge_name(kind), pdu.header_length));
+    end else begin
+      bench.begin_case($sformatf("%s, %0d-byte header, burst ends with the header", edge_name(kind), pdu.header_length));
+    end
+    first_seq = bench.model.stream_seq[CASE_CONN];
+    bench.latency_checked = 0;
+    bench.send_measured(pdu, FROM_HEADER);
+    length = int'(bench.model.stream_seq[CASE_CONN] - first_seq);
+    if (length != pdu.header_length + (marker ? 8 : 0)) bench.case_miss($sformatf("bench: burst of %0d bytes", length));
+    wait_case();
+    bench.latency_checked = 1;
+
+    latency = bench.latency_seen.exists(pdu.id) ? bench.latency_seen[pdu.id] : -1;
+    bench.case_note($sformatf("completion %0d cycles after the beat with the last header byte", latency));
+    if (!marker) begin
+      reference = latency;
+    end else if (latency > LATENCY_LIMIT && latency > reference) begin
+      bench.case_miss($sformatf("cpl_: entry offered %0d cycles after the beat with the last header byte, against %0d without the marker and a bound of %0d",
+                                latency, reference, LATENCY_LIMIT));
+    end
+    if (!engine_dirty && kind == EDGE_R2T) expect_task(task_index);
+    if (marker) set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  task automatic run_edge_header();
+    int extras[10] = '{1, 3, 4, 17, 31, 32, 33, 64, 100, 200};
+    int few[4] = '{1, 32, 33, 200};
+    int header_words[2] = '{3, 11};
+    int kinds[3] = '{EDGE_R2T, EDGE_NOP, EDGE_CONTROL};
+    int write_tasks[$];
+    edge_setup(write_tasks);
+    foreach (header_words[h]) begin
+      foreach (extras[i]) edge_case(EDGE_R2T, header_words[h], extras[i], write_tasks);
+      foreach (few[i]) edge_case(EDGE_NOP, header_words[h], few[i], write_tasks);
+      foreach (few[i]) edge_case(EDGE_CONTROL, header_words[h], few[i], write_tasks);
+    end
+    foreach (header_words[h]) begin
+      foreach (kinds[k]) begin
+        int reference;
+        edge_whole_case(kinds[k], header_words[h], 0, reference, write_tasks);
+        edge_whole_case(kinds[k], header_words[h], 1, reference, write_tasks);
+      end
+    end
+    bench.begin_case("connection record and counters after the cases");
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  // ==========================================================================
+  // Latency of short PDUs with a marker removed earlier in the burst
+  // ==========================================================================
+
+  localparam int MARK_CONTROL = 0;
+  localparam int MARK_DATA_IN = 1;
+  localparam int MARK_NOP = 2;
+  localparam int MARK_RESPONSE = 3;
+
+  // One PDU a marker position, every position from byte 1 to the PDU's end.
+  // Each kind reports the positions that miss the bound in one line.
+  task automatic marker_sweep(int kind, ref int read_tasks[$]);
+    ixe_pdu pdu;
+    string name;
+    string slow;
+    int size;
+    int from;
+    int worst;
+    int late;
+    from = FROM_HEADER;
+    case (kind)
+      MARK_CONTROL: name = "Task Management Response without data";
+      MARK_DATA_IN: begin
+        name = "Data-In with S and 4 data bytes";
+        from = FROM_LAST_BYTE;
+      end
+      MARK_NOP: name = "NOP-In with status";
+      default: name = "SCSI Response without sense";
+    endcase
+    bench.begin_case($sformatf("%s, marker in the burst, %s", name, digest_label()));
+    slow = "";
+    worst = -1;
+    late = 0;
+    size = 1;
+    for (int position = 1; position <= size; position++) begin
+      case (kind)
+        MARK_CONTROL: pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
+        MARK_DATA_IN: pdu = bench.data_in(take_task(read_tasks), 4, 1);
+        MARK_NOP: pdu = bench.nop_in(CASE_CONN, 1);
+        default: pdu = bench.scsi_response(take_task(read_tasks), 0);
+      endcase
+      size = bench.wire_size(pdu);
+      set_marker(CASE_CONN, 1, position);
+      bench.latency_checked = 0;
+      bench.send_measured(pdu, from);
+      wait_case();
+      bench.latency_checked = 1;
+      if (engine_dirty) begin
+        bench.end_case();
+        return;
+      end
+      if (bench.end_cycle[pdu.id] - bench.first_beat_cycle[pdu.id] != 1) bench.case_miss($sformatf("bench: marker at byte %0d does not give two beats", position));
+      if (!bench.latency_seen.exists(pdu.id)) begin
+        bench.case_miss($sformatf("bench: no latency for the marker at byte %0d", position));
+      end else begin
+        if (bench.latency_seen[pdu.id] > worst) worst = bench.latency_seen[pdu.id];
+        if (bench.latency_seen[pdu.id] > LATENCY_LIMIT) begin
+          late++;
+          slow = {slow, $sformatf(" %0d:%0d", position, bench.latency_seen[pdu.id])};
+        end
+      end
+    end
+    bench.case_note($sformatf("marker at bytes 1 to %0d, worst completion %0d cycles after the beat with the %s", size, worst, bench.start_name(from)));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d marker positions exceed %0d cycles from the beat with the %s (byte:cycles)%s", late, size,
+                                LATENCY_LIMIT, bench.start_name(from), slow));
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_marker_latency();
+    int kinds[4] = '{MARK_CONTROL, MARK_DATA_IN, MARK_NOP, MARK_RESPONSE};
+    int read_tasks[$];
+    int write_tasks[$];
+    foreach (kinds[i]) begin
+      setup(1, 0, kinds[i] == MARK_DATA_IN || kinds[i] == MARK_RESPONSE ? 60 : 0, 0, 32'h0010_0000, read_tasks, write_tasks);
+      bench.set_spacing(9);
+      reg_sync();
+      marker_sweep(kinds[i], read_tasks);
+    end
+  endtask
+
+  // ==========================================================================
+  // Control PDUs back to back
+  // ==========================================================================
+
+  localparam int STREAM_PDUS = 150;
+
+  task automatic control_stream(int data_length);
+    int window;
+    real interval;
+    string stalls;
+    start(0, 0);
+    for (int conn = 0; conn < 3; conn++) bench.open_connection(conn, 32'h0100_0000 * conn + 32'd5, 32'h0000_2000 * conn + 32'd9, 256);
+    reg_sync();
+    bench.begin_case($sformatf("%0d Task Management Responses of %0d bytes back to back on three connections", STREAM_PDUS, 48 + data_length));
+
+    // Every burst queued at once, so that rx_tvalid stays high
+    @(negedge clk_core);
+    bench.rx_first_cycle = -1;
+    bench.rx_last_cycle = -1;
+    bench.rx_measured_bursts = 0;
+    bench.rx_measured_bytes = 0;
+    bench.rx_stall_cycles = 0;
+    bench.rx_stall_first = {};
+    rx_gap_cycles = 0;
+    bench.rx_measure = 1;
+    for (int i = 0; i < STREAM_PDUS; i++) bench.send(bench.control_response(i % 3, OPCODE_TASK_RESPONSE, 0, data_length));
+    wait_case(4000);
+    bench.rx_measure = 0;
+
+    window = bench.rx_last_cycle - bench.rx_first_cycle + 1;
+    interval = bench.rx_measured_bursts > 0 ? real'(window) / bench.rx_measured_bursts : 0.0;
+    stalls = "";
+    foreach (bench.rx_stall_first[i]) stalls = {stalls, $sformatf(" %0d", bench.rx_stall_first[i] - bench.rx_first_cycle)};
+    bench.case_note($sformatf("%0d PDUs in %0d cycles, %0.2f cycles a PDU, rx_tready low for %0d cycles", bench.rx_measured_bursts, window,
+                              interval, bench.rx_stall_cycles));
+    if (rx_gap_cycles > 0) bench.case_miss($sformatf("bench: rx_tvalid low for %0d cycles inside the stream", rx_gap_cycles));
+    if (bench.rx_measured_bursts != STREAM_PDUS) bench.case_miss($sformatf("bench: %0d bursts taken, expected %0d", bench.rx_measured_bursts, STREAM_PDUS));
+    if (bench.rx_stall_cycles > 0 || window > 2 * STREAM_PDUS) begin
+      bench.case_miss($sformatf("rx_: rx_tready low for %0d of %0d cycles (the first in stream cycles%s), %0.2f cycles a PDU, expected 2.00",
+                                bench.rx_stall_cycles, window, stalls, interval));
+    end
+    if (!engine_dirty) begin
+      for (int conn = 0; conn < 3; conn++) expect_record(conn);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_control_rate();
+    control_stream(0);
+    control_stream(16);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    wait (bench.random != null);
+    bench.model.reset();
+    show_outputs = $test$plusargs("show");
+    $display("run %s seed %0d period %0.3f ns", bench.test_name, seed, period_ns);
+    case (bench.test_name)
+      "long_payload": run_long_payload();
+      "long_ahs": run_long_ahs();
+      "edge_header": run_edge_header();
+      "marker_latency": run_marker_latency();
+      "control_rate": run_control_rate();
+      default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
+    endcase
+    wait_cycles(20);
+    $display("run %s ended at cycle %0d: %0d cases, %0d failed, %0d misses", bench.test_name, cycle, bench.cases, bench.failed_cases, bench.misses);
+    bench.finish_bench();
+  end
+
+endmodule
