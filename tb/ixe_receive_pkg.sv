@@ -360,14 +360,19 @@ package ixe_receive_pkg;
 
     // What is still owed when a case gives up waiting
     function string pending_outputs();
+      string parts[$];
       string text;
-      text = "";
       if (model.payloads.size() > 0) begin
-        text = {text, $sformatf("transfer of PDU %0d: %0d of %0d bytes in %0d beats on dma_, no dma_tlast, ", model.payloads[0].pdu_id,
-                                dma_bytes.size(), model.payloads[0].bytes.size(), dma_beats)};
+        parts.push_back($sformatf("transfer of PDU %0d: %0d of %0d bytes in %0d beats on dma_, no dma_tlast", model.payloads[0].pdu_id,
+                                  dma_bytes.size(), model.payloads[0].bytes.size(), dma_beats));
       end
-      if (model.descriptors.size() > 0) text = {text, $sformatf("%0d descriptors not seen, ", model.descriptors.size())};
-      if (model.completions.size() > 0) text = {text, $sformatf("%0d completions not seen, the first %s", model.completions.size(), model.completions[0].what)};
+      if (model.descriptors.size() > 0) parts.push_back($sformatf("%0d descriptors not seen", model.descriptors.size()));
+      if (model.completions.size() > 0) parts.push_back($sformatf("%0d completions not seen, the first %s", model.completions.size(), model.completions[0].what));
+      text = "";
+      foreach (parts[i]) begin
+        if (i > 0) text = {text, ", "};
+        text = {text, parts[i]};
+      end
       return text;
     endfunction
 
