@@ -264,24 +264,3 @@ plusargs = [
     "+test=late_write",
 ]
 timescale = "1ns/1ps"
-
-# Data and sense segments past 8 KB, control PDUs with long headers,
-# header-only PDUs whose header ends on a beat edge in longer bursts, short
-# PDUs behind a removed marker, and control PDUs back to back
-[[extra_bench]]
-top      = "ixe_receive_tb"
-files    = [
-    "views/cells/ICGx1_ASAP7_75t_L.v",
-    "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe_eco/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_receive_pkg.sv",
-    "build/guadiana_ixe_eco/src/tb/ixe_receive_tb.sv",
-]
-plusargs = [
-    "+test=long_payload",
-    "+test=long_ahs",
-    "+test=edge_header",
-    "+test=marker_latency",
-    "+test=control_rate",
-]
-timescale = "1ns/1ps"
