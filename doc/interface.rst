@@ -286,8 +286,9 @@ less than a PDU may carry. From release 2.1 such a PDU is handled as follows.
 - A Data-In without S and an R2T that pass their checks leave the task as it
   was before the PDU. The task's next DataSN and offset are written back to
   their old values in the cycle after the PDU's end. A PDU whose end event
-  has come by its check (cycle 6), such as one without data or one whose
-  burst ends in the beat with its last header byte, makes no update at all. A retransmission
+  has come by its check (cycle 6) makes no update at all. Such are a PDU
+  whose burst ends in the beat with its last header byte, and a PDU without
+  data whose header does not end on a beat edge. A retransmission
   of the PDU is therefore checked against the old values, also when its
   header follows the cut burst's last beat by two beats. The write-back is
   dropped when a table write or a new task has written the task entry after
@@ -307,9 +308,8 @@ less than a PDU may carry. From release 2.1 such a PDU is handled as follows.
   ``DATA_ERRORS`` does not count the PDU, whose data digest is not checked. A
   control PDU still retires its StatSN (section 6.2).
 
-Traffic without framing errors behaves at the ports exactly as in release
-2.0, cycle for cycle, and resync bursts are unchanged. Release 2.0 reported
-the same ERROR entry without the flag, but left a Data-In's or an R2T's task
+Releases up to 2.0 (ID revision 0x02 and lower) reported the same ERROR
+entry without the flag, but left a Data-In's or an R2T's task
 advanced, so that a retransmission failed its DataSN check, and could send
 bytes after the burst's end on ``dma_``.
 
@@ -626,7 +626,8 @@ Address    Name                 Access  Content
 0x000      ID                   RO      0x1C5E00RR, RR the revision: 0x01 up to release 1.3,
                                         0x02 from release 1.4 and in release 2.0 at both speed
                                         grades, since the revision counts behaviour at the
-                                        ports and a grade changes none, 0x03 from release 2.1
+                                        ports and a grade changes none, 0x03 from release 2.1,
+                                        0x04 from release 2.2
 0x004      CONTROL              RW      [0] enable, [1] header_digest, [2] data_digest, all
                                         reset 0
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below

@@ -142,8 +142,12 @@ payload staging or the completion staging has less free room than the beats
 and PDUs that can still be in flight behind the port. In framed bursts a PDU of
 64 bytes or more never stalls the port, and a stream of minimum PDUs (48-byte
 BHS, no data) is accepted at one PDU every two cycles, so the header path needs
-at most two cycles a PDU. A resync burst, whose PDUs do not start in lane 0,
-may stall the port.
+at most two cycles a PDU. This holds for control PDUs too, whose entries wait
+in completion staging until their transfers have passed on ``dma_``. The
+room kept in completion staging counts a PDU that may start at the edge
+after next only when the beat at the next edge can be followed by a first
+beat, which it cannot when it is a first beat that does not end its burst.
+A resync burst, whose PDUs do not start in lane 0, may stall the port.
 
 The sequence record is read once a burst, by the aligner, on the burst's first
 beat. The record then travels with the burst and with each PDU taken from it.
@@ -234,7 +238,23 @@ wait in the parser's hold queue until the cycle after the header event. For a
 header-only response of two beats, counted as in the header-only table, the
 header event is at cycle 5, the first beat leaves the parser at cycle 7 with
 the decision and the second at cycle 8, both handshakes on ``dma_`` fall in
-cycle 9, and the completion follows at cycle 11.
+cycle 9, and the completion follows at cycle 11. No beat of such a PDU may
+leave before the decision, and ``dma_`` takes one beat a cycle, so each
+further header beat adds a cycle. A header of 65 to 96 bytes completes at
+cycle 12. A longer header passes the hold queue before its header event and
+waits in the payload staging (section 3.5), whose read path adds two cycles,
+so a header-only control response of B beats, B over three, completes at
+cycle 11 + B. These responses miss the 11 cycles of the latency budget.
+
+A framed beat that loses a marker keeps fewer than 32 bytes. The compaction
+stage fills its last eight lanes from the first eight lanes of the next beat
+of the burst when that beat is already in the scan stage or the beat buffer,
+and takes the next beat with those bytes as consumed, so a removed marker
+costs no cycle. A marker removes exactly eight bytes, so the fill is a fixed
+multiplexer on lanes 24 to 31. When the next beat is not in flight (a gap in
+``rx_tvalid`` right after the marker beat), or holds a second marker in its
+first eight lanes, the bytes wait a cycle in the spare register, and a PDU
+at the limit then completes in 12 cycles.
 
 Counted from the beat with the last header byte, as the latency is counted for
 a header-only PDU, the same PDU takes one cycle more for each receive beat
@@ -331,6 +351,16 @@ staging and leaves by the macro read, the landing register and the prefetch
 buffer, three cycles later at the earliest. Once staging has emptied, the next
 beat takes the bypass again, so beats leave in order however ``dma_tready``
 toggles.
+
+The beats of a control PDU whose header is longer than 96 bytes reach the
+payload path before the PDU's decision, because the parser's hold queue
+holds four beats. They are written to staging above a commit pointer, which
+the read side never passes, and never take the bypass. The PDU's next beat
+comes with its decision, or as an abort when its header digest failed or its
+header was cut. A pass moves the commit pointer past the waiting beats, and a
+drop or an abort moves the write pointer back to the first of them. At most
+33 beats wait, below the 104 at which the port closes, so the committed
+beats ahead of them always drain.
 
 The beat is written to the macro in every case so that the macro's select,
 write enable and address never depend on ``dma_tready``. The ready input
@@ -890,31 +920,37 @@ mW. The limits stay at 3% on each rail and 2% at the sensor's supply pins.
 The workload's power at 950 MHz is reported by the 950 MHz sign-off from the
 same workload run, timed at the shorter period.
 
-12. Framing errors after the header (release 2.1)
-=================================================
+12. Framing errors after the header
+===================================
 
 12.1 Rule
 ---------
 
-Release 2.1 mends review item T6 on the release 2.0 layout, at both grades,
-and keeps release 2.0's behaviour at the ports for traffic without framing
-errors. A framed burst whose length differs from its PDU's, after a whole
-header with a good header digest, is handled as interface section 4.4 gives:
-the payload already taken stays sent and its transfer ends at the last byte
-received, a Data-In without S or an R2T leaves its task as it was, a status
-PDU frees its task as a whole one does and its PROTOCOL entry carries the
-flag ``ended``, and the ID reads 0x1C5E0003.
+A framed burst whose length differs from its PDU's, after a whole header
+with a good header digest, is handled as interface section 4.4 gives: the
+payload already taken stays sent and its transfer ends at the last byte
+received, a Data-In without S or an R2T leaves its task as it was, and a
+status PDU frees its task as a whole one does and its PROTOCOL entry carries
+the flag ``ended`` (review item T6).
+
+A PDU that ends on a beat edge before its burst's last beat waits for that
+beat. An empty last beat, which holds only a removed marker, is a good end,
+and any other is a length error. This holds for PDUs with and without data,
+so a header-only PDU whose header ends on a beat edge in a longer burst gets
+its PROTOCOL entry (review item U12). The end of a header-only PDU is
+registered one cycle after the beat that decides it, past the data digest
+stage, so a header-only PDU followed by a marker-only beat completes within
+11 cycles of that beat.
 
 12.2 Task record
 ----------------
 
-The plan kept an advancing PDU's task write-back back until the PDU's end
-event. That moves the write-back of every data PDU from cycle 7 to its end,
-and with it the cycle in which the write slot is busy and the record that a
-table read returns during the PDU. New tasks then take the slot a cycle
-earlier or later than in release 2.0, and ``cmd_ready`` and ``txf_`` change
-for traffic without framing errors. Release 2.1 therefore keeps release
-2.0's write-back in cycle 7 and puts the old values back after a bad end.
+Holding an advancing PDU's task write-back until the PDU's end event would
+move the write-back of every data PDU from cycle 7 to its end, and with it
+the cycle in which the write slot is busy and the record that a table read
+returns during the PDU, so ``cmd_ready`` and ``txf_`` would change for
+traffic without framing errors. The write-back therefore stays in cycle 7,
+and the old values are put back after a bad end.
 
 An advancing PDU whose check passes and whose end has not come by its check
 arms a restore from cycle 7 on. When its end event reports a length error,
@@ -929,7 +965,7 @@ header event comes two beats after the cut burst's last beat, reads the
 restored record. ``retire_result.stale`` is 0 in the restore's cycle, since
 no PDU is in the retire stage then. A new task or table write on the index
 after the write-back drops the restore. One in the check cycle is already
-overwritten by the write-back in cycle 7, as in release 2.0, and the restore
+overwritten by the write-back in cycle 7, and the restore
 then leaves the record as it was before the PDU. A PDU whose end has come by
 its check makes no write-back.
 
@@ -943,19 +979,15 @@ register. The free map and the command path see no new logic.
 12.3 Payload of a cut burst
 ---------------------------
 
-The parser counted a transfer's bytes from the PDU's length, so the last
-output beat of a cut burst could cover lanes past the burst's end, and with
-a shift those lanes held the first bytes of the next burst. On a burst's
-last beat, the byte count of the output beat that starts in it is clipped
+On a burst's last beat, the byte count of the output beat that starts in it is clipped
 to the bytes received after the shift, and a last beat that ends within the
 shift completes the held output beat, which becomes the transfer's last. A
 burst without a length error always reaches the payload's end, so the clip
-never acts on it and the counts are release 2.0's.
+never acts on it.
 
-12.4 Completion and ID
-----------------------
+12.4 Completion
+---------------
 
 Where a length error replaces the head entry by the PROTOCOL entry, bit 105
 is set when the replaced entry is a RESPONSE, which only a status PDU that
-passed its check and was not stale has. The register port's ID value
-becomes 0x1C5E0003.
+passed its check and was not stale has.
