@@ -230,9 +230,10 @@ plusargs = [
 ]
 timescale = "1ns/1ps"
 
-# Data and sense segments past 8 KB, control PDUs with long headers,
-# header-only PDUs whose header ends on a beat edge in longer bursts, short
-# PDUs behind a removed marker, and control PDUs back to back
+# Data and sense segments past 8 KB, control PDUs with long headers, also
+# dropped after the header, PDUs that end on a beat edge in longer bursts,
+# short PDUs behind a removed marker, control PDUs back to back, latency of
+# header-only PDUs, and cut control and NOP-In bursts before whole control PDUs
 [[extra_bench]]
 top      = "ixe_receive_tb"
 files    = [
@@ -248,5 +249,7 @@ plusargs = [
     "+test=edge_header",
     "+test=marker_latency",
     "+test=control_rate",
+    "+test=header_latency",
+    "+test=cut_control",
 ]
 timescale = "1ns/1ps"

@@ -24,6 +24,11 @@ package ixe_receive_pkg;
   // Opcode outside the table of kinds, taken as a control PDU without retire
   localparam bit [5:0] OPCODE_VENDOR = 6'h3C;
 
+  // Beat that the driver holds back for some cycles, rx_tvalid low
+  class ixe_paused_beat extends ixe_beat;
+    int pause;
+  endclass
+
   class ixe_receive_bench extends ixe_bench;
 
     // Case in progress
@@ -46,6 +51,10 @@ package ixe_receive_pkg;
     // Outputs since the last case report
     bit [127:0] recent_entries[$];
     int recent_transfers[$];
+
+    // Cycle of the last beat of each framed burst, by PDU id
+    int last_beat_cycle[int];
+    int burst_pdu = -1;
 
     // ------------------------------------------------------------------------
     // Cases
@@ -97,7 +106,10 @@ package ixe_receive_pkg;
         KIND_R2T: return "R2T";
         KIND_NOP: return "NOP";
         KIND_CONTROL: return $sformatf("CONTROL %0d bytes", entry[63:32]);
-        KIND_ERROR: return $sformatf("ERROR %0d", entry[123:116]);
+        KIND_ERROR: begin
+          if (entry[105]) return $sformatf("ERROR %0d ended", entry[123:116]);
+          return $sformatf("ERROR %0d", entry[123:116]);
+        end
         default: return $sformatf("kind %0d", entry[127:124]);
       endcase
     endfunction
@@ -234,13 +246,111 @@ package ixe_receive_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Data PDU ending on a beat edge, then full beats and a lone marker
+    // ------------------------------------------------------------------------
+
+    // The marker must start right after the filler, and no other marker may
+    // fall in the burst. The PDU passes its checks, so it sends its whole
+    // payload and retires as usual. A Data-In without S then leaves its task
+    // as it was, and a status PDU frees its task and sets the flag ended.
+    // The data digest is not checked, so a wrong one is not counted.
+    function ixe_burst marker_tail_burst(ixe_pdu pdu, int filler_beats);
+      ixe_pdu pdus[$];
+      ixe_stream stream;
+      ixe_burst bursts[$];
+      ixe_burst burst;
+      task_record_t previous;
+      bit [31:0] position;
+      bit [127:0] data;
+      bit status;
+      int entries;
+      bit [31:0] data_errors;
+
+      pdus.push_back(pdu);
+      stream = model.build_stream(pdu.conn, pdus);
+      model.framed_bursts(stream, bursts);
+      burst = bursts[0];
+      if (burst.bytes.size() != pdu.bytes.size() || burst.bytes.size() % 32 != 0) begin
+        case_miss($sformatf("bench: PDU %0d gives a %0d-byte burst, not %0d bytes ending on a beat edge", pdu.id, burst.bytes.size(),
+                            pdu.bytes.size()));
+      end
+      repeat (32 * filler_beats) burst.bytes.push_back(FILL_BYTE);
+      position = burst.seq + burst.bytes.size();
+      if (!model.is_marker(pdu.conn, position)) case_miss($sformatf("bench: no marker at sequence number %08h", position));
+      for (int i = 0; i < 8; i++) burst.bytes.push_back(8'h00);
+      model.stream_seq[pdu.conn] = burst.seq + burst.bytes.size();
+
+      // Expected outputs of a whole PDU, then its entry replaced
+      previous = model.tasks[pdu.itt[10:0]];
+      entries = model.completions.size();
+      data_errors = model.counters[COUNT_DATA_ERRORS];
+      model.process_pdu(pdu);
+      model.counters[COUNT_DATA_ERRORS] = data_errors;
+      while (model.completions.size() > entries) void'(model.completions.pop_back());
+      status = (pdu.opcode == OPCODE_DATA_IN && pdu.flags[0]) || pdu.opcode == OPCODE_SCSI_RESPONSE;
+      if (!status) model.tasks[pdu.itt[10:0]] = previous;
+
+      data = '0;
+      data[127:124] = KIND_ERROR;
+      data[123:116] = ERROR_PROTOCOL;
+      data[105] = status;
+      data[104:96] = pdu.conn;
+      data[31:0] = pdu.itt;
+      model.expect_completion(data, '1, pdu.id, LATENCY_NONE,
+                              $sformatf("PROTOCOL with ended %0d in place of the entry of PDU %0d (%0d-byte PDU, %0d full beats and a marker)",
+                                        status, pdu.id, pdu.bytes.size(), filler_beats));
+      return burst;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Receive driver
+    // ------------------------------------------------------------------------
+
+    // Hold rx_tvalid low for some cycles before the last queued beat
+    function void pause_last_beat(int cycles);
+      ixe_beat beat;
+      ixe_paused_beat paused;
+      beat = rx_queue.pop_back();
+      paused = new();
+      paused.data = beat.data;
+      paused.keep = beat.keep;
+      paused.last = beat.last;
+      paused.conn = beat.conn;
+      paused.seq = beat.seq;
+      paused.resync = beat.resync;
+      paused.start_pdu = beat.start_pdu;
+      paused.header_pdu = beat.header_pdu;
+      paused.end_pdu = beat.end_pdu;
+      paused.pause = cycles;
+      rx_queue.push_back(paused);
+    endfunction
+
+    // Called once a cycle while the driver has no beat: a held beat at the
+    // head of the queue counts its pause down first
+    function bit rx_paused();
+      ixe_paused_beat paused;
+      if (rx_queue.size() == 0) return 0;
+      if (!$cast(paused, rx_queue[0])) return 0;
+      if (paused.pause == 0) return 0;
+      paused.pause--;
+      return 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Port monitors
     // ------------------------------------------------------------------------
 
     function void rx_beat_taken(ixe_beat beat, int at_cycle);
-      foreach (beat.start_pdu[i]) first_beat_cycle[beat.start_pdu[i]] = at_cycle;
+      foreach (beat.start_pdu[i]) begin
+        first_beat_cycle[beat.start_pdu[i]] = at_cycle;
+        burst_pdu = beat.start_pdu[i];
+      end
       foreach (beat.header_pdu[i]) header_cycle[beat.header_pdu[i]] = at_cycle;
       foreach (beat.end_pdu[i]) end_cycle[beat.end_pdu[i]] = at_cycle;
+      if (beat.last && burst_pdu >= 0) begin
+        last_beat_cycle[burst_pdu] = at_cycle;
+        burst_pdu = -1;
+      end
     endfunction
 
     function string start_name(int from);

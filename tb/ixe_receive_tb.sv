@@ -149,7 +149,7 @@ module ixe_receive_tb;
       bench.rx_current = null;
     end
     if (bench.rx_current == null) begin
-      if (bench.rx_queue.size() > 0 && !(bench.registers_block_traffic && bench.registers_busy())) begin
+      if (bench.rx_queue.size() > 0 && !(bench.registers_block_traffic && bench.registers_busy()) && !bench.rx_paused()) begin
         bench.rx_current = bench.rx_queue.pop_front();
         rx_tdata <= bench.rx_current.data;
         rx_tkeep <= bench.rx_current.keep;
@@ -555,7 +555,82 @@ module ixe_receive_tb;
     bench.end_case();
   endtask
 
+  // A long control header dropped after its header, then a whole control PDU
+  // right behind it. The dropped PDU must leave nothing in the payload
+  // staging, so the first transfer on dma_ is compared with the next PDU's.
+
+  localparam int OTHER_CONN = 34;
+
+  localparam int DROP_STALE = 0;
+  localparam int DROP_DIGEST = 1;
+  localparam int DROP_CUT = 2;
+
+  function automatic string opcode_name(bit [5:0] opcode);
+    case (opcode)
+      OPCODE_NOP_IN: return "NOP-In with data";
+      OPCODE_TASK_RESPONSE: return "Task Management Response";
+      OPCODE_TEXT_RESPONSE: return "Text Response";
+      OPCODE_LOGOUT_RESPONSE: return "Logout Response";
+      OPCODE_REJECT: return "Reject";
+      default: return $sformatf("opcode %02h", opcode);
+    endcase
+  endfunction
+
+  task automatic dropped_header(int drop, bit [5:0] opcode, int ahs_words, bit header_digest, int cut_length, bit other,
+                                int next_ahs_words);
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdu;
+    ixe_pdu next;
+    int next_conn;
+    string how;
+
+    setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
+    bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    reg_sync();
+    if (opcode == OPCODE_NOP_IN) pdu = bench.nop_with_data(CASE_CONN, ahs_words, 16);
+    else pdu = bench.control_response(CASE_CONN, opcode, ahs_words, 16);
+    void'(bench.wire_size(pdu));
+    next_conn = other ? OTHER_CONN : CASE_CONN;
+    case (drop)
+      DROP_STALE: how = "stale StatSN";
+      DROP_DIGEST: how = "wrong header digest";
+      default: how = $sformatf("burst cut after %0d bytes", cut_length);
+    endcase
+    bench.begin_case($sformatf("%s, %0d-byte header, %s, then a Text Response with a %0d-byte header on connection %0d, %s", opcode_name(opcode),
+                               pdu.header_length, how, 48 + 4 * next_ahs_words + 4 * header_digest, next_conn, digest_label()));
+
+    @(negedge clk_core);
+    case (drop)
+      DROP_STALE: begin
+        pdu.stat_sn = bench.model.seq[CASE_CONN].stat_sn - 32'd2;
+        bench.send(pdu);
+        bench.name_last_completion($sformatf("STATSN_STALE entry of the %0d-byte header", pdu.header_length));
+      end
+      DROP_DIGEST: begin
+        pdu.bad_header_digest = 1;
+        bench.send(pdu);
+        bench.name_last_completion($sformatf("HEADER_DIGEST entry of the %0d-byte header", pdu.header_length));
+      end
+      default: begin
+        bench.send_protocol(pdu, cut_length - pdu.bytes.size());
+        bench.name_last_completion($sformatf("PROTOCOL entry of the %0d-byte header cut after %0d bytes", pdu.header_length, cut_length));
+      end
+    endcase
+    next = bench.control_response(next_conn, OPCODE_TEXT_RESPONSE, next_ahs_words, 40);
+    bench.send(next);
+    bench.name_last_completion("CONTROL entry of the PDU behind the dropped one");
+    wait_case(600);
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_record(OTHER_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
   task automatic run_long_ahs();
+    int words[2] = '{20, 255};
     long_header("opcode 3C", OPCODE_VENDOR, 13, 16, 0);
     long_header("NOP-In with data", OPCODE_NOP_IN, 13, 16, 0);
     long_header("opcode 3C", OPCODE_VENDOR, 12, 16, 1);
@@ -566,6 +641,20 @@ module ixe_receive_tb;
     long_header("Logout Response", OPCODE_LOGOUT_RESPONSE, 255, 0, 1);
     long_header("Text Response", OPCODE_TEXT_RESPONSE, 255, 16, 1, 1);
     long_header("NOP-In with data", OPCODE_NOP_IN, 30, 16, 1, 1);
+
+    foreach (words[w]) begin
+      int header;
+      header = 48 + 4 * words[w];
+      for (int other = 0; other < 2; other++) begin
+        int next_words;
+        next_words = (w + other) % 2 == 1 ? 20 : 0;
+        dropped_header(DROP_STALE, OPCODE_TEXT_RESPONSE, words[w], 0, 0, other, next_words);
+        dropped_header(DROP_STALE, OPCODE_NOP_IN, words[w], 1, 0, other, next_words);
+        dropped_header(DROP_DIGEST, OPCODE_VENDOR, words[w], 1, 0, other, next_words);
+        dropped_header(DROP_CUT, OPCODE_REJECT, words[w], 0, header - 4, other, next_words);
+        dropped_header(DROP_CUT, OPCODE_VENDOR, words[w], 0, words[w] > 100 ? 512 : 96, other, next_words);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -666,6 +755,82 @@ module ixe_receive_tb;
     bench.end_case();
   endtask
 
+  // A data PDU that ends on a beat edge, then full beats of filler and a
+  // marker alone in the last beat, has a burst too long for it. Markers are
+  // 64 KB apart, so that the one behind the filler is the only one.
+
+  localparam int TAIL_DATA_IN = 0;
+  localparam int TAIL_DATA_IN_STATUS = 1;
+  localparam int TAIL_SENSE = 2;
+
+  task automatic marker_tail_case(int kind, int beats, int filler_beats, ref int read_tasks[$], input bit bad_digest = 0);
+    ixe_pdu pdu;
+    ixe_pdu again;
+    int task_index;
+    int length;
+    string name;
+    string filler;
+    task_index = take_task(read_tasks);
+    length = 32 * beats - (48 + 4 * bench.model.header_digest) - 4 * bench.model.data_digest;
+    case (kind)
+      TAIL_DATA_IN: begin
+        pdu = bench.data_in(task_index, length);
+        name = "Data-In";
+      end
+      TAIL_DATA_IN_STATUS: begin
+        pdu = bench.data_in(task_index, length, 1);
+        name = "Data-In with S";
+      end
+      default: begin
+        pdu = bench.scsi_response(task_index, length);
+        name = "SCSI Response with sense";
+      end
+    endcase
+    pdu.bad_data_digest = bad_digest;
+    void'(bench.wire_size(pdu));
+    filler = $sformatf("%0d full beats", filler_beats);
+    if (filler_beats == 1) filler = "one full beat";
+    if (bad_digest) name = {name, " with a wrong data digest"};
+    bench.begin_case($sformatf("%s, %0d data bytes ending the %0d-byte PDU on a beat edge, then %s and a marker-only beat, %s", name, length,
+                               pdu.bytes.size(), filler, digest_label()));
+    set_marker(CASE_CONN, 1, pdu.bytes.size() + 32 * filler_beats);
+    @(negedge clk_core);
+    bench.enqueue_burst(bench.marker_tail_burst(pdu, filler_beats));
+    if (kind == TAIL_DATA_IN) begin
+      again = bench.copy_pdu(pdu);
+      bench.send(again);
+    end
+    wait_case(beats + 600);
+    if (!engine_dirty) begin
+      expect_task(task_index);
+      expect_record(CASE_CONN);
+    end
+    set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  task automatic run_marker_tail();
+    int kinds[3] = '{TAIL_DATA_IN, TAIL_DATA_IN_STATUS, TAIL_SENSE};
+    int fillers[3] = '{1, 2, 5};
+    int read_tasks[$];
+    int write_tasks[$];
+    for (int data_digest = 0; data_digest < 2; data_digest++) begin
+      setup(1, data_digest, 14, 0, LONG_TASK_LENGTH, read_tasks, write_tasks);
+      bench.set_spacing(16);
+      reg_sync();
+      foreach (kinds[k]) foreach (fillers[f]) marker_tail_case(kinds[k], 4, fillers[f], read_tasks);
+      marker_tail_case(TAIL_DATA_IN, 258, 2, read_tasks);
+      marker_tail_case(TAIL_SENSE, 130, 1, read_tasks);
+      if (data_digest) begin
+        marker_tail_case(TAIL_DATA_IN, 4, 1, read_tasks, 1);
+        marker_tail_case(TAIL_DATA_IN_STATUS, 4, 2, read_tasks, 1);
+      end
+      bench.begin_case($sformatf("counters after the marker-tail cases, %s", digest_label()));
+      if (!engine_dirty) expect_counters();
+      bench.end_case();
+    end
+  endtask
+
   task automatic run_edge_header();
     int extras[10] = '{1, 3, 4, 17, 31, 32, 33, 64, 100, 200};
     int few[4] = '{1, 32, 33, 200};
@@ -691,6 +856,7 @@ module ixe_receive_tb;
       expect_counters();
     end
     bench.end_case();
+    run_marker_tail();
   endtask
 
   // ==========================================================================
@@ -776,6 +942,215 @@ module ixe_receive_tb;
   endtask
 
   // ==========================================================================
+  // Latency of header-only PDUs
+  // ==========================================================================
+
+  // A 64-byte header, then g cycles without rx_tvalid, then a beat with a
+  // marker alone. The end of the PDU is known only at that beat, so only the
+  // case without a gap is held to the bound.
+  task automatic gap_case(int kind, int gap, ref int read_tasks[$]);
+    ixe_pdu pdu;
+    string name;
+    bit [31:0] first_seq;
+    int length;
+    int from_header;
+    int from_last;
+    case (kind)
+      MARK_NOP: begin
+        pdu = bench.nop_in(CASE_CONN, 1);
+        name = "NOP-In with status";
+      end
+      MARK_RESPONSE: begin
+        pdu = bench.scsi_response(take_task(read_tasks), 0);
+        name = "SCSI Response without sense";
+      end
+      default: begin
+        pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
+        name = "Task Management Response without data";
+      end
+    endcase
+    pdu.ahs_words = 8'd3;
+    void'(bench.wire_size(pdu));
+    set_marker(CASE_CONN, 1, pdu.bytes.size());
+    bench.begin_case($sformatf("%s, %0d-byte header, %0d-cycle gap before the marker-only last beat, %s", name, pdu.header_length, gap,
+                               digest_label()));
+    first_seq = bench.model.stream_seq[CASE_CONN];
+    @(negedge clk_core);
+    bench.latency_checked = gap == 0;
+    bench.send_measured(pdu, FROM_HEADER);
+    if (gap > 0) bench.pause_last_beat(gap);
+    length = int'(bench.model.stream_seq[CASE_CONN] - first_seq);
+    if (length != pdu.bytes.size() + 8) bench.case_miss($sformatf("bench: burst of %0d bytes", length));
+    wait_case();
+    bench.latency_checked = 1;
+
+    from_header = bench.latency_seen.exists(pdu.id) ? bench.latency_seen[pdu.id] : -1;
+    from_last = -1;
+    if (from_header >= 0 && bench.last_beat_cycle.exists(pdu.id)) from_last = from_header + bench.header_cycle[pdu.id] - bench.last_beat_cycle[pdu.id];
+    if (bench.last_beat_cycle.exists(pdu.id) && bench.last_beat_cycle[pdu.id] - bench.header_cycle[pdu.id] != gap + 1) begin
+      bench.case_miss($sformatf("bench: last beat taken %0d cycles after the header beat", bench.last_beat_cycle[pdu.id] - bench.header_cycle[pdu.id]));
+    end
+    bench.case_note($sformatf("completion %0d cycles after the beat with the last header byte, %0d after the last beat", from_header, from_last));
+    set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  // Header-only control responses, headers of 48 to 1,068 bytes. Only
+  // headers of up to two beats are held to the bound.
+  task automatic control_latency_case(int header_length, output int latency);
+    ixe_pdu pdu;
+    int words;
+    words = (header_length - 48 - 4 * bench.model.header_digest) / 4;
+    pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, words);
+    void'(bench.wire_size(pdu));
+    bench.begin_case($sformatf("Task Management Response without data, TotalAHSLength %0d (%0d-byte header), %s", words, pdu.header_length,
+                               digest_label()));
+    if (pdu.header_length != header_length) bench.case_miss($sformatf("bench: header of %0d bytes", pdu.header_length));
+    @(negedge clk_core);
+    bench.latency_checked = header_length <= 64;
+    bench.send_measured(pdu, FROM_HEADER);
+    wait_case(header_length + 600);
+    bench.latency_checked = 1;
+    latency = bench.latency_seen.exists(pdu.id) ? bench.latency_seen[pdu.id] : -1;
+    bench.case_note($sformatf("completion %0d cycles after the beat with the last header byte", latency));
+    bench.end_case();
+  endtask
+
+  task automatic run_header_latency();
+    int kinds[3] = '{MARK_NOP, MARK_RESPONSE, MARK_CONTROL};
+    int gaps[6] = '{0, 1, 2, 4, 8, 16};
+    int headers[10] = '{48, 52, 64, 68, 96, 100, 128, 132, 208, 1068};
+    int latency[10][2];
+    int read_tasks[$];
+    int write_tasks[$];
+    string line;
+
+    setup(1, 0, 8, 0, 32'h0010_0000, read_tasks, write_tasks);
+    bench.set_spacing(9);
+    reg_sync();
+    foreach (kinds[k]) foreach (gaps[g]) gap_case(kinds[k], gaps[g], read_tasks);
+
+    for (int digests = 0; digests < 2; digests++) begin
+      setup(digests, digests, 0, 0, 0, read_tasks, write_tasks);
+      foreach (headers[h]) begin
+        latency[h][digests] = -1;
+        if (headers[h] >= 48 + 4 * digests) control_latency_case(headers[h], latency[h][digests]);
+      end
+    end
+
+    // Table of the control response latencies
+    $display("control response latency, cycles from the beat with the last header byte");
+    $display("  header bytes  digests 0/0  digests 1/1");
+    foreach (headers[h]) begin
+      line = $sformatf("  %12d", headers[h]);
+      for (int digests = 0; digests < 2; digests++) begin
+        if (latency[h][digests] < 0) line = {line, "            -"};
+        else line = {line, $sformatf("  %11d", latency[h][digests])};
+      end
+      $display("%s", line);
+    end
+    bench.begin_case("counters after the latency cases");
+    if (!engine_dirty) expect_counters();
+    bench.end_case();
+  endtask
+
+  // ==========================================================================
+  // Cut control and NOP-In bursts, then whole control PDUs
+  // ==========================================================================
+
+  localparam int CUT_CONTROL = 0;
+  localparam int CUT_TEXT = 1;
+  localparam int CUT_LONG = 2;
+  localparam int CUT_NOP = 3;
+  localparam int CUT_PING = 4;
+
+  // Three whole control PDUs follow the cut burst at once, in the order that
+  // rotation gives: a header-only one, one with data and one with a header
+  // past 96 bytes. They go on the cut PDU's connection or another. With
+  // ahead set, a whole Text Response on the cut PDU's connection is still in
+  // the parser when the cut burst comes.
+  task automatic cut_case(int kind, int cut_length, bit header_digest, bit other, int rotation, bit ahead);
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdu;
+    int next_conn;
+    string name;
+
+    setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
+    bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    reg_sync();
+    case (kind)
+      CUT_CONTROL: begin
+        pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
+        name = "Task Management Response without data";
+      end
+      CUT_TEXT: begin
+        pdu = bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, 24);
+        name = "Text Response with 24 data bytes";
+      end
+      CUT_LONG: begin
+        pdu = bench.control_response(CASE_CONN, OPCODE_REJECT, 20, 16);
+        name = "Reject with TotalAHSLength 20";
+      end
+      CUT_NOP: begin
+        pdu = bench.nop_in(CASE_CONN, 1);
+        name = "NOP-In with status";
+      end
+      default: begin
+        pdu = bench.nop_ping(CASE_CONN, 0);
+        name = "unsolicited NOP-In";
+      end
+    endcase
+    void'(bench.wire_size(pdu));
+    next_conn = other ? OTHER_CONN : CASE_CONN;
+    if (ahead) name = {"Text Response, then ", name};
+    bench.begin_case($sformatf("%s cut after %0d of %0d bytes, a %0d-beat burst, then three control PDUs (order %0d) on connection %0d, %s", name,
+                               cut_length, pdu.bytes.size(), (cut_length + 31) / 32, rotation, next_conn, digest_label()));
+    @(negedge clk_core);
+    if (ahead) begin
+      bench.send(bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, 40));
+      bench.name_last_completion("CONTROL entry of the Text Response ahead of the cut burst");
+    end
+    bench.send_protocol(pdu, cut_length - pdu.bytes.size());
+    bench.name_last_completion($sformatf("PROTOCOL entry of the burst cut after %0d bytes", cut_length));
+    for (int i = 0; i < 3; i++) begin
+      case ((i + rotation) % 3)
+        0: begin
+          bench.send(bench.control_response(next_conn, OPCODE_TASK_RESPONSE, 0));
+          bench.name_last_completion("CONTROL entry of the header-only Task Management Response behind the cut burst");
+        end
+        1: begin
+          bench.send(bench.control_response(next_conn, OPCODE_TEXT_RESPONSE, 0, 40));
+          bench.name_last_completion("CONTROL entry of the Text Response with 40 data bytes behind the cut burst");
+        end
+        default: begin
+          bench.send(bench.control_response(next_conn, OPCODE_REJECT, 20, 16));
+          bench.name_last_completion("CONTROL entry of the Reject with a long header behind the cut burst");
+        end
+      endcase
+    end
+    wait_case(800);
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_record(OTHER_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_cut_control();
+    int kinds[18] = '{CUT_CONTROL, CUT_CONTROL, CUT_CONTROL, CUT_CONTROL, CUT_CONTROL, CUT_TEXT, CUT_TEXT, CUT_LONG, CUT_LONG, CUT_LONG,
+                      CUT_LONG, CUT_NOP, CUT_NOP, CUT_NOP, CUT_NOP, CUT_NOP, CUT_PING, CUT_PING};
+    int cuts[18] = '{1, 19, 20, 31, 32, 20, 32, 20, 32, 33, 64, 20, 32, 40, 47, 50, 20, 40};
+    bit digests[18] = '{0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 1, 0, 1};
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int other = 0; other < 2; other++) begin
+        foreach (kinds[i]) cut_case(kinds[i], cuts[i], digests[i], other, (i + ahead + other) % 3, ahead);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Control PDUs back to back
   // ==========================================================================
 
@@ -843,6 +1218,8 @@ module ixe_receive_tb;
       "edge_header": run_edge_header();
       "marker_latency": run_marker_latency();
       "control_rate": run_control_rate();
+      "header_latency": run_header_latency();
+      "cut_control": run_cut_control();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_cycles(20);
