@@ -1064,48 +1064,62 @@ module ixe_receive_tb;
   localparam int CUT_NOP = 3;
   localparam int CUT_PING = 4;
 
+  function automatic ixe_pdu cut_pdu(int kind, output string name);
+    case (kind)
+      CUT_CONTROL: begin
+        name = "Task Management Response without data";
+        return bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
+      end
+      CUT_TEXT: begin
+        name = "Text Response with 24 data bytes";
+        return bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, 24);
+      end
+      CUT_LONG: begin
+        name = "Reject with TotalAHSLength 20";
+        return bench.control_response(CASE_CONN, OPCODE_REJECT, 20, 16);
+      end
+      CUT_NOP: begin
+        name = "NOP-In with status";
+        return bench.nop_in(CASE_CONN, 1);
+      end
+      default: begin
+        name = "unsolicited NOP-In";
+        return bench.nop_ping(CASE_CONN, 0);
+      end
+    endcase
+  endfunction
+
   // Three whole control PDUs follow the cut burst at once, in the order that
   // rotation gives: a header-only one, one with data and one with a header
   // past 96 bytes. They go on the cut PDU's connection or another. With
   // ahead set, a whole Text Response on the cut PDU's connection is still in
-  // the parser when the cut burst comes.
-  task automatic cut_case(int kind, int cut_length, bit header_digest, bit other, int rotation, bit ahead);
+  // the parser when the cut burst comes. A second cut burst, where given,
+  // follows the first at once.
+  task automatic cut_case(int kind, int cut_length, bit header_digest, bit other, int rotation, bit ahead, int second_kind = -1,
+                          int second_length = 0);
     int read_tasks[$];
     int write_tasks[$];
     ixe_pdu pdu;
+    ixe_pdu second;
     int next_conn;
     string name;
+    string second_name;
 
     setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
     bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
     reg_sync();
-    case (kind)
-      CUT_CONTROL: begin
-        pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
-        name = "Task Management Response without data";
-      end
-      CUT_TEXT: begin
-        pdu = bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, 24);
-        name = "Text Response with 24 data bytes";
-      end
-      CUT_LONG: begin
-        pdu = bench.control_response(CASE_CONN, OPCODE_REJECT, 20, 16);
-        name = "Reject with TotalAHSLength 20";
-      end
-      CUT_NOP: begin
-        pdu = bench.nop_in(CASE_CONN, 1);
-        name = "NOP-In with status";
-      end
-      default: begin
-        pdu = bench.nop_ping(CASE_CONN, 0);
-        name = "unsolicited NOP-In";
-      end
-    endcase
+    pdu = cut_pdu(kind, name);
     void'(bench.wire_size(pdu));
-    next_conn = other ? OTHER_CONN : CASE_CONN;
+    name = $sformatf("%s cut after %0d of %0d bytes, a %0d-beat burst", name, cut_length, pdu.bytes.size(), (cut_length + 31) / 32);
     if (ahead) name = {"Text Response, then ", name};
-    bench.begin_case($sformatf("%s cut after %0d of %0d bytes, a %0d-beat burst, then three control PDUs (order %0d) on connection %0d, %s", name,
-                               cut_length, pdu.bytes.size(), (cut_length + 31) / 32, rotation, next_conn, digest_label()));
+    if (second_kind >= 0) begin
+      second = cut_pdu(second_kind, second_name);
+      void'(bench.wire_size(second));
+      name = $sformatf("%s, then a second cut burst (%s, %0d of %0d bytes)", name, second_name, second_length, second.bytes.size());
+    end
+    next_conn = other ? OTHER_CONN : CASE_CONN;
+    bench.begin_case($sformatf("%s, then three control PDUs (order %0d) on connection %0d, %s", name, rotation, next_conn, digest_label()));
+
     @(negedge clk_core);
     if (ahead) begin
       bench.send(bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, 40));
@@ -1113,6 +1127,10 @@ module ixe_receive_tb;
     end
     bench.send_protocol(pdu, cut_length - pdu.bytes.size());
     bench.name_last_completion($sformatf("PROTOCOL entry of the burst cut after %0d bytes", cut_length));
+    if (second_kind >= 0) begin
+      bench.send_protocol(second, second_length - second.bytes.size());
+      bench.name_last_completion($sformatf("PROTOCOL entry of the second burst, cut after %0d bytes", second_length));
+    end
     for (int i = 0; i < 3; i++) begin
       case ((i + rotation) % 3)
         0: begin
@@ -1147,6 +1165,14 @@ module ixe_receive_tb;
       for (int other = 0; other < 2; other++) begin
         foreach (kinds[i]) cut_case(kinds[i], cuts[i], digests[i], other, (i + ahead + other) % 3, ahead);
       end
+    end
+
+    // Two cut bursts back to back
+    for (int other = 0; other < 2; other++) begin
+      cut_case(CUT_CONTROL, 20, 0, other, 0, 0, CUT_NOP, 20);
+      cut_case(CUT_CONTROL, 1, 1, other, 1, 0, CUT_PING, 40);
+      cut_case(CUT_LONG, 32, 0, other, 2, 1, CUT_CONTROL, 31);
+      cut_case(CUT_NOP, 47, 0, other, 0, 1, CUT_TEXT, 32);
     end
   endtask
 
