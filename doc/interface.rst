@@ -553,12 +553,24 @@ both) and its data digest has been checked. A long stall of ``dma_`` or
 ``cpl_`` delays completions but never loses or reorders them.
 
 Every header-only PDU, R2T and NOP-In included, completes within 11 cycles
-of its last header byte without contention. The count runs from the cycle in
-which the beat holding the last header byte (the last header digest byte
-when the header digest is on) is accepted, to the first cycle in which
-``cpl_valid`` is 1 with that entry. A response of kind CONTROL passes its
-whole PDU on ``dma_``, and without a data segment its entry waits for that
-transfer within the same bound. The completion of a PDU with a data segment
+of its last header byte without contention, except in the two cases below.
+The count runs from the cycle in which the beat holding the last header byte
+(the last header digest byte when the header digest is on) is accepted, to
+the first cycle in which ``cpl_valid`` is 1 with that entry.
+
+- A header that ends on a beat edge before the burst's last beat waits for
+  that beat, since only the burst's end shows whether the PDU's length is
+  right. When the last beat holds only a marker, the PDU completes within 7
+  cycles of that beat, and so within 11 of its last header byte when the
+  last beat follows within two cycles.
+- A response of kind CONTROL passes its whole PDU on ``dma_``, one beat a
+  cycle after its header's digest has been checked, and its entry waits for
+  that transfer. Without a data segment it completes within 11 cycles when
+  its header holds up to 64 bytes, within 12 for 65 to 96 bytes, and within
+  11 + B cycles for a header of B beats of 32 bytes above that (15 for 97 to
+  128 bytes, 45 for a header of 1,068 bytes).
+
+The completion of a PDU with a data segment
 waits for its data, its data digest and its payload's last handshake on
 ``dma_``. Its latency is counted from the cycle in which the beat holding the
 PDU's last byte is accepted, and is at most 11 cycles without contention.
