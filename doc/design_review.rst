@@ -22,7 +22,9 @@ digest bench for release 2.0 added T6. The plan of release 2.1 was reviewed
 before its job was filed, which added U1 to U6. Designing the change and
 its bench added U7, U8, U12 and U13, and one fresh review of the changed
 specification and RTL before layout, from the requirements, the plan and
-the changed specification alone, added U9 to U11. Each finding is listed in
+the changed specification alone, added U9 to U11. The defect reports of
+release 2.2 added V1 to V6, and mending them and writing their bench added V7
+to V12. Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -333,13 +335,73 @@ The findings are given in the following table.
    * - U12
      - An R2T with 3 AHS words, whose header ends on a 32-byte beat boundary, in a burst one beat too long: the parser takes the end at the header's last beat, reports no length error, and the R2T advances its task (release 2.0 and 2.1)
      - medium
-     - None in release 2.1: seeing the error needs the end event to wait for the burst's last beat, which moves the end of such a PDU in traffic without framing errors when an empty beat after a marker follows. Left open
-     - seen on a bench run of the RTL change, not committed; listed open in the README
+     - Release 2.2: a PDU that ends on a beat edge before its burst's last beat waits for that beat, with or without data, and a marker-only last beat is a good end (specification section 12.1). The end of a header-only PDU skips the data digest stage, so it keeps 11 cycles behind a marker-only beat
+     - receive bench ``edge_header`` (R2T, NOP-In, control PDUs, 64- and 96-byte headers, 1 to 200 bytes past the header, retransmission after the R2T), run r16
    * - U13
      - A cut transfer's last beat holds bytes of the next burst in lanes where ``dma_tkeep`` is 0, as release 2.0's last beats do for whole PDUs
      - low
      - Section 9 says that lanes where ``dma_tkeep`` is 0 carry no data; clearing them would change ``dma_tdata`` for traffic without framing errors
      - parser bench of the RTL change (not committed), which checks only kept lanes; listed open in the README
+   * - V1
+     - A Data-In of 8,225 bytes loses its last byte, one of 8,256 never ends, and one of 20,000 sends data from offset 16,384 on from beat 257; sense data over 8 KB never ends; a right data digest over 8,205 bytes fails: the parser's 14-bit header distance wraps from -8,192 to +8,160
+     - high
+     - The header distance stops at its first negative value; every reader treats all negative values alike. The end and payload distances are 27 bits and gated by the PDU's end long before they could wrap
+     - receive bench ``long_payload`` (8,225 to 65,536 data bytes, 9,000 and 70,000 bytes of sense, digests on and off), run r16
+   * - V2
+     - A control PDU or a NOP-In with data whose header is longer than 96 bytes is dropped as a header digest error, because the parser holds a control PDU whole in its four-entry hold queue until the header event
+     - high
+     - Beats before the header event of such a PDU wait in the payload staging above a commit pointer, and its decision commits or drops them (specification section 3.5)
+     - receive bench ``long_ahs`` (13 to 255 AHS words, digests on and off, stale StatSN, bad header digest, cut headers, a whole PDU behind each drop), run r16
+   * - V3
+     - A CONTROL response without data, and a Data-In with S and 4 bytes, take 12 cycles when a marker was removed at bytes 1 to 31 of their two-beat burst
+     - medium
+     - A beat that loses a marker is filled from the first eight lanes of the next beat of its burst (specification section 3.3)
+     - receive bench ``marker_latency`` (marker at every byte of both beats, five PDU kinds), run r16
+   * - V4
+     - Back-to-back CONTROL PDUs of 48 to 64 bytes stall the port at ``COMPLETION_DEPTH`` 7 (2.16 cycles a PDU): their entries wait for their transfers, and the staging count reserves room for a PDU start that cannot come
+     - medium
+     - The count takes a PDU start two edges ahead only when the beat at the next edge can be followed by a first beat (specification section 3.2)
+     - receive bench ``control_rate`` (150 CONTROL PDUs of 48 and 64 bytes on three connections), and control PDUs in the design bench's ``min_pdu`` stream, whose figure ``bench_pdu_interval_cycles`` the sign-off bounds, run r16
+   * - V5
+     - CI ran only the design and bench checks on the delivered RTL, so the restore checks and the framing bench never ran in CI, and the delivered RTL got no coverage and no mutants there
+     - medium
+     - The release is laid out as a new base of the delivered RTL, and every bench runs from one patched copy of the benches, so CI's coverage and mutation checks take the delivered RTL with all extra benches
+     - ``make ci``, run r16
+   * - V6
+     - The chip-level check of the views bounded ``rst_n`` at a fixed 588 ps at both grades and did not compare ``rst_n``; compared, the model read 266 ps more slack than the flat block under the block's own bound, which ignores clock latency, because the model folds the block's clock insertion into the reset arc
+     - medium
+     - The check bounds ``rst_n`` at half the grade's period, counted with clock latency, and compares it; the integration notes tell the chip to bound it that way with the models (section 4.2)
+     - ``make views-check`` at both grades, within 0.03 ps on ``rst_n``, run r16
+   * - V7
+     - A Data-In whose data ends on a beat edge, followed by full beats and a marker-only last beat, is taken as whole
+     - medium
+     - Any beat between a deferred end and the burst's end marks a length error (specification section 12.1)
+     - receive bench ``edge_header`` (Data-In, Data-In with S and SCSI Response, 1 to 5 full beats), run r16
+   * - V8
+     - A header-only control response with a header over 64 bytes cannot complete within the 11 cycles of the requirements: its whole PDU leaves on ``dma_`` after its header digest's decision, one beat a cycle (12 cycles up to 96 bytes, 15 up to 128, 45 at 1,068)
+     - medium
+     - None possible without giving up the whole-PDU drop on a bad header digest or the completion order; interface section 8.2 gives the bound. Listed open in the README
+     - receive bench ``header_latency`` (headers of 48 to 1,068 bytes, measured, bounded only up to 64 bytes), run r16
+   * - V9
+     - A header-only PDU whose header ends on a beat edge, with a gap on ``rx_tvalid`` before its marker-only last beat, completes 7 cycles after that beat, more than 11 after its last header byte from a gap of 4 cycles on
+     - low
+     - Interface section 8.2 counts such a PDU from its last beat, since only the burst's end shows its length
+     - receive bench ``header_latency`` (gaps of 0 to 16 cycles), run r16
+   * - V10
+     - The compaction's fill needs the next beat of the burst in flight: with a gap on ``rx_tvalid`` right after a marker beat, or a second marker in the next beat's first eight lanes, the bytes wait in the spare register and a PDU at the limit completes in 12 cycles
+     - low
+     - None; specification section 3.3 states it. Listed open in the README
+     - seen on scratch runs of the RTL change, not committed
+   * - V11
+     - At ``COMPLETION_DEPTH`` 4 a RESYNC report that waits for staging room never enters while three one-beat bursts wait in the aligner's beat buffer, each counted as a PDU start (release 2.1 as well)
+     - medium
+     - None in release 2.2, which is built at depth 7. Listed open in the README
+     - seen on scratch stress runs at depth 4, not committed
+   * - V12
+     - The model's rising setup arc from ``cpl_ready`` reads 1.1 ps more slack at SS than the flat block
+     - low
+     - Listed in the views check's differences with the integration notes' margin of 1.2 ps; the cause was not traced
+     - ``make views-check`` at both grades, run r16
 
 3. Notes kept without a change
 ==============================
