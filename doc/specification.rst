@@ -728,26 +728,30 @@ takes it as a functional ECO.
 The depth is not free of throughput in this pipeline, which has no
 backpressure inside. Completion staging must have room for every PDU between
 the port and stage 8 before the port takes another, and at one PDU every two
-cycles about six are in flight. The shortened path of release 1.1 lets PDUs
-with data leave staging sooner but leaves the header path and its count of
-PDUs in flight unchanged, so the minimum-PDU run gives the same intervals as
-before. The intervals and cell counts of the release 1.1 RTL are given in the
-following table (run r09). The depth stays at 7, the value nearest 50,000
+cycles about six are in flight. A CONTROL entry waits in staging until its
+whole PDU has passed on ``dma_``, two cycles longer than other header-only
+entries, so a stream of control PDUs needs one entry more. The intervals,
+latencies and cell counts at each depth are given in the following table
+(``scripts/depth_sweep.tcl`` at 950 MHz, with the design bench's ``min_pdu``
+stream, which holds control PDUs, and the receive bench's stream of 150
+back-to-back 48-byte CONTROL PDUs on three connections). The depth stays at 7, the value nearest 50,000
 cells among those that keep one PDU every two cycles.
 
-=====  ===================  ===============  ===================================
-Depth  pdu_interval_cycles  Standard cells   Completion latency with data, from
-                                             the last byte (sense, Data-In)
-=====  ===================  ===============  ===================================
-4      2.74                 71,748           10, 10
-5      2.20                 72,106           10, 10
-6      2.20                 72,389           10, 10
-7      2.00                 72,839           10, 10
-8      2.00                 73,302           10, 10
-=====  ===================  ===============  ===================================
+=====  ===================  ==============  ===============  =========
+Depth  pdu_interval_cycles  CONTROL stream  Standard cells   Latencies
+=====  ===================  ==============  ===============  =========
+4      2.91                 3.23            65,716           9, 10, 10
+5      2.49                 2.58            66,221           9, 10, 10
+6      2.16                 2.16            66,330           9, 10, 10
+7      2.00                 2.00            66,942           9, 10, 10
+8      2.00                 2.00            67,123           9, 10, 10
+12     2.00                 2.00            68,047           9, 10, 10
+=====  ===================  ==============  ===============  =========
 
-Before release 1.1 the same run gave the same intervals, with 71,870 cells at
-depth 4 (run r01) and 72,483 at depth 7 (run r03).
+The latencies are those of a header-only response from its last header
+byte, and of a response with sense data and a Data-In with status from their
+last byte. They do not depend on the depth. Run r09 gave 2.74, 2.20, 2.20, 2.00 and 2.00 at depths 4 to 8 for
+a stream of minimum PDUs without control PDUs, on the release 1.1 RTL.
 
 =====================================  ======  =========  ==============  ==============
 Unit                                   Cells   Registers  Cells, alone    Registers
