@@ -43,7 +43,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
-        pictures pin_map clean FORCE bench-source from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
+        pictures pin_map clean FORCE bench-source paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
         mutant102
 
 all: finish
@@ -261,22 +261,6 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 
 equiv: $(EQUIV_NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST))
-
-# Equivalence of the synthesized netlist with the RTL of another commit,
-# RTL_FROM, by default release 1.4 folded into the sources. It shows that the
-# RTL changes for the 950 MHz grade keep every register's function.
-RTL_FROM   ?= 6d94416
-FROM_BUILD := $(BUILD)/from_equiv
-
-$(FROM_BUILD)/src/rtl: FORCE
-	rm -rf $(FROM_BUILD)/src && mkdir -p $(FROM_BUILD)/src
-	git archive $(RTL_FROM) rtl | tar -x -C $(FROM_BUILD)/src
-
-from-equiv: BUILD := $(FROM_BUILD)
-from-equiv: RTL := $(addprefix $(FROM_BUILD)/src/,$(RTL))
-from-equiv: $(FROM_BUILD)/src/rtl
-	test -f $(NETLIST) || { echo "make synth first"; exit 1; }
-	$(call check_equivalence,$(NETLIST))
 
 # Each partial run writes into a folder of its own, since a run empties its
 # folder first

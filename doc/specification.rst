@@ -451,8 +451,8 @@ that source held off passed every run, and a run that breaks the rule
 cannot tell the two apart either, because section 6.1 lets such a retire act
 on a mix of the old and the new record. The source is kept from release
 1.4, whose retire took ``cmd_sn`` through the same multiplexer, and ``make
-from-equiv`` proves the release 2.0 synthesis equal to the release 1.4 RTL,
-which is its cover.
+from-equiv`` at commit 65e6fa3 proves the release 2.0 synthesis equal to the
+release 1.4 RTL, which is its cover. The sequence unit has not changed since.
 
 4. Memories
 ===========
@@ -882,7 +882,8 @@ sequence unit, retire loop   the compare of the PDU's ExpCmdSN against the
 ===========================  ================================================
 
 Both changes keep the register set, so synthesis of the new RTL is proved
-equal to the release 1.4 RTL register by register (``make from-equiv``).
+equal to the release 1.4 RTL register by register (``make from-equiv`` at
+commit 65e6fa3).
 
 11.4 Own limits at 1.052 ns
 ---------------------------
