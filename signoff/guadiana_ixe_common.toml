@@ -185,8 +185,9 @@ plusargs = [
 ]
 timescale = "1ns/1ps"
 
-# Digest errors on PDUs back to back at the receive port, and the parser's
-# hold queue at its fullest
+# Digest errors on PDUs back to back at the receive port, the parser's hold
+# queue at its fullest, and completion staging at its fullest behind a held
+# cpl_ port
 [[extra_bench]]
 top      = "ixe_digest_tb"
 files    = [
@@ -200,6 +201,7 @@ plusargs = [
     "+test=data_then_header",
     "+test=header_then_data",
     "+test=hold_full",
+    "+test=staging_full",
 ]
 timescale = "1ns/1ps"
 

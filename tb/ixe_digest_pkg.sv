@@ -27,6 +27,7 @@ package ixe_digest_pkg;
     int bursts_back_to_back = 0;
     int pairs = 0;
     int pairs_closest = 0;
+    int bursts_taken = 0;
 
     // Fresh tasks of each connection
     int fresh_tasks[int][$];
@@ -35,6 +36,7 @@ package ixe_digest_pkg;
     function void beat_taken(ixe_beat beat, int at_cycle);
       foreach (beat.start_pdu[i]) start_gap[beat.start_pdu[i]] = burst_end_cycle < 0 ? -1 : at_cycle - burst_end_cycle;
       if (!inside_burst && burst_end_cycle >= 0 && at_cycle - burst_end_cycle == 1) bursts_back_to_back++;
+      if (!inside_burst) bursts_taken++;
       inside_burst = !beat.last;
       if (beat.last) burst_end_cycle = at_cycle;
     endfunction
@@ -111,6 +113,16 @@ package ixe_digest_pkg;
       position = (model.stream_seq[conn] + spacing - 1) & ~(spacing - 1);
       while (int'(position - model.stream_seq[conn]) < size + 60) position += spacing;
       return position;
+    endfunction
+
+    // Header-only and short control PDUs, each with a completion of its own
+    function ixe_pdu held_pdu(int conn, int index);
+      case (index % 4)
+        0: return nop_in(conn, 1);
+        1: return control_pdu(conn, OPCODE_TEXT_RESPONSE, 4 * (index % 5));
+        2: return nop_ping(conn, 0);
+        default: return control_pdu(conn, OPCODE_REJECT, 48);
+      endcase
     endfunction
 
     function string kind_name(int kind);

@@ -176,13 +176,16 @@ module ixe_digest_tb;
   // Output monitors
   // ==========================================================================
 
-  // Every ready is high, so the receive port is the only one that can stall
+  // Every ready is high, so the receive port is the only one that can stall,
+  // except cpl_ready, which the held rounds keep low
+  bit cpl_held = 0;
+
   assign dma_tready = 1'b1;
 
   always @(posedge clk_core) begin
     dma_desc_ready <= 1'b1;
     txf_ready <= 1'b1;
-    cpl_ready <= 1'b1;
+    cpl_ready <= !cpl_held;
   end
 
   byte_queue_t dma_bytes;
@@ -530,6 +533,76 @@ module ixe_digest_tb;
   endtask
 
   // ==========================================================================
+  // Completion staging at its fullest
+  // ==========================================================================
+
+  localparam int FULL_CONN = 70;
+  localparam int REFUSED_CONN = 71;
+  localparam int RESYNC_CONN = 72;
+  localparam int HELD_PDUS = 14;
+
+  // RESYNC report of a two-beat resync burst on a connection without
+  // markers, which the engine drops whole
+  task automatic send_dropped_resync();
+    ixe_pdu pdus[$];
+    ixe_stream stream;
+    pdus.push_back(bench.nop_in(RESYNC_CONN, 1));
+    pdus.push_back(bench.nop_in(RESYNC_CONN, 1));
+    stream = bench.model.build_stream(RESYNC_CONN, pdus);
+    bench.send_resync(stream, stream.first_seq + 4, stream.first_seq + 64);
+  endtask
+
+  // cpl_ready is held low while PDUs stream in back to back, until
+  // completion staging fills and the receive port closes. Two refused
+  // commands, or the RESYNC report of a resync burst, add entries that do
+  // not pass the receive port, one cycle or one PDU later in each round, so
+  // that in the later rounds they arrive with the count of entries at its
+  // limit. The port must still be closed after 80 cycles, and once
+  // cpl_ready rises every completion must leave whole and in order.
+  task automatic held_round(int round, int refusal_cycle, int resync_after);
+    int bursts_before;
+    int held_bursts;
+    bit closed;
+
+    cpl_held = 1;
+    bursts_before = bench.bursts_taken;
+    @(negedge clk_core);
+    for (int i = 0; i < HELD_PDUS; i++) begin
+      if (i == resync_after) send_dropped_resync();
+      bench.send(bench.held_pdu(FULL_CONN, round + i));
+    end
+    if (refusal_cycle >= 0) begin
+      wait_cycles(refusal_cycle);
+      bench.issue(REFUSED_CONN, 0, 1, 0, 20'h0_9000 + 20'(2 * round), 32'h1000);
+      bench.issue(REFUSED_CONN, 0, 0, 1, 20'h0_9001 + 20'(2 * round), 32'h2000);
+    end
+    wait_cycles(80);
+    @(negedge clk_core);
+
+    held_bursts = bench.bursts_taken - bursts_before;
+    closed = rx_tvalid && !rx_tready;
+    $display("round %2d: %2d bursts taken with cpl_ready low, port %0s, %0s", round, held_bursts, closed ? "closed" : "open",
+             refusal_cycle >= 0 ? $sformatf("commands %0d cycles after the stream", refusal_cycle) :
+             (resync_after >= 0 ? $sformatf("resync burst after %0d PDUs", resync_after) : "nothing else"));
+    if (!closed) bench.miss($sformatf("round %0d: receive port open with cpl_ready low for 80 cycles and beats waiting", round));
+
+    cpl_held = 0;
+    wait_idle();
+  endtask
+
+  task automatic run_staging_full();
+    start(1, 0);
+    bench.open_connection(FULL_CONN, 32'h7000, 32'h0007_0000, 4000);
+    bench.open_connection(REFUSED_CONN, 32'h7100, 32'h0007_1000, 0);
+    bench.open_connection(RESYNC_CONN, 32'h7200, 32'h0007_2000, 4000);
+    reg_sync();
+    held_round(0, -1, -1);
+    for (int round = 1; round <= 16; round++) held_round(round, 2 * round - 2, -1);
+    for (int round = 17; round <= 26; round++) held_round(round, -1, round - 15);
+    expect_counters("after the held rounds");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -541,6 +614,7 @@ module ixe_digest_tb;
       "data_then_header": run_pairs(0);
       "header_then_data": run_pairs(1);
       "hold_full": run_hold_full();
+      "staging_full": run_staging_full();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_idle();
