@@ -44,7 +44,7 @@ include tools/checks.mk
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
         pictures pin_map clean FORCE bench-source from-equiv paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
-        mutant102
+        mutant104
 
 all: finish
 
@@ -316,11 +316,11 @@ check_targets: $(FINAL_DB)
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir IXE_GRADE=$(CHECK_GRADE) \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# Formal runs on the marker aligner behind the written proof of the control
-# draw's mutant 102 (run record r15): prove and cover pass, the power-up and
-# sanity runs must fail
-mutant102:
-	sh model/mutant102/run.sh build/mutant102
+# Formal runs on the marker aligner for the control draw's mutant 104 (102
+# before release 2.2): prove and cover pass, the power-up and sanity runs
+# must fail
+mutant104:
+	sh model/mutant104/run.sh build/mutant104
 
 # The bench checks, mutants the longest of them, run beside the flow through
 # placement and its checks, so that CI stays near 20 minutes

@@ -19,10 +19,11 @@ edits = [
      "always_ff @(posedge clk) if (head_load || scan_en) begin"),
 ]
 
-# Sanity copy: the flush branch keeps the residue, which the proof must catch
-if "--keep-residue" in sys.argv:
-    edits.append(("        emit_last = 1'b1;\n        residue_count_next = 6'd0;\n",
-                  "        emit_last = 1'b1;\n"))
+# Sanity copy: the fill also takes from a last beat of 8 bytes or fewer,
+# which the proof must catch
+if "--short-fill" in sys.argv:
+    edits.append(("assign fill = fill_ready && !next_early_marker && (!next_last || next_long);",
+                  "assign fill = fill_ready && !next_early_marker;"))
 
 for old, new in edits:
     if source.count(old) != 1:
