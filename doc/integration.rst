@@ -11,21 +11,19 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-Release 2.1 is a functional ECO on the release 2.0 layout: it changes what
-the block does with a framed burst whose length differs from its PDU's after
-a whole header (section 12, interface specification section 4.4), and
-nothing at the ports for traffic without framing errors. The change takes
-new cells in free row space, every release 2.0 cell stays where it is, and
-the layout is signed off from one database at two speed grades, 850 MHz and
-950 MHz (section 4.3). Its outline, pin map and layers are those of release
-1.4, and its LEF abstract is release 2.0's byte for byte; its timing models
-are new. The scan chains of section 6 and sections 12 and 13 describe
-release 2.1. The other sections keep the figures of run r14, the release
-2.0 base; run r15, the full sign-off of the release 2.1 layout at both
-grades, moved them by little (setup at SS at 950 MHz +49.2 ps against
-+51.6, hold at FF +7.0 ps against +6.5, clock-pin skew 36.5 ps against
-34.4, clock slew at TT 44.5 ps against 39.9, IR drop at the sensor pins
-unchanged), and the README and run record r15 give its figures.
+Release 2.2 has the function of release 2.1 with five defects of the
+receive path mended (design review items V1 to V12): PDUs with more than
+8 KB of data or sense data, control responses and NOP-Ins whose headers are
+longer than 96 bytes, the fill of a beat that loses a marker, the completion
+staging count for back-to-back control PDUs, and PDUs whose header or data
+ends on a beat edge before the last beat of their burst. The specification
+(sections 3.2, 3.3, 3.5, 8.2 and 12.1) and the interface specification
+(section 8.2) give the behaviour, and the ID reads 0x1C5E0004. The block is
+a new base layout, run r16, timed from one database for two speed grades,
+850 MHz and 950 MHz (section 4.3). Its outline, pin map and layers are
+release 2.0's, and so is its LEF abstract, byte for byte, so the chip's
+floorplan and routing need no change. The timing models are new and replace
+those of earlier releases.
 
 Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
 8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
@@ -175,8 +173,19 @@ Ports                  Edge   func        shift        Note
 ``rst_n``              north  see below   see below    asynchronous, no hold check
 =====================  =====  ==========  ===========  ================================================
 
-The bound on ``rst_n`` is half the functional period in both modes: 588 ps at
-850 MHz and 526 ps at 950 MHz.
+The block's constraints bound ``rst_n`` at half the functional period in both
+modes, 588 ps at 850 MHz and 526 ps at 950 MHz, from the pin and without clock
+latency (``-ignore_clock_latency``). The timing models fold the block's clock
+insertion delay into the reset arc, so a chip that times the block from its
+models must count clock latency in this bound, with a plain ``set_max_delay``
+of half the period from the pin, as the chip-level check does
+(``flow/chip/chip_ports.sdc``). With ``-ignore_clock_latency`` a model reads
+the insertion delay as slack that the flat block does not have. At SS at
+950 MHz in run r16, the model gives +679.8 ps on ``rst_n`` in the chip-level
+check and the flat block +461.4 ps under the block's own bound in the
+sign-off, so the model reads 218 ps more than the block has. The chip-level check adds
+almost no clock latency ahead of the block's clock pin, so the model's figure
+is about the same with or without it.
 
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
@@ -205,8 +214,8 @@ setup path of the block is the input path from ``cpl_ready``.
 4.3 Speed grades
 ----------------
 
-Release 2.0 is one layout signed off at two speed grades, and the chip may
-run the block at either of them. The function, the ports, the pin map and the
+Release 2.2 is one layout timed for two speed grades, and the chip may run
+the block at either of them. The function, the ports, the pin map and the
 abstract are the same at both, so the block is a drop-in at either grade. The
 clocks of each grade are given in the following table. Uncertainty is 35 ps
 for setup and 8 ps for hold at both grades. The sensor clock is divided
@@ -709,11 +718,8 @@ Every placed standard cell lies within 40 um (in x plus y) of a cluster's
 centre. In run r14 the farthest of the 75,617 standard cells of the finished
 layout lies 38.7 um away, and the legal placement gives the same figure.
 
-No spare cell is used in release 2.0 or 2.1. The logic that release 1.4
-built on spare cells is part of the base layout, and release 2.1's change
-needed more gates, and faster ones, than the clusters near its logic hold
-(run record r15, section 4), so it took new cells. Every spare cell is as
-inserted, with its inputs tied low and its output open.
+No spare cell is used in release 2.2. Every spare cell is as inserted, with
+its inputs tied low and its output open.
 
 A fix that uses spare cells changes the block's GDS on the metal and via
 layers only, and needs new views. The abstract's pins and obstructions do not
@@ -723,10 +729,9 @@ The metal-only ECO flow of the block (``make eco-finish``) makes such a fix.
 12. DMA engine and software
 ===========================
 
-From release 2.1 a transfer can end before its descriptor's length. When a
-framed burst ends before its PDU's length after a whole header, the
-transfer ends with ``dma_tlast`` on the beat that holds the last payload
-byte received, or on an empty beat (``dma_tkeep`` at 0) right after it,
+A transfer can end before its descriptor's length. When a framed burst
+ends before its PDU's length after a whole header, the transfer ends with
+``dma_tlast`` on the beat that holds the last payload byte received, or on an empty beat (``dma_tkeep`` at 0) right after it,
 while the descriptor keeps the length that the BHS gives (interface
 specification, section 9). The DMA engine must end every transfer at
 ``dma_tlast`` and take the length from the beats. Lanes where ``dma_tkeep``
@@ -753,8 +758,7 @@ control PDU, NOP-In                   0            no task; a control PDU still 
 ====================================  ===========  ====================================================
 
 A table write or new task that writes a task entry in the check cycle of a
-PDU of that task is overwritten by the PDU's update, as in release 2.0, and
-one after it stands (interface specification, section 10.4).
+PDU of that task is overwritten by the PDU's update, and one after it stands (interface specification, section 10.4).
 
 13. What was not checked
 ========================
