@@ -25,14 +25,15 @@ release 2.0's, and so is its LEF abstract, byte for byte, so the chip's
 floorplan and routing need no change. The timing models are new and replace
 those of earlier releases.
 
-Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
-8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
-which is the case for setup slacks, power and IR drop. The clock figures of
-section 4.1, the hold slacks, the scan chains of section 6 and the spare
-cells of section 11 belong to the layout and hold for both grades. Where a
-section still names run r10 or an earlier run, its figure was not measured
-again in r14. Figures that rest on the SRAM macros or the sensor have
-typical-only views behind them and are estimates.
+Section 4.3 gives what the chip must meet for each grade. The timing, power
+and IR figures of sections 4.2, 6, 8, 9.3 and 9.4 are those of the 950 MHz
+grade, the tighter one, and section 10.2 gives the chip-level check at both
+grades. The clock figures of section 4.1, the hold slacks, the scan chains of
+section 6 and the spare cells of section 11 belong to the layout and hold for
+both grades. Every figure of the layout in these notes is that of run r16: its
+950 MHz sign-off, the stage reports of the layout, the project's own checks,
+the hand-off views and the chip-level check. Figures that rest on the SRAM
+macros or the sensor have typical-only views behind them and are estimates.
 
 2. Outline and pins
 ===================
@@ -109,9 +110,9 @@ sequence row channels  the channel inside each of the  no cells, because the row
 ``clk_core`` is the only clock input. The sensor clock is divided from it
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
-mean arrival of ``clk_core`` at the clock pins of the block's 18,605
+mean arrival of ``clk_core`` at the clock pins of the block's 18,629
 registers, the 116 spare registers among them, measured by the sign-off on
-extracted wires (run r14). The tree is the same at both grades, and so are
+extracted wires (run r16). The tree is the same at both grades, and so are
 these figures. The first buffer of the tree stands at the pin, so the pin
 carries 1.3 fF.
 
@@ -119,24 +120,25 @@ carries 1.3 fF.
 Corner  Mean arrival  Port register skew  Register and SRAM
                                           skew, own script
 ======  ============  ==================  =================
-SS      280.9 ps      17.5 ps             34.4 ps
-TT      207.0 ps      15.4 ps             29.5 ps
-FF      166.1 ps      14.2 ps             26.5 ps
+SS      287.1 ps      16.6 ps             39.8 ps
+TT      214.7 ps      14.3 ps             29.8 ps
+FF      174.0 ps      12.6 ps             27.2 ps
 ======  ============  ==================  =================
 
 The port register skew is the largest distance of a port register's clock
 arrival from the mean, over the 1,448 port registers of ``func``. The register
-and SRAM skew is the spread over the 18,623 register and SRAM clock pins that
+and SRAM skew is the spread over the 18,647 register and SRAM clock pins that
 the project's target script reads from its own extraction of the layout. The
 limit of both is 5% of the period, 58.8 ps at 850 MHz and 52.6 ps at 950 MHz
 (specification, section 11.4). Both skews meet the limit of either grade at
-every corner. The worst clock slew is 39.9 ps at TT (limit 60 ps).
+every corner. The worst clock slew is 38.5 ps at TT (limit 60 ps).
 
 The register that divides the sensor clock hangs on the register tree, so the
-sensor clock reaches the sensor about 150 ps after the registers at SS, as
-section 6 of the run record "r07: bench checks, the port reset fix, the
-divider, own clock figures" gives. Section 9.3 gives the sensor's interface
-slacks that follow from it.
+sensor clock reaches the sensor about 150 ps after the registers at SS. In
+the sign-off's path reports of run r16 it arrives at the sensor's clock pin
+at 403.5 ps early and 469.8 ps late, 436.7 ps midway, against the registers'
+mean of 287.1 ps. Section 9.3 gives the sensor's interface slacks that
+follow from it.
 
 The chip's clock tree must treat the block's ``clk_core`` pin as a sink that
 already has this insertion delay behind it. The chip's registers on the far
@@ -183,32 +185,30 @@ of half the period from the pin, as the chip-level check does
 the insertion delay as slack that the flat block does not have. At SS at
 950 MHz in run r16, the model gives +679.8 ps on ``rst_n`` in the chip-level
 check and the flat block +461.4 ps under the block's own bound in the
-sign-off, so the model reads 218 ps more than the block has. The chip-level check adds
-almost no clock latency ahead of the block's clock pin, so the model's figure
-is about the same with or without it.
+sign-off, so the model reads 218 ps more than the block has. The chip-level
+check adds almost no clock latency ahead of the block's clock pin, so the
+model's figure is about the same with or without it.
 
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. The worst port paths of run r14 in ``func`` are
-given in the following table, in ps, from the sign-off's per-endpoint slacks
-of each grade. Hold does not depend on the period, and both grades gave the
-same hold slacks.
+queue behind it directly. The worst port paths of run r16 in ``func`` are
+given in the following table, in ps, from the per-endpoint slacks of the
+950 MHz sign-off. Hold does not depend on the period, and at 850 MHz every
+setup slack is 124 ps larger, the difference of the periods.
 
-=====================  =========================  =========================
-Check                  SS                         FF
-=====================  =========================  =========================
-input setup, 950 MHz   +62.5 (``cpl_ready``)      +184.5 (``cpl_ready``)
-input setup, 850 MHz   +186.5 (``cpl_ready``)     +308.5 (``cpl_ready``)
-output setup, 950 MHz  +134.2 (``cpl_data[8]``)   +242.5 (``cpl_data[22]``)
-output setup, 850 MHz  +258.2 (``cpl_data[8]``)   +366.5 (``cpl_data[22]``)
-input hold             +20.7 (``reg_wdata[10]``)  +7.9 (``rx_tdata[120]``)
-output hold            +81.8 (``dma_tkeep[1]``)   +38.5 (``dma_tkeep[16]``)
-=====================  =========================  =========================
+=============  ===========================  ===========================
+Check          SS                           FF
+=============  ===========================  ===========================
+input setup    +68.9 (``cpl_ready``)        +186.3 (``cpl_ready``)
+output setup   +124.6 (``cpl_data[23]``)    +235.2 (``cpl_data[27]``)
+input hold     +28.0 (``reg_addr[2]``)      +8.2 (``cmd_data[2]``)
+output hold    +90.6 (``dma_tdata[242]``)   +42.3 (``dma_tkeep[7]``)
+=============  ===========================  ===========================
 
 At SS the worst setup path of the whole block lies between registers and ends
-in ``u_seq.retire_write`` (+51.6 ps at 950 MHz), 10.9 ps below the worst input
-path, from ``cpl_ready`` to ``u_cpl.staging_count[3]``. At TT and FF the worst
+in ``u_seq.retire_write`` (+63.2 ps at 950 MHz), 5.7 ps below the worst input
+path, from ``cpl_ready`` to ``u_cpl.staging_count[1]``. At TT and FF the worst
 setup path of the block is the input path from ``cpl_ready``.
 
 4.3 Speed grades
@@ -302,19 +302,16 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r15 are given in the following table.
-Release 2.1 added its five registers to chain 6, in front of
-``u_task.result_writeback``, so that chain is five longer and no longer
-inverts, and test patterns of release 2.0 do not serve release 2.1.
+lengths in the final layout of run r16 are given in the following table.
+The chains are those of this layout alone, so test patterns of earlier
+releases do not serve release 2.2.
 
 ==========================  =========  =========  ===================================
 Chains                      Registers  Inverting  Note
 ==========================  =========  =========  ===================================
-0 to 2, 4, 5, 7 to 9, 11,   1,155      yes        odd length
-13, 15
-3, 10, 12, 14               1,156      no         even length
-6                           1,160      no         even length, 1,155 in release 2.0
-all                         18,489
+1, 2, 4 to 6, 8 to 14       1,157      yes        odd length
+0, 3, 7, 15                 1,156      no         even length
+all                         18,508
 ==========================  =========  =========  ===================================
 
 The scan registers (SDFH) have only a complement output, so every register
@@ -327,12 +324,13 @@ registers of section 11 are in no chain either. Every clock gate is open
 while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0, and
 ``scan_in`` is ignored.
 
-In run r14 the worst hold path from a scan input has +29.9 ps at SS (from
-``scan_in[12]``) and +13.5 ps at FF (from ``scan_in[4]``) at both grades.
-Shift runs at 100 MHz at both grades, so setup in ``shift`` has more than 6.4
-ns of slack on every port path at both (+6,496.4 ps at SS, from
+In run r16 the worst hold path from a scan input has +21.4 ps at SS (from
+``scan_in[9]``) and +11.5 ps at FF (from ``scan_in[10]``), which holds for
+both grades. Shift runs at 100 MHz at both grades, so setup in ``shift`` has
+more than 6.5 ns of slack on every port path (+6,517.6 ps at SS, from
 ``dma_tready``). The worst setup path of the mode is the bound on ``rst_n``,
-with +558.8 ps at 850 MHz and +496.8 ps at 950 MHz at SS.
+with +461.4 ps at SS under the 526 ps bound of 950 MHz, and 62 ps more under
+the 588 ps bound of 850 MHz.
 
 7. Overtemperature flag
 =======================
@@ -356,25 +354,23 @@ grid at the typical supply of 0.70 V, fed by ideal sources on all 34 straps of
 each net, with the power of the testbench's workload run at TT at that grade's
 period. Each macro draws the power that its view gives at that activity plus
 the specification's figure for IR analysis at that grade (section 9.4). The
-figures of run r14 are given in the following table, with percentages of the
-0.70 V at which the grid is solved. The share left to the chip is the limit
-less the larger of the two grades' drops, which is the 950 MHz grade's on
-every row.
+figures of run r16 at 950 MHz are given in the following table, with
+percentages of the 0.70 V at which the grid is solved. The share left to the
+chip is the limit less the block's drop.
 
-============================  ===============  ===============  =====  ================
-Figure                        850 MHz          950 MHz          Limit  Left to the chip
-============================  ===============  ===============  =====  ================
-power, workload at TT         116.3 mW         129.8 mW
-worst drop, VDD               6.13 mV (0.88%)  6.85 mV (0.98%)  3%     2.02%
-worst drop, VSS               5.80 mV (0.83%)  5.81 mV (0.83%)  3%     2.17%
-drop at the sensor's VDD pin  4.41 mV (0.63%)  4.42 mV (0.63%)  2%     1.37%
-drop at the sensor's VSS pin  5.80 mV (0.83%)  5.81 mV (0.83%)  2%     1.17%
-============================  ===============  ===============  =====  ================
+============================  ===============  =====  ================
+Figure                        950 MHz          Limit  Left to the chip
+============================  ===============  =====  ================
+power, workload at TT         129.9 mW
+worst drop, VDD               6.85 mV (0.98%)  3%     2.02%
+worst drop, VSS               5.79 mV (0.83%)  3%     2.17%
+drop at the sensor's VDD pin  4.40 mV (0.63%)  2%     1.37%
+drop at the sensor's VSS pin  5.79 mV (0.83%)  2%     1.17%
+============================  ===============  =====  ================
 
 The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
-worst VSS drop at the sensor's VSS pin, at both grades. The sensor's figures
-are also given against the slow corner's 0.63 V in section 9.4, where the
-limit is tightest.
+worst VSS drop at the sensor's VSS pin. The sensor's figures are also given
+against the slow corner's 0.63 V in section 9.4, where the limit is tightest.
 
 9. Sensor
 =========
@@ -421,20 +417,21 @@ the checks on the placement are given in the following table.
 =================================  ========================================  ========================
 Check                              Result                                    Source
 =================================  ========================================  ========================
-sensor in the middle third         centre at 91.32, 146.21 um in the core    floorplan check, run r10
-no cell within 3 um                0 cells                                   floorplan check, run r10
-no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         floorplan check, run r10
+sensor in the middle third         centre at 91.32, 146.21 um in the core    final DEF, run r16
+no cell within 3 um                0 cells                                   final DEF, run r16
+no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         final DEF, run r16
 macro inside, on grid, no overlap  0 faults on every macro                   sign-off, macros
 sensor abstract, Liberty, model    0 differences from the layout's LEF       sign-off, macros
 sensor supply pins                 0 faults                                  sign-off, macros
 =================================  ========================================  ========================
 
-The floorplan check was run on the final layout of run r10 and passed every
-sensor item. It fails its utilization item (88.2%), because that item is
-defined before the clock tree and the final layout holds fill cells, and its
-scan chain item, because the chain list stays with the release 1.1 layout,
-whose chains the ECO keeps. The placed stage of run r09 gave 56.1%, and the
-ECO moved no released cell.
+The first three rows were read from the final DEF of run r16 by the rules
+of the project's floorplan check: no standard cell overlaps the sensor grown
+by 3 um on every side, and no supply shape, routed wire or via on M1 to M5
+overlaps the sensor, apart from the southmost 0.3 um where the signal wires
+reach its pins. The floorplan check itself passes every item on the placed
+layout of run r16, at 55.2% utilization. The other rows are items of the
+sign-off of run r16.
 
 9.3 Interface timing
 --------------------
@@ -442,26 +439,26 @@ ECO moved no released cell.
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
 are captured by ``clk_core`` registers. The worst slacks of these paths in run
-r14 are given in the following table, in ps. They are taken from the
-per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes
-for each grade, mode and corner. Hold and the ``shift`` figures were the same
-at both grades.
+r16 are given in the following table, in ps. They are taken from the
+per-endpoint slack list (``sta.tsv``) that the 950 MHz sign-off's timing run
+writes for each mode and corner. Hold and the ``shift`` figures do not
+depend on the grade, and the ``func`` setup figures are 124 ps larger at
+850 MHz.
 
 =====  =======  ======  ============  ============  ============  ============
 Mode   Grade    Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  =======  ======  ============  ============  ============  ============
-func   850 MHz  SS      +716.6        +72.9         +579.4        +368.1
-func   950 MHz  SS      +592.6        +72.9         +455.4        +368.1
-func   850 MHz  FF      +854.9        +28.8         +697.7        +310.2
-func   950 MHz  FF      +730.9        +28.8         +573.7        +310.2
-shift  both     SS      +9,540.6      +72.9         +9,403.4      +368.1
-shift  both     FF      +9,678.9      +28.8         +9,521.7      +310.2
+func   950 MHz  SS      +568.7        +79.2         +444.8        +355.0
+func   950 MHz  FF      +719.9        +27.1         +562.9        +304.4
+shift  both     SS      +9,516.7      +79.2         +9,392.8      +355.0
+shift  both     FF      +9,667.9      +27.1         +9,510.9      +304.4
 =====  =======  ======  ============  ============  ============  ============
 
-The worst input paths are ``u_sensor_if.sensor_config_launch[7]`` to
-``cfg[7]`` for setup, and ``sensor_enable_launch`` to ``en`` at SS and
-``sensor_config_launch[5]`` to ``cfg[5]`` at FF for hold. The worst output
-paths are ``valid`` (setup) and ``code[3]`` (hold) at both corners. The sensor
+The worst input paths are ``u_sensor_if.sensor_config_launch[1]`` to
+``cfg[1]`` at SS and ``sensor_config_launch[7]`` to ``cfg[7]`` at FF for
+setup, and ``sensor_config_launch[1]`` to ``cfg[1]`` at SS and
+``sensor_enable_launch`` to ``en`` at FF for hold. The worst output paths
+are ``valid`` (setup) and ``code[5]`` (hold) at both corners. The sensor
 clock arrives about 150 ps after the registers (section 4.1), so the output
 paths have less setup slack and more hold slack than the input paths. The
 setup figures of ``shift`` are larger because ``clk_core`` runs at 100 MHz
@@ -479,43 +476,40 @@ of the sensor to a 0.216 um M4 bar of its net, which runs along the strip to
 the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
-The drop at the sensor's supply pins is taken from each grade's grid solution
-of run r14, with the sources and powers of section 8: ideal sources on the 34
+The drop at the sensor's supply pins is taken from the 950 MHz grid solution
+of run r16, with the sources and powers of section 8: ideal sources on the 34
 M9 straps of each net, the workload power at TT at the grade's period, the
 sensor at 0.4 mW, and each macro at the power that its Liberty view gives at
 the workload's activity plus the specification's figure for the grade (2.0,
 1.2 and 2.5 mW at 850 MHz, and 2.24, 1.35 and 2.80 mW at 950 MHz, for the
 256x128, 128x64 and 64x256 macros). The sign-off configuration of each grade
 gives these figures in its power table as the power added to each instance of
-the macro. The macro powers used are given in the following table, in mW for
-each instance. Their sums are the 92.84 mW and 103.57 mW of macro power that
-the sign-off reports for the two grades.
+the macro. The macro powers used at 950 MHz are given in the following table,
+in mW for each instance. Their sum is the 103.57 mW of macro power that the
+sign-off reports.
 
-==================  =====  =======  =======  =======  =======  =======  =======
-Macro               Count  Liberty  Added    Used     Liberty  Added    Used
-                           850 MHz  850 MHz  850 MHz  950 MHz  950 MHz  950 MHz
-==================  =====  =======  =======  =======  =======  =======  =======
-fakeram_256x128     8      2.42     2.0      4.42     2.69     2.24     4.93
-fakeregfile_128x64  8      4.70     1.2      5.90     5.24     1.35     6.59
-fakeram7_64x256     2      2.44     2.5      4.94     2.71     2.80     5.51
-vt_sensor           1      0        0.4      0.40     0        0.40     0.40
-==================  =====  =======  =======  =======  =======  =======  =======
+==================  =====  =======  =======  =======
+Macro               Count  Liberty  Added    Used
+==================  =====  =======  =======  =======
+fakeram_256x128     8      2.69     2.24     4.93
+fakeregfile_128x64  8      5.24     1.35     6.59
+fakeram7_64x256     2      2.71     2.80     5.51
+vt_sensor           1      0        0.40     0.40
+==================  =====  =======  =======  =======
 
-The results are given in the following table, as the project's target script
-reads them from each grade's solution at the sensor instance's VDD and VSS
-terminals. The limit is 2% of the slow corner's 0.63 V (12.6 mV), the tighter
-reading of the target.
+The results are given in the following table, read from the 950 MHz
+solution at the sensor instance's VDD and VSS terminals. The limit is 2% of
+the slow corner's 0.63 V (12.6 mV), the tighter reading of the target.
 
-========  =========================  =========================  ========  ========
-Pin       850 MHz                    950 MHz                    Limit     Result
-========  =========================  =========================  ========  ========
-VDD       4.41 mV (0.70% of 0.63 V)  4.42 mV (0.70% of 0.63 V)  12.6 mV   met
-VSS       5.80 mV (0.92% of 0.63 V)  5.81 mV (0.92% of 0.63 V)  12.6 mV   met
-========  =========================  =========================  ========  ========
+========  =========================  ========  ========
+Pin       950 MHz                    Limit     Result
+========  =========================  ========  ========
+VDD       4.40 mV (0.70% of 0.63 V)  12.6 mV   met
+VSS       5.79 mV (0.92% of 0.63 V)  12.6 mV   met
+========  =========================  ========  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid at both
-grades, and its drop is the figure of this section that lies nearest its
-limit.
+The sensor's VSS pin is also the worst point of the whole VSS grid, and its
+drop is the figure of this section that lies nearest its limit.
 
 10. Hand-off views
 ==================
@@ -529,8 +523,8 @@ generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 ``guadiana_ixe_ss.lib``, ``guadiana_ixe_tt.lib`` and ``guadiana_ixe_ff.lib``),
 each with a header that names the command that wrote it. ``make views-update``
 copies a new build over them after a change of the layout. The sign-off of
-each grade compares the build with the committed files, and in run r14 the LEF
-was equal and the three Liberty files differed in no entry at either grade.
+each grade compares the build with the committed files. The committed files
+are those that the views build of run r16 writes, byte for byte.
 The views are listed in the following table.
 
 ===============================  ===================================================================
@@ -553,9 +547,7 @@ SDC for each mode and grade      ``guadiana_ixe_func_850.sdc``, ``guadiana_ixe_s
 sensor views                     the views of section 9.1
 ===============================  ===================================================================
 
-The GDS, the netlist, the SPEF and the SDC are built and not committed. The
-LEF of release 2.0 is release 1.4's byte for byte, and its Liberty models are
-written from the layout of run r14.
+The GDS, the netlist, the SPEF and the SDC are built and not committed.
 
 One timing model per corner serves both modes and both grades. It is written
 from the ``func`` constraints of the 950 MHz grade with the scan inputs left
@@ -567,45 +559,50 @@ is held constant in each mode.
 The model's clock-to-output arcs are written without the block's 5% OCV
 derates, while its setup and hold arcs already hold the derated clock inside
 the block. The chip must therefore derate the model's delay arcs as it derates
-its own cells. Without that derate, the output slacks of the views of run
-r05 read 17 to 27 ps better than the flat block's at SS.
+its own cells. Without that derate, the model's output slacks read better
+than the flat block's.
 
 10.2 Chip-level check
 ---------------------
 
-The check ran for each grade in run r14 (``views_check_850`` and
+The check ran for each grade in run r16 (``views_check_850`` and
 ``views_check_950``) and passed at both. The model and the flat block agree
-within 1.0 ps on every functional port at both grades (-0.84 to +0.26 ps,
-model optimistic by at most 0.26 ps, on ``dma_desc_ready`` hold at SS). The
-``scan_in`` ports differ by up to 5.1 ps in ``shift``, with the model
-optimistic on hold, because their pins lie 86 um south of the first row below
-the task banks. A chip should keep 6 ps of hold margin on ``scan_in`` in
-``shift`` or time those ports flat. The ``scan_out`` ports agree within 0.5
-ps.
+within 1.0 ps on every functional port at both grades, ``rst_n`` included
+(-0.71 to +0.63 ps). The model is optimistic by at most 0.20 ps (on
+``dma_desc_ready`` hold at SS), except on the setup of ``cpl_ready`` at SS.
+There the model's rising setup arc reads 1.1 ps more slack than the flat
+block's, and the port's worst slack 0.63 ps more, so a chip should keep 1.2 ps
+of setup margin on ``cpl_ready`` at SS or time that port flat. The ``scan_in``
+ports differ by up to 6.2 ps in ``shift``, with the model pessimistic on setup
+and optimistic on hold by up to 4.1 ps, because their pins lie 86 um south of
+the first row below the task banks. A chip should keep 4.2 ps of hold margin
+on ``scan_in`` in ``shift`` or time those ports flat. The ``scan_out`` ports
+agree within 0.6 ps.
 
 ``make views-check`` builds a small chip around the views and compares its
 timing with the flat block's, and ``make signoff`` runs it after the sign-off
-of each grade. The chip instantiates ``guadiana_ixe`` from its LEF and
-Liberty only, in a die of 254.016 x 363.690 um with the block at 34.56,
-34.56 um (R0). Every one of the block's 1,227 signal pins is routed to the die
-edge, and its 68 M9 supply pins are joined by straps on the layer above
-through V9 cuts. The chip is then timed at SS and FF in ``func`` and ``shift``
-at the grade's periods, with the chip-side delays that the port budgets
-leave, counted from the block's mean clock arrival, with the driver, load,
-uncertainty and derates of the block's constraints. The flat block is its
-netlist and SPEF timed as its own top under the same port constraints. The
-check fails on a missing view, a log warning that it does not accept, a block
-pin that does not reach an edge, a routing violation, an arc timed in one
-view only, or a difference over the tolerance that its list of differences
-does not explain. The tolerance is 1.0 ps, of which the model may be
-optimistic by 0.5 ps.
+of each grade. The chip instantiates ``guadiana_ixe`` from its LEF and Liberty
+only, in a die of 254.016 x 363.690 um with the block at 34.56, 34.56 um (R0).
+Every one of the block's 1,227 signal pins is routed to the die edge, and its
+68 M9 supply pins are joined by straps on the layer above through V9 cuts. The
+chip is then timed at SS and FF in ``func`` and ``shift`` at the grade's
+periods, with the chip-side delays that the port budgets leave, counted from
+the block's mean clock arrival, with the driver, load, uncertainty and derates
+of the block's constraints, and with ``rst_n`` bounded at half the grade's
+period with clock latency counted (section 4.2). The flat block is its netlist
+and SPEF timed as its own top under the same port constraints. The check fails
+on a missing view, a log warning that it does not accept, a block pin that
+does not reach an edge, a routing violation, an arc timed in one view only, or
+a difference over the tolerance that its list of differences does not explain.
+The tolerance is 1.0 ps, of which the model may be optimistic by 0.5 ps.
 
-In run r14 the chip route left no violation on any of the 1,227 nets at
+In run r16 the chip route left no violation on any of the 1,227 nets at
 either grade, and all 68 supply pins were joined. The differences over the
-tolerance are the four ``scan_in`` rows of ``flow/chip/differences.txt``,
-which give the reason above. Hold and the ``shift`` figures are the same at
-both grades, and every setup slack of ``func`` is 124 ps larger at 850 MHz,
-the difference of the periods.
+tolerance are the four ``scan_in`` rows and the ``cpl_ready`` row of
+``flow/chip/differences.txt``, which give the reasons above. Hold and the
+``shift`` figures are the same at both grades. Every setup slack of ``func``
+is 124 ps larger at 850 MHz, the difference of the periods, and that of
+``rst_n`` is 62 ps larger, half that difference.
 
 The worst slacks at SS are given in the following table, in ps, per port
 group.
@@ -614,23 +611,24 @@ group.
 Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
                                 flat 850    model 850   flat 950    model 950   flat        model
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func   ``rx_``          input       +316.4      +316.5      +192.4      +192.5       +22.6       +22.5
-func   ``dma_``         input       +198.8      +198.8       +74.8       +74.8       +49.7       +50.0
-func   ``cmd_``         input       +343.3      +343.3      +219.3      +219.3       +33.2       +33.1
-func   ``txf_``         input       +246.9      +247.0      +122.9      +123.0       +49.8       +49.7
-func   ``cpl_``         input       +185.6      +185.6       +61.6       +61.6       +38.5       +38.4
-func   ``reg_``         input       +285.8      +285.6      +161.8      +161.6       +23.5       +23.6
-func   ``rx_``          output      +404.1      +403.6      +280.1      +279.6       +87.0       +87.0
-func   ``dma_``         output      +364.6      +364.2      +240.6      +240.2       +41.1       +41.2
-func   ``cmd_``         output      +312.6      +312.0      +188.6      +188.0      +116.3      +116.3
-func   ``txf_``         output      +332.9      +332.3      +208.9      +208.3       +44.9       +45.0
-func   ``cpl_``         output      +208.4      +207.6       +84.4       +83.6       +69.6       +69.5
-func   ``reg_``         output      +227.5      +227.1      +103.5      +103.1      +140.6      +140.6
-func   ``pm_overtemp``  output      +245.7      +244.8      +121.7      +120.8      +179.4      +179.0
-func   ``clk_core``     inside      +169.4      +169.4       +45.4       +45.4       +24.8      no arc
-shift  ``scan_``        input     +6,729.0    +6,726.5    +6,729.0    +6,726.5       +24.5       +26.7
-shift  ``scan_``        output    +6,556.5    +6,556.2    +6,556.5    +6,556.2      +107.8      +107.7
-shift  ``clk_core``     inside    +8,993.4    +8,993.4    +8,993.4    +8,993.4       +24.8      no arc
+func   ``rx_``          input       +268.3      +268.3      +144.3      +144.3       +38.8       +38.7
+func   ``dma_``         input       +221.6      +221.7       +97.6       +97.7       +37.4       +37.3
+func   ``cmd_``         input       +279.1      +279.1      +155.1      +155.1       +33.9       +33.8
+func   ``txf_``         input       +243.2      +243.2      +119.2      +119.2       +39.7       +39.6
+func   ``cpl_``         input       +192.7      +193.3       +68.7       +69.3       +61.0       +60.9
+func   ``reg_``         input       +287.9      +287.9      +163.9      +163.9       +28.5       +28.5
+func   ``rst_n``        input       +741.8      +741.8      +679.8      +679.8    no check    no check
+func   ``rx_``          output      +313.9      +313.4      +189.9      +189.4      +170.9      +170.9
+func   ``dma_``         output      +381.3      +380.9      +257.3      +256.9       +49.0       +49.1
+func   ``cmd_``         output      +265.0      +264.5      +141.0      +140.5      +158.9      +158.8
+func   ``txf_``         output      +286.9      +286.5      +162.9      +162.5       +47.3       +47.2
+func   ``cpl_``         output      +205.9      +205.4       +81.9       +81.4       +92.7       +92.6
+func   ``reg_``         output      +220.3      +219.8       +96.3       +95.8      +127.4      +127.4
+func   ``pm_overtemp``  output      +245.6      +245.2      +121.6      +121.2      +176.0      +175.9
+func   ``clk_core``     inside      +177.5      +177.5       +53.5       +53.5       +27.7      no arc
+shift  ``scan_``        input     +6,698.4    +6,694.6    +6,698.4    +6,694.6       +15.4       +18.5
+shift  ``scan_``        output    +6,576.3    +6,576.4    +6,576.3    +6,576.4       +96.1       +96.0
+shift  ``clk_core``     inside    +9,001.5    +9,001.5    +9,001.5    +9,001.5       +27.7      no arc
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst slacks at FF are given in the following table, in ps.
@@ -639,23 +637,24 @@ The worst slacks at FF are given in the following table, in ps.
 Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
                                 flat 850    model 850   flat 950    model 950   flat        model
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func   ``rx_``          input       +453.2      +453.3      +329.2      +329.3       +10.3       +10.2
-func   ``dma_``         input       +407.5      +407.5      +283.5      +283.5       +20.3       +20.2
-func   ``cmd_``         input       +436.9      +436.9      +312.9      +312.9       +12.4       +12.4
-func   ``txf_``         input       +414.7      +414.8      +290.7      +290.8       +21.6       +21.6
-func   ``cpl_``         input       +309.4      +309.4      +185.4      +185.4       +18.4       +18.4
-func   ``reg_``         input       +401.2      +401.2      +277.2      +277.2       +10.5       +10.5
-func   ``rx_``          output      +504.4      +504.2      +380.4      +380.2       +39.1       +39.0
-func   ``dma_``         output      +513.2      +513.1      +389.2      +389.1       +14.9       +14.9
-func   ``cmd_``         output      +422.8      +422.6      +298.8      +298.6       +57.3       +57.2
-func   ``txf_``         output      +471.7      +471.5      +347.7      +347.5       +15.9       +15.9
-func   ``cpl_``         output      +339.1      +338.9      +215.1      +214.9       +32.3       +32.2
-func   ``reg_``         output      +375.6      +375.3      +251.6      +251.3       +81.0       +81.0
-func   ``pm_overtemp``  output      +380.8      +380.6      +256.8      +256.6       +94.1       +94.1
-func   ``clk_core``     inside      +503.1      +503.1      +379.1      +379.1        +9.1      no arc
-shift  ``scan_``        input     +6,809.1    +6,805.9    +6,809.1    +6,805.9       +13.8       +16.2
-shift  ``scan_``        output    +6,724.7    +6,724.6    +6,724.7    +6,724.6       +54.1       +54.0
-shift  ``clk_core``     inside    +9,327.1    +9,327.1    +9,327.1    +9,327.1        +9.1      no arc
+func   ``rx_``          input       +415.8      +415.8      +291.8      +291.8        +9.2        +9.1
+func   ``dma_``         input       +409.5      +409.5      +285.5      +285.5       +16.1       +16.0
+func   ``cmd_``         input       +408.0      +408.1      +284.0      +284.1        +8.6        +8.5
+func   ``txf_``         input       +402.8      +402.8      +278.8      +278.8       +17.4       +17.4
+func   ``cpl_``         input       +310.2      +310.7      +186.2      +186.7       +34.9       +34.9
+func   ``reg_``         input       +399.8      +399.8      +275.8      +275.8       +11.7       +11.6
+func   ``rst_n``        input       +668.0      +668.0      +606.0      +606.0    no check    no check
+func   ``rx_``          output      +455.4      +455.2      +331.4      +331.2       +79.1       +79.1
+func   ``dma_``         output      +518.4      +518.3      +394.4      +394.3       +16.6       +16.6
+func   ``cmd_``         output      +395.9      +395.7      +271.9      +271.7       +77.3       +77.1
+func   ``txf_``         output      +444.3      +444.1      +320.3      +320.1       +15.8       +15.8
+func   ``cpl_``         output      +333.7      +333.4      +209.7      +209.4       +47.2       +47.2
+func   ``reg_``         output      +370.4      +370.2      +246.4      +246.2       +66.8       +66.8
+func   ``pm_overtemp``  output      +374.3      +374.0      +250.3      +250.0       +96.0       +96.0
+func   ``clk_core``     inside      +501.6      +501.6      +377.6      +377.6        +8.8      no arc
+shift  ``scan_``        input     +6,804.3    +6,800.5    +6,804.3    +6,800.5       +10.0       +13.0
+shift  ``scan_``        output    +6,742.4    +6,742.3    +6,742.4    +6,742.3       +48.9       +48.8
+shift  ``clk_core``     inside    +9,325.6    +9,325.6    +9,325.6    +9,325.6        +8.8      no arc
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The ``clk_core`` rows compare the model's minimum period with the flat block's
@@ -692,10 +691,10 @@ The cells are named ``spare_cRC_KIND``, where R and C are the row and column
 of the cluster's grid point. The grid has five columns and eight rows at
 36.54 um by 36.55 um over the core, its first point half a step in from the
 core's south-west corner, and the points over the task table (rows 0 and 1)
-and the staging macros (row 4, column 4) have no cluster. The following table gives the south-west corner of each cluster's
-lower row in um from the die's south-west corner, as the insertion reports it
-in run r14. Each cluster spans two rows, 0.54 um in all, and about 14 um in
-x.
+and the staging macros (row 4, column 4) have no cluster. The following table
+gives the south-west corner of each cluster's lower row in um from the die's
+south-west corner, as the insertion reports it in run r16. Each cluster spans
+two rows, 0.54 um in all, and about 14 um in x.
 
 ===  =========  =========  =========  =========  =========
 Row  Column 0   Column 1   Column 2   Column 3   Column 4
@@ -715,8 +714,8 @@ Row  Column 0   Column 1   Column 2   Column 3   Column 4
 ===  =========  =========  =========  =========  =========
 
 Every placed standard cell lies within 40 um (in x plus y) of a cluster's
-centre. In run r14 the farthest of the 75,617 standard cells of the finished
-layout lies 38.7 um away, and the legal placement gives the same figure.
+centre. In run r16 the farthest of the 78,316 standard cells of the finished
+layout lies 38.3 um away, and the legal placement gives the same figure.
 
 No spare cell is used in release 2.2. Every spare cell is as inserted, with
 its inputs tied low and its output open.
@@ -724,18 +723,18 @@ its inputs tied low and its output open.
 A fix that uses spare cells changes the block's GDS on the metal and via
 layers only, and needs new views. The abstract's pins and obstructions do not
 change, but the timing models must be written again from the changed layout.
-The metal-only ECO flow of the block (``make eco-finish``) makes such a fix.
 
 12. DMA engine and software
 ===========================
 
-A transfer can end before its descriptor's length. When a framed burst
-ends before its PDU's length after a whole header, the transfer ends with
-``dma_tlast`` on the beat that holds the last payload byte received, or on an empty beat (``dma_tkeep`` at 0) right after it,
-while the descriptor keeps the length that the BHS gives (interface
-specification, section 9). The DMA engine must end every transfer at
-``dma_tlast`` and take the length from the beats. Lanes where ``dma_tkeep``
-is 0 carry no data, and may hold bytes of the stream.
+A transfer can end before its descriptor's length. When a framed burst ends
+before its PDU's length after a whole header, the transfer ends with
+``dma_tlast`` on the beat that holds the last payload byte received, or on an
+empty beat (``dma_tkeep`` at 0) right after it, while the descriptor keeps the
+length that the BHS gives (interface specification, section 9). The DMA engine
+must end every transfer at ``dma_tlast`` and take the length from the beats.
+Lanes where ``dma_tkeep`` is 0 carry no data, and may hold bytes of the
+stream.
 
 Software acts on the ERROR entry of such a PDU, code PROTOCOL, as the
 following table gives. The entry comes after the last beat of the PDU's
@@ -757,8 +756,9 @@ failed task check or stale status     0            the entry keeps that code (UN
 control PDU, NOP-In                   0            no task; a control PDU still retires its StatSN
 ====================================  ===========  ====================================================
 
-A table write or new task that writes a task entry in the check cycle of a
-PDU of that task is overwritten by the PDU's update, and one after it stands (interface specification, section 10.4).
+A table write or new task that writes a task entry in the check cycle of a PDU
+of that task is overwritten by the PDU's update, and one after it stands
+(interface specification, section 10.4).
 
 13. What was not checked
 ========================
@@ -779,8 +779,8 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r14, and
-  the 104,108 markers in 16 rules that stock blocks also break were not
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r16, and
+  the 104,910 markers in 17 rules that stock blocks also break were not
   judged.
 - The chip-level check times SS and FF only. The TT model is built and
   rebuilt by the sign-off, but no chip was timed with it.
