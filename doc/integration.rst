@@ -25,14 +25,14 @@ release 2.0's, and so is its LEF abstract, byte for byte, so the chip's
 floorplan and routing need no change. The timing models are new and replace
 those of earlier releases.
 
-Section 4.3 gives what the chip must meet for each grade. The timing, power
-and IR figures of sections 4.2, 6, 8, 9.3 and 9.4 are those of the 950 MHz
-grade, the tighter one, and section 10.2 gives the chip-level check at both
-grades. The clock figures of section 4.1, the hold slacks, the scan chains of
-section 6 and the spare cells of section 11 belong to the layout and hold for
-both grades. Every figure of the layout in these notes is that of run r16: its
-950 MHz sign-off, the stage reports of the layout, the project's own checks,
-the hand-off views and the chip-level check. Figures that rest on the SRAM
+Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
+8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
+which is the case for setup slacks, power and IR drop. The clock figures of
+section 4.1, the hold slacks, the scan chains of section 6 and the spare
+cells of section 11 belong to the layout and hold for both grades. Every
+figure of the layout in these notes is that of run r16: the sign-off of each
+grade, the stage reports of the layout, the project's own checks, the
+hand-off views and the chip-level check. Figures that rest on the SRAM
 macros or the sensor have typical-only views behind them and are estimates.
 
 2. Outline and pins
@@ -193,23 +193,26 @@ Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
 queue behind it directly. The worst port paths of run r16 in ``func`` are
-given in the following table, in ps, from the per-endpoint slacks of the
-950 MHz sign-off. Hold does not depend on the period, and at 850 MHz every
-setup slack is 124 ps larger, the difference of the periods.
+given in the following table, in ps, from the sign-off's per-endpoint slacks
+of each grade. Hold does not depend on the period, and both grades gave the
+same hold slacks.
 
-=============  ===========================  ===========================
-Check          SS                           FF
-=============  ===========================  ===========================
-input setup    +68.9 (``cpl_ready``)        +186.3 (``cpl_ready``)
-output setup   +124.6 (``cpl_data[23]``)    +235.2 (``cpl_data[27]``)
-input hold     +28.0 (``reg_addr[2]``)      +8.2 (``cmd_data[2]``)
-output hold    +90.6 (``dma_tdata[242]``)   +42.3 (``dma_tkeep[7]``)
-=============  ===========================  ===========================
+=====================  ===========================  ===========================
+Check                  SS                           FF
+=====================  ===========================  ===========================
+input setup, 950 MHz   +68.9 (``cpl_ready``)        +186.3 (``cpl_ready``)
+input setup, 850 MHz   +192.9 (``cpl_ready``)       +310.3 (``cpl_ready``)
+output setup, 950 MHz  +124.6 (``cpl_data[23]``)    +235.2 (``cpl_data[27]``)
+output setup, 850 MHz  +248.6 (``cpl_data[23]``)    +359.2 (``cpl_data[27]``)
+input hold             +28.0 (``reg_addr[2]``)      +8.2 (``cmd_data[2]``)
+output hold            +90.6 (``dma_tdata[242]``)   +42.3 (``dma_tkeep[7]``)
+=====================  ===========================  ===========================
 
 At SS the worst setup path of the whole block lies between registers and ends
-in ``u_seq.retire_write`` (+63.2 ps at 950 MHz), 5.7 ps below the worst input
-path, from ``cpl_ready`` to ``u_cpl.staging_count[1]``. At TT and FF the worst
-setup path of the block is the input path from ``cpl_ready``.
+in ``u_seq.retire_write`` (+63.2 ps at 950 MHz and +187.2 ps at 850 MHz),
+5.7 ps below the worst input path, from ``cpl_ready`` to
+``u_cpl.staging_count[1]``. At TT and FF the worst setup path of the block is
+the input path from ``cpl_ready``.
 
 4.3 Speed grades
 ----------------
@@ -325,12 +328,11 @@ while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0, and
 ``scan_in`` is ignored.
 
 In run r16 the worst hold path from a scan input has +21.4 ps at SS (from
-``scan_in[9]``) and +11.5 ps at FF (from ``scan_in[10]``), which holds for
-both grades. Shift runs at 100 MHz at both grades, so setup in ``shift`` has
-more than 6.5 ns of slack on every port path (+6,517.6 ps at SS, from
+``scan_in[9]``) and +11.5 ps at FF (from ``scan_in[10]``) at both grades.
+Shift runs at 100 MHz at both grades, so setup in ``shift`` has more than
+6.5 ns of slack on every port path at both (+6,517.6 ps at SS, from
 ``dma_tready``). The worst setup path of the mode is the bound on ``rst_n``,
-with +461.4 ps at SS under the 526 ps bound of 950 MHz, and 62 ps more under
-the 588 ps bound of 850 MHz.
+with +523.4 ps at 850 MHz and +461.4 ps at 950 MHz at SS.
 
 7. Overtemperature flag
 =======================
@@ -354,23 +356,25 @@ grid at the typical supply of 0.70 V, fed by ideal sources on all 34 straps of
 each net, with the power of the testbench's workload run at TT at that grade's
 period. Each macro draws the power that its view gives at that activity plus
 the specification's figure for IR analysis at that grade (section 9.4). The
-figures of run r16 at 950 MHz are given in the following table, with
-percentages of the 0.70 V at which the grid is solved. The share left to the
-chip is the limit less the block's drop.
+figures of run r16 are given in the following table, with percentages of the
+0.70 V at which the grid is solved. The share left to the chip is the limit
+less the larger of the two grades' drops, which is the 950 MHz grade's on
+every row.
 
-============================  ===============  =====  ================
-Figure                        950 MHz          Limit  Left to the chip
-============================  ===============  =====  ================
-power, workload at TT         129.9 mW
-worst drop, VDD               6.85 mV (0.98%)  3%     2.02%
-worst drop, VSS               5.79 mV (0.83%)  3%     2.17%
-drop at the sensor's VDD pin  4.40 mV (0.63%)  2%     1.37%
-drop at the sensor's VSS pin  5.79 mV (0.83%)  2%     1.17%
-============================  ===============  =====  ================
+============================  ===============  ===============  =====  ================
+Figure                        850 MHz          950 MHz          Limit  Left to the chip
+============================  ===============  ===============  =====  ================
+power, workload at TT         116.4 mW         129.9 mW
+worst drop, VDD               6.13 mV (0.88%)  6.85 mV (0.98%)  3%     2.02%
+worst drop, VSS               5.78 mV (0.83%)  5.79 mV (0.83%)  3%     2.17%
+drop at the sensor's VDD pin  4.39 mV (0.63%)  4.40 mV (0.63%)  2%     1.37%
+drop at the sensor's VSS pin  5.78 mV (0.83%)  5.79 mV (0.83%)  2%     1.17%
+============================  ===============  ===============  =====  ================
 
 The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
-worst VSS drop at the sensor's VSS pin. The sensor's figures are also given
-against the slow corner's 0.63 V in section 9.4, where the limit is tightest.
+worst VSS drop at the sensor's VSS pin, at both grades. The sensor's figures
+are also given against the slow corner's 0.63 V in section 9.4, where the
+limit is tightest.
 
 9. Sensor
 =========
@@ -440,15 +444,16 @@ The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
 are captured by ``clk_core`` registers. The worst slacks of these paths in run
 r16 are given in the following table, in ps. They are taken from the
-per-endpoint slack list (``sta.tsv``) that the 950 MHz sign-off's timing run
-writes for each mode and corner. Hold and the ``shift`` figures do not
-depend on the grade, and the ``func`` setup figures are 124 ps larger at
-850 MHz.
+per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes
+for each grade, mode and corner. Hold and the ``shift`` figures were the same
+at both grades.
 
 =====  =======  ======  ============  ============  ============  ============
 Mode   Grade    Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  =======  ======  ============  ============  ============  ============
+func   850 MHz  SS      +692.7        +79.2         +568.8        +355.0
 func   950 MHz  SS      +568.7        +79.2         +444.8        +355.0
+func   850 MHz  FF      +843.9        +27.1         +686.9        +304.4
 func   950 MHz  FF      +719.9        +27.1         +562.9        +304.4
 shift  both     SS      +9,516.7      +79.2         +9,392.8      +355.0
 shift  both     FF      +9,667.9      +27.1         +9,510.9      +304.4
@@ -476,7 +481,7 @@ of the sensor to a 0.216 um M4 bar of its net, which runs along the strip to
 the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
-The drop at the sensor's supply pins is taken from the 950 MHz grid solution
+The drop at the sensor's supply pins is taken from each grade's grid solution
 of run r16, with the sources and powers of section 8: ideal sources on the 34
 M9 straps of each net, the workload power at TT at the grade's period, the
 sensor at 0.4 mW, and each macro at the power that its Liberty view gives at
@@ -484,32 +489,34 @@ the workload's activity plus the specification's figure for the grade (2.0,
 1.2 and 2.5 mW at 850 MHz, and 2.24, 1.35 and 2.80 mW at 950 MHz, for the
 256x128, 128x64 and 64x256 macros). The sign-off configuration of each grade
 gives these figures in its power table as the power added to each instance of
-the macro. The macro powers used at 950 MHz are given in the following table,
-in mW for each instance. Their sum is the 103.57 mW of macro power that the
-sign-off reports.
+the macro. The macro powers used are given in the following table, in mW for
+each instance. Their sums are the 92.84 mW and 103.57 mW of macro power that
+the sign-off reports for the two grades.
 
-==================  =====  =======  =======  =======
-Macro               Count  Liberty  Added    Used
-==================  =====  =======  =======  =======
-fakeram_256x128     8      2.69     2.24     4.93
-fakeregfile_128x64  8      5.24     1.35     6.59
-fakeram7_64x256     2      2.71     2.80     5.51
-vt_sensor           1      0        0.40     0.40
-==================  =====  =======  =======  =======
+==================  =====  =======  =======  =======  =======  =======  =======
+Macro               Count  Liberty  Added    Used     Liberty  Added    Used
+                           850 MHz  850 MHz  850 MHz  950 MHz  950 MHz  950 MHz
+==================  =====  =======  =======  =======  =======  =======  =======
+fakeram_256x128     8      2.42     2.0      4.42     2.69     2.24     4.93
+fakeregfile_128x64  8      4.70     1.2      5.90     5.24     1.35     6.59
+fakeram7_64x256     2      2.44     2.5      4.94     2.71     2.80     5.51
+vt_sensor           1      0        0.4      0.40     0        0.40     0.40
+==================  =====  =======  =======  =======  =======  =======  =======
 
-The results are given in the following table, read from the 950 MHz
-solution at the sensor instance's VDD and VSS terminals. The limit is 2% of
-the slow corner's 0.63 V (12.6 mV), the tighter reading of the target.
+The results are given in the following table, read from each grade's solution
+at the sensor instance's VDD and VSS terminals. The limit is 2% of the slow
+corner's 0.63 V (12.6 mV), the tighter reading of the target.
 
-========  =========================  ========  ========
-Pin       950 MHz                    Limit     Result
-========  =========================  ========  ========
-VDD       4.40 mV (0.70% of 0.63 V)  12.6 mV   met
-VSS       5.79 mV (0.92% of 0.63 V)  12.6 mV   met
-========  =========================  ========  ========
+========  =========================  =========================  ========  ========
+Pin       850 MHz                    950 MHz                    Limit     Result
+========  =========================  =========================  ========  ========
+VDD       4.39 mV (0.70% of 0.63 V)  4.40 mV (0.70% of 0.63 V)  12.6 mV   met
+VSS       5.78 mV (0.92% of 0.63 V)  5.79 mV (0.92% of 0.63 V)  12.6 mV   met
+========  =========================  =========================  ========  ========
 
-The sensor's VSS pin is also the worst point of the whole VSS grid, and its
-drop is the figure of this section that lies nearest its limit.
+The sensor's VSS pin is also the worst point of the whole VSS grid at both
+grades, and its drop is the figure of this section that lies nearest its
+limit.
 
 10. Hand-off views
 ==================
@@ -524,7 +531,8 @@ generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 each with a header that names the command that wrote it. ``make views-update``
 copies a new build over them after a change of the layout. The sign-off of
 each grade compares the build with the committed files. The committed files
-are those that the views build of run r16 writes, byte for byte.
+are those that the views build of run r16 writes, and its 850 MHz sign-off
+found the LEF equal and no entry of the three Liberty files different.
 The views are listed in the following table.
 
 ===============================  ===================================================================
