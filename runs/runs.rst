@@ -59,4 +59,9 @@ r15   1643624      ECO,     77,647 placed,       +49.2     0        +7.0 FF   0 
       eco/rtl.     850 and                       950 MHz
       patch)       950 MHz                       (+173.2
                                                  at 850)
+r16   790850b      GDS,     66,942 synth,        +63.2     0        +5.4 FF   0         0      13,244 cells     ``r16_base.rst``
+      (RTL 2.2)    PASS at  79,618 placed        sign-off           sign-off                   after routing
+                   850 and                       950 MHz
+                   950 MHz                       (+187.2
+                                                 at 850)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
