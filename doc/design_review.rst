@@ -368,7 +368,7 @@ The findings are given in the following table.
      - The release is laid out as a new base of the delivered RTL, and every bench runs from one patched copy of the benches, so CI's coverage and mutation checks take the delivered RTL with all extra benches
      - ``make ci``, run r16
    * - V6
-     - The chip-level check of the views bounded ``rst_n`` at a fixed 588 ps at both grades and did not compare ``rst_n``; compared, the model read 266 ps more slack than the flat block under the block's own bound, which ignores clock latency, because the model folds the block's clock insertion into the reset arc
+     - The chip-level check of the views bounded ``rst_n`` at a fixed 588 ps at both grades and did not compare ``rst_n``; compared, the model read 218 ps more slack than the flat block under the block's own bound in run r16 (266 ps in a trial layout), which ignores clock latency, because the model folds the block's clock insertion into the reset arc
      - medium
      - The check bounds ``rst_n`` at half the grade's period, counted with clock latency, and compares it; the integration notes tell the chip to bound it that way with the models (section 4.2)
      - ``make views-check`` at both grades, within 0.03 ps on ``rst_n``, run r16
