@@ -142,12 +142,13 @@ but no longer described the mutant. Mutant 100, the staging count's
 ========
 
 ``make views-check`` passes at both grades. Compared for the first time,
-``rst_n`` agrees within 0.03 ps once the bound counts clock latency. Under
-the block's own bound, which ignores it, the model read 266 ps more slack
-than the flat block in the trial layout of section 1 (761.6 against 495.7 ps
-at SS, 950 MHz), because ``write_timing_model`` folds the block's clock
-insertion into the reset arc, so the integration notes ask a chip that uses
-the models to count latency. The rising setup arc from ``cpl_ready`` reads
+``rst_n`` agrees within 0.02 ps once the bound counts clock latency (679.82
+against 679.84 ps at SS, 950 MHz). Under the block's own bound, which
+ignores it, the flat block has +461.4 ps, so a model timed that way reads
+218 ps too much (266 ps in the trial layout of section 1, 761.6 against 495.7
+ps), because ``write_timing_model`` folds the block's clock insertion into
+the reset arc. The integration notes therefore ask a chip that uses the
+models to count latency. The rising setup arc from ``cpl_ready`` reads
 1.1 ps more slack at SS than the flat block (69.78 against 68.65 ps at 950
 MHz), 0.63 ps over the worst of both edges and so over the comparison's 0.5
 ps of optimism; it is listed in ``flow/chip/differences.txt``, and its cause
