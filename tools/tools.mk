@@ -32,6 +32,11 @@ export SHIFT_SIM      := $(SIM) verilate --binary --timing -j $(THREADS) --build
                          --top-module scan_shift_tb -Mdir obj -o scan_shift_tb -f
 export SHIFT_SIM_RUN  := +verilator+rand+reset+2
 
+# Compiled simulation of a bench built at another completion depth, from a
+# file list. It builds obj/ in the folder it runs in.
+export DEPTH_SIM      := $(SIM) verilate --binary --timing -j $(THREADS) --build-jobs $(THREADS) \
+                         -Wno-fatal -Wno-lint -Wno-style -Mdir obj -f
+
 # Slow corner libraries: standard cells first, since the first sets the units
 export FLOW_HOME ?= /opt/orfs/flow
 NLDM        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
