@@ -257,16 +257,17 @@ target does not advance StatSN for an unsolicited NOP-In. Every PDU updates
 the command window from its ExpCmdSN and MaxCmdSN (section 6).
 
 A PDU whose header digest fails is dropped whole. It retires nothing, changes
-no task and sends no payload, and an ERROR completion (HEADER_DIGEST) reports
-its connection. Its data digest is not checked: a bad data digest as
+no task and sends no payload beyond the early beats of a long control header
+(section 9), and an ERROR completion (HEADER_DIGEST) reports its connection. Its data digest is not checked: a bad data digest as
 well adds no DATA_DIGEST completion and no count in ``DATA_ERRORS`` (section
 5.3). This holds from release 1.4; releases up to 1.3 counted such a PDU in
 ``DATA_ERRORS`` when its data digest failed too.
 
 A framed burst that ends before or after the PDU length that its BHS gives
 has a framing error. When the burst ends before the header and its digest
-are whole, the PDU is dropped whole with an ERROR completion (PROTOCOL) that
-reports its connection. When the header is whole and its digest is good or
+are whole, the PDU is dropped whole, apart from the early beats of a long
+control header (section 9), with an ERROR completion (PROTOCOL) that reports
+its connection. When the header is whole and its digest is good or
 off, the PDU is handled as section 4.4 gives.
 
 4.4 Framing errors after the header
@@ -552,23 +553,18 @@ its own and earlier PDUs has been taken on ``dma_`` (last beat and descriptor
 both) and its data digest has been checked. A long stall of ``dma_`` or
 ``cpl_`` delays completions but never loses or reorders them.
 
-Every header-only PDU, R2T and NOP-In included, completes within 11 cycles
-of its last header byte without contention, except in the two cases below.
-The count runs from the cycle in which the beat holding the last header byte
-(the last header digest byte when the header digest is on) is accepted, to
-the first cycle in which ``cpl_valid`` is 1 with that entry.
+Every header-only PDU, R2T, NOP-In and control responses of any header
+length included, completes within 11 cycles of its last header byte without
+contention, except in the case below. The count runs from the cycle in which
+the beat holding the last header byte (the last header digest byte when the
+header digest is on) is accepted, to the first cycle in which ``cpl_valid``
+is 1 with that entry.
 
-- A header that ends on a beat edge before the burst's last beat waits for
-  that beat, since only the burst's end shows whether the PDU's length is
-  right. When the last beat holds only a marker, the PDU completes within 7
-  cycles of that beat, and so within 11 of its last header byte when the
-  last beat follows within two cycles.
-- A response of kind CONTROL passes its whole PDU on ``dma_``, one beat a
-  cycle after its header's digest has been checked, and its entry waits for
-  that transfer. Without a data segment it completes within 11 cycles when
-  its header holds up to 64 bytes, within 12 for 65 to 96 bytes, and within
-  11 + B cycles for a header of B beats of 32 bytes above that (15 for 97 to
-  128 bytes, 45 for a header of 1,068 bytes).
+A header that ends on a beat edge before the burst's last beat waits for that
+beat, since only the burst's end shows whether the PDU's length is right.
+When the last beat holds only a marker, the PDU completes within 7 cycles of
+that beat, and so within 11 of its last header byte when the last beat
+follows within two cycles.
 
 The completion of a PDU with a data segment
 waits for its data, its data digest and its payload's last handshake on
@@ -612,6 +608,19 @@ received, or on an empty beat (``dma_tkeep`` at 0) right after it when no
 payload byte was received or the burst's last beat held only a marker. Lanes
 where ``dma_tkeep`` is 0 carry no data.
 
+A control PDU whose header (BHS, AHS and header digest) is longer than 64
+bytes sends the beats of its CONTROL transfer that come before the beat
+holding its last header byte as they arrive, before its header is checked,
+so that it completes within the time of section 8.2. When the header then
+fails (a header digest error, a burst that ends inside the header or a stale
+StatSN), the transfer ends with an empty beat (``dma_tkeep`` at 0,
+``dma_tlast`` at 1) right after the beats already sent, and no other byte of
+the PDU is sent. The transfer still has its descriptor, with the length from
+the BHS, and the PDU's ERROR entry takes the place of its CONTROL entry after
+the transfer's last beat and descriptor have been taken. A control PDU with a
+header of up to 64 bytes, or whose burst ends in its first beat, sends nothing
+when it fails.
+
 10. Register port
 =================
 
@@ -639,7 +648,7 @@ Address    Name                 Access  Content
                                         0x02 from release 1.4 and in release 2.0 at both speed
                                         grades, since the revision counts behaviour at the
                                         ports and a grade changes none, 0x03 from release 2.1,
-                                        0x04 from release 2.2
+                                        0x04 from release 2.2, 0x05 from release 2.3
 0x004      CONTROL              RW      [0] enable, [1] header_digest, [2] data_digest, all
                                         reset 0
 0x008      MARKER_SPACING       RW      [4:0] log2 of S, 9 to 16, reset 13; a written word below

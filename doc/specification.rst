@@ -233,18 +233,18 @@ such a case.
 
 A control response (task management, text, logout, reject, NOP-In with data
 and the others of kind CONTROL) passes its whole PDU, header included, on
-``dma_``, so its completion waits for that transfer as well. Its header beats
-wait in the parser's hold queue until the cycle after the header event. For a
-header-only response of two beats, counted as in the header-only table, the
-header event is at cycle 5, the first beat leaves the parser at cycle 7 with
-the decision and the second at cycle 8, both handshakes on ``dma_`` fall in
-cycle 9, and the completion follows at cycle 11. No beat of such a PDU may
-leave before the decision, and ``dma_`` takes one beat a cycle, so each
-further header beat adds a cycle. A header of 65 to 96 bytes completes at
-cycle 12. A longer header passes the hold queue before its header event and
-waits in the payload staging (section 3.5), whose read path adds two cycles,
-so a header-only control response of B beats, B over three, completes at
-cycle 11 + B. These responses miss the 11 cycles of the latency budget.
+``dma_``, so its completion waits for that transfer as well. A header of up to
+64 bytes waits in the parser's hold queue until the cycle after the header
+event. For a header-only response of two beats, counted as in the
+header-only table, the header event is at cycle 5, the first beat leaves the
+parser at cycle 7 with the decision and the second at cycle 8, both
+handshakes on ``dma_`` fall in cycle 9, and the completion follows at cycle 11.
+``dma_`` takes one beat a cycle, so every header beat held for the decision
+beyond these two would add a cycle. The beats of a longer header that come
+before the beat with the last header byte therefore leave for ``dma_`` as
+they arrive, ahead of the header's checks (section 3.5). Only the beat with
+the last header byte waits for the decision, and a control response
+completes at cycle 11 whatever its header length.
 
 A framed beat that loses a marker keeps fewer than 32 bytes. The compaction
 stage fills its last eight lanes from the first eight lanes of the next beat
@@ -352,15 +352,19 @@ buffer, three cycles later at the earliest. Once staging has emptied, the next
 beat takes the bypass again, so beats leave in order however ``dma_tready``
 toggles.
 
-The beats of a control PDU whose header is longer than 96 bytes reach the
-payload path before the PDU's decision, because the parser's hold queue
-holds four beats. They are written to staging above a commit pointer, which
-the read side never passes, and never take the bypass. The PDU's next beat
-comes with its decision, or as an abort when its header digest failed or its
-header was cut. A pass moves the commit pointer past the waiting beats, and a
-drop or an abort moves the write pointer back to the first of them. At most
-33 beats wait, below the 104 at which the port closes, so the committed
-beats ahead of them always drain.
+The beats of a control PDU whose header is longer than 64 bytes that come
+before the beat with its last header byte reach the payload path ahead of
+the PDU's decision, marked early. They are written to staging and leave as
+any other beat does, by the bypass while staging is empty. The PDU's next
+beat comes with its decision, or as an abort when its header digest failed or
+its header was cut. When the decision drops the PDU (a stale StatSN), or an
+abort comes, an empty last beat is written in place of that beat and closes
+the transfer, and the PDU's later beats are dropped. The task unit issues a
+decision with a descriptor for such a PDU also when its header fails, and
+the completion unit counts its transfer, so the PDU's ERROR entry waits for
+the transfer's last beat and descriptor. A beat counts as early by the flag
+it was captured with, not by the age of its header in the hold queue, so a
+beat that the decision counts as sent always leaves.
 
 The beat is written to the macro in every case so that the macro's select,
 write enable and address never depend on ``dma_tready``. The ready input
