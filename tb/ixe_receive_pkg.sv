@@ -492,6 +492,53 @@ package ixe_receive_pkg;
       dma_beats = 0;
       dma_wrong = 0;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Pauses inside a queued stream
+    // ------------------------------------------------------------------------
+
+    // Hold rx_tvalid low for some cycles before the queued beat at index
+    function void pause_beat(int index, int cycles);
+      ixe_beat beat;
+      ixe_paused_beat paused;
+      if (index < 0 || index >= rx_queue.size()) begin
+        case_miss($sformatf("bench: no queued beat %0d to pause before", index));
+        return;
+      end
+      beat = rx_queue[index];
+      paused = new();
+      paused.data = beat.data;
+      paused.keep = beat.keep;
+      paused.last = beat.last;
+      paused.conn = beat.conn;
+      paused.seq = beat.seq;
+      paused.resync = beat.resync;
+      paused.start_pdu = beat.start_pdu;
+      paused.header_pdu = beat.header_pdu;
+      paused.end_pdu = beat.end_pdu;
+      paused.pause = cycles;
+      rx_queue[index] = paused;
+    endfunction
+
+    // Worst latency of the measured PDUs, and the late ones as label:cycles
+    function string late_latencies(int ids[$], string labels[$], output int worst, output int late);
+      string text;
+      worst = -1;
+      late = 0;
+      text = "";
+      foreach (ids[i]) begin
+        if (!latency_seen.exists(ids[i])) begin
+          case_miss($sformatf("bench: no completion latency for %s", labels[i]));
+        end else begin
+          if (latency_seen[ids[i]] > worst) worst = latency_seen[ids[i]];
+          if (latency_seen[ids[i]] > LATENCY_LIMIT) begin
+            late++;
+            text = {text, $sformatf(" %s:%0d", labels[i], latency_seen[ids[i]])};
+          end
+        end
+      end
+      return text;
+    endfunction
   endclass
 
 endpackage

@@ -236,6 +236,17 @@ module ixe_receive_tb;
     end
   end
 
+  // Command and txf_ entry of a timed command, and beats refused
+  int command_taken_cycle = -1;
+  bit [95:0] last_txf_entry = '0;
+  int rx_refused_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (cmd_valid && cmd_ready) command_taken_cycle = cycle;
+    if (txf_valid && txf_ready) last_txf_entry = txf_data;
+    if (rx_tvalid && !rx_tready && !outputs_ignored) rx_refused_cycles++;
+  end
+
   // ==========================================================================
   // Register port
   // ==========================================================================
@@ -1230,6 +1241,378 @@ module ixe_receive_tb;
   endtask
 
   // ==========================================================================
+  // Pauses behind a marker beat
+  // ==========================================================================
+
+  // Reset, digests 1/0, spacing 512, connection B, and read tasks on A and B
+  task automatic pause_setup(int a_count, int b_count, ref int a_tasks[$], ref int b_tasks[$]);
+    int write_tasks[$];
+    setup(1, 0, a_count, 0, 32'h0010_0000, a_tasks, write_tasks);
+    bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    bench.set_spacing(9);
+    reg_sync();
+    b_tasks = {};
+    if (b_count > 0) open_tasks(OTHER_CONN, b_count, 0, 32'h0010_0000, b_tasks);
+  endtask
+
+  function automatic string pause_name(int pause_after);
+    if (pause_after < 0) return "no pause";
+    return $sformatf("rx_tvalid low after beat %0d", pause_after);
+  endfunction
+
+  // Two-beat burst on connection A with a marker in beat 0 and rx_tvalid low
+  // for some cycles between the beats. Without a pause it is the reference.
+  task automatic pause_pair_case(int kind, int pause, ref int a_tasks[$]);
+    int positions[6] = '{1, 2, 9, 16, 24, 31};
+    ixe_pdu pdu;
+    int ids[$];
+    string labels[$];
+    string name;
+    string gap;
+    string slow;
+    int from;
+    int worst;
+    int late;
+    int spread;
+
+    from = FROM_HEADER;
+    name = "Task Management Response without data";
+    if (kind == MARK_DATA_IN) begin
+      from = FROM_LAST_BYTE;
+      name = "Data-In with S and 4 data bytes";
+    end
+    gap = "beats back to back";
+    if (pause > 0) gap = $sformatf("a %0d-cycle pause on rx_tvalid before beat 1", pause);
+    bench.begin_case($sformatf("%s, marker in beat 0, %s, %s", name, gap, digest_label()));
+    foreach (positions[i]) begin
+      if (kind == MARK_DATA_IN) pdu = bench.data_in(take_task(a_tasks), 4, 1);
+      else pdu = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0);
+      void'(bench.wire_size(pdu));
+      set_marker(CASE_CONN, 1, positions[i]);
+      bench.latency_checked = 0;
+      bench.send_measured(pdu, from);
+      if (pause > 0) bench.pause_last_beat(pause);
+      wait_case();
+      bench.latency_checked = 1;
+      if (engine_dirty) break;
+
+      spread = bench.end_cycle[pdu.id] - bench.first_beat_cycle[pdu.id];
+      if (spread != pause + 1) begin
+        bench.case_miss($sformatf("rx_: marker at byte %0d, beat 1 taken %0d cycles after beat 0, expected %0d", positions[i], spread, pause + 1));
+      end
+      ids.push_back(pdu.id);
+      labels.push_back($sformatf("%0d", positions[i]));
+    end
+
+    slow = bench.late_latencies(ids, labels, worst, late);
+    bench.case_note($sformatf("marker at %0d positions from byte 1 to 31, worst completion %0d cycles after the beat with the %s", ids.size(), worst,
+                              bench.start_name(from)));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d marker positions exceed %0d cycles from the beat with the %s (byte:cycles)%s", late, ids.size(),
+                                LATENCY_LIMIT, bench.start_name(from), slow));
+    end
+    if (!engine_dirty) set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  // Connection A's 160-byte control response (100 data bytes, marker at
+  // marker_byte), rx_tvalid low for one cycle after one of its beats, then
+  // count PDUs on connection B with rx_tvalid high throughout. Four PDUs are
+  // header-only control responses, twelve alternate them with Data-Ins.
+  task automatic pause_stream_case(int marker_byte, int pause_after, int count, ref int b_tasks[$]);
+    ixe_pdu lead;
+    ixe_pdu pdu;
+    int ids[$];
+    string labels[$];
+    string slow;
+    int refused;
+    int worst;
+    int late;
+    int lead_latency;
+    int span;
+    int expected_span;
+
+    lead = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0, 100);
+    set_marker(CASE_CONN, 1, marker_byte);
+    bench.begin_case($sformatf("160-byte control response on connection %0d with a marker at byte %0d, %s, then %0d PDUs on connection %0d, %s",
+                               CASE_CONN, marker_byte, pause_name(pause_after), count, OTHER_CONN, digest_label()));
+
+    @(negedge clk_core);
+    refused = rx_refused_cycles;
+    bench.latency_checked = 0;
+    bench.send_measured(lead, FROM_LAST_BYTE);
+    bench.name_last_completion($sformatf("CONTROL entry of the 160-byte burst on connection %0d", CASE_CONN));
+    if (bench.rx_queue.size() != 5) bench.case_miss($sformatf("bench: burst of %0d beats, expected 5", bench.rx_queue.size()));
+    for (int i = 0; i < count; i++) begin
+      if (count > 4 && i % 2 == 1) begin
+        pdu = bench.data_in(take_task(b_tasks), 4, 1);
+        bench.send_measured(pdu, FROM_LAST_BYTE);
+        bench.name_last_completion($sformatf("RESPONSE of Data-In %0d on connection %0d", i, OTHER_CONN));
+      end else begin
+        pdu = bench.control_response(OTHER_CONN, OPCODE_TASK_RESPONSE, 0);
+        bench.send_measured(pdu, FROM_HEADER);
+        bench.name_last_completion($sformatf("CONTROL entry of PDU %0d on connection %0d", i, OTHER_CONN));
+      end
+      ids.push_back(pdu.id);
+      labels.push_back($sformatf("%0d", i));
+    end
+    if (pause_after >= 0) bench.pause_beat(pause_after + 1, 1);
+    wait_case();
+    bench.latency_checked = 1;
+    if (engine_dirty) begin
+      bench.end_case();
+      return;
+    end
+
+    // Beats one a cycle apart from the pause
+    if (rx_refused_cycles != refused) bench.case_miss($sformatf("rx_: rx_tready low for %0d cycles with a beat offered", rx_refused_cycles - refused));
+    span = bench.last_beat_cycle[ids[ids.size() - 1]] - bench.first_beat_cycle[lead.id] + 1;
+    expected_span = 5 + 2 * count + (pause_after >= 0 ? 1 : 0);
+    if (span != expected_span) bench.case_miss($sformatf("rx_: %0d beats taken over %0d cycles, expected %0d", 5 + 2 * count, span, expected_span));
+
+    lead_latency = bench.latency_seen.exists(lead.id) ? bench.latency_seen[lead.id] : -1;
+    if (lead_latency > LATENCY_LIMIT) begin
+      bench.case_miss($sformatf("cpl_: CONTROL entry of the burst on connection %0d offered %0d cycles after the beat with its last byte, more than %0d",
+                                CASE_CONN, lead_latency, LATENCY_LIMIT));
+    end
+    slow = bench.late_latencies(ids, labels, worst, late);
+    bench.case_note($sformatf("connection %0d completes %0d cycles after its last byte, connection %0d at worst %0d cycles after its own count",
+                              CASE_CONN, lead_latency, OTHER_CONN, worst));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d PDUs on connection %0d exceed %0d cycles from their own count (PDU:cycles)%s", late, count,
+                                OTHER_CONN, LATENCY_LIMIT, slow));
+    end
+    set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  // The burst of the stream cases, then at once a header-only status PDU on
+  // connection B and a command on B that cmd_ takes in cycle 3 of that PDU.
+  // The command decides in cycle 7 or later, after the retire in cycle 6,
+  // so its txf_ entry must carry the new ExpStatSN. Behind a SCSI Response
+  // it must also take the task index that the response freed, which is the
+  // lowest free index from cycle 7 on.
+  task automatic pause_retire_case(int pause_after, bit response, ref int b_tasks[$]);
+    ixe_pdu lead;
+    ixe_pdu pdu;
+    bit [127:0] command;
+    string name;
+    int freed;
+    int header;
+    int waited;
+    int taken;
+
+    lead = bench.control_response(CASE_CONN, OPCODE_TASK_RESPONSE, 0, 100);
+    freed = -1;
+    if (response) begin
+      freed = b_tasks[0];
+      pdu = bench.scsi_response(freed, 0);
+      name = $sformatf("SCSI Response of task %0d", freed);
+    end else begin
+      pdu = bench.nop_in(OTHER_CONN, 1);
+      name = "NOP-In with status";
+    end
+    command = bench.make_command(OTHER_CONN, 0, 1, 0, 20'(next_buffer), 32'h0000_1000);
+    next_buffer++;
+    set_marker(CASE_CONN, 1, 10);
+    bench.begin_case($sformatf("160-byte burst on connection %0d, %s, then a %s on connection %0d and a command taken in its cycle 3, %s",
+                               CASE_CONN, pause_name(pause_after), name, OTHER_CONN, digest_label()));
+
+    @(negedge clk_core);
+    bench.latency_checked = 0;
+    bench.send_measured(lead, FROM_LAST_BYTE);
+    bench.send_measured(pdu, FROM_HEADER);
+    bench.name_last_completion($sformatf("entry of the %s on connection %0d", name, OTHER_CONN));
+    if (pause_after >= 0) bench.pause_beat(pause_after + 1, 1);
+
+    // Command offered in cycle 2, so that cmd_ takes it in cycle 3
+    header = -1;
+    waited = 0;
+    while (!bench.header_cycle.exists(pdu.id) && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (bench.header_cycle.exists(pdu.id)) begin
+      header = bench.header_cycle[pdu.id];
+      while (cycle < header + 2) @(negedge clk_core);
+      bench.cmd_queue.push_back(command);
+    end else begin
+      bench.case_miss($sformatf("rx_: header of the %s not taken in 200 cycles", name));
+    end
+    wait_case();
+    bench.latency_checked = 1;
+    if (engine_dirty || header < 0) begin
+      bench.end_case();
+      return;
+    end
+
+    taken = command_taken_cycle - header;
+    if (taken != 3) bench.case_miss($sformatf("bench: command taken in cycle %0d of the %s, expected 3", taken, name));
+    bench.case_note($sformatf("txf_ ExpStatSN %08h with StatSN %08h retired, task index %0d", last_txf_entry[95:64], pdu.stat_sn,
+                              last_txf_entry[10:0]));
+    if (last_txf_entry[95:64] != pdu.stat_sn + 32'd1) begin
+      bench.case_miss($sformatf("txf_: command decided after the retire in cycle 6 carries ExpStatSN %08h, expected %08h", last_txf_entry[95:64],
+                                pdu.stat_sn + 32'd1));
+    end
+    if (response && last_txf_entry[10:0] != 11'(freed)) begin
+      bench.case_miss($sformatf("txf_: command decided after the free in cycle 7 takes task index %0d, expected the freed index %0d",
+                                last_txf_entry[10:0], freed));
+    end
+    set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  // A Data-In whose data ends in the beat after its header's still completes
+  // within 11 cycles of its last header byte, so these cases are counted
+  // from that beat, which holds the count from the last byte as well
+
+  // Worst of both counts for one case
+  function automatic string split_note(int ids[$], int worst);
+    int from_last;
+    int latency;
+    from_last = -1;
+    foreach (ids[i]) begin
+      if (bench.latency_seen.exists(ids[i])) begin
+        latency = bench.latency_seen[ids[i]] - (bench.end_cycle[ids[i]] - bench.header_cycle[ids[i]]);
+        if (latency > from_last) from_last = latency;
+      end
+    end
+    return $sformatf("worst completion %0d cycles after the beat with the last header byte, %0d after the beat with the last byte", worst, from_last);
+  endfunction
+
+  // Data-In with S and 6 data bytes on connection A, whose last header byte
+  // is in beat 1 and last data byte in beat 2. The marker takes each byte
+  // from 1 to 59 of the burst.
+  task automatic split_data_sweep(ref int a_tasks[$]);
+    ixe_pdu pdu;
+    int ids[$];
+    string labels[$];
+    string slow;
+    int size;
+    int worst;
+    int late;
+
+    bench.begin_case($sformatf("Data-In with S and 6 data bytes, marker in the burst, last header byte in beat 1 and last byte in beat 2, %s",
+                               digest_label()));
+    size = 1;
+    for (int position = 1; position <= size; position++) begin
+      pdu = bench.data_in(take_task(a_tasks), 6, 1);
+      size = bench.wire_size(pdu) - 1;
+      set_marker(CASE_CONN, 1, position);
+      bench.latency_checked = 0;
+      bench.send_measured(pdu, FROM_HEADER);
+      wait_case();
+      bench.latency_checked = 1;
+      if (engine_dirty) break;
+
+      if (bench.header_cycle[pdu.id] - bench.first_beat_cycle[pdu.id] != 1 || bench.end_cycle[pdu.id] - bench.header_cycle[pdu.id] != 1) begin
+        bench.case_miss($sformatf("bench: marker at byte %0d does not put the last header byte in beat 1 and the last byte in beat 2", position));
+      end
+      ids.push_back(pdu.id);
+      labels.push_back($sformatf("%0d", position));
+    end
+
+    slow = bench.late_latencies(ids, labels, worst, late);
+    bench.case_note($sformatf("marker at bytes 1 to %0d, %s", size, split_note(ids, worst)));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d marker positions exceed %0d cycles from the beat with the last header byte (byte:cycles)%s", late,
+                                ids.size(), LATENCY_LIMIT, slow));
+    end
+    if (!engine_dirty) set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
+  // The same Data-In without a marker, in two beats, and with 16 data bytes,
+  // whose data ends in the beat after the header's
+  task automatic split_data_reference(ref int a_tasks[$]);
+    int lengths[2] = '{6, 16};
+    int spreads[2] = '{0, 1};
+    ixe_pdu pdu;
+    int ids[$];
+    string labels[$];
+    string slow;
+    int worst;
+    int late;
+
+    bench.begin_case($sformatf("Data-In with S and 6 or 16 data bytes without a marker, %s", digest_label()));
+    foreach (lengths[i]) begin
+      pdu = bench.data_in(take_task(a_tasks), lengths[i], 1);
+      bench.latency_checked = 0;
+      bench.send_measured(pdu, FROM_HEADER);
+      wait_case();
+      bench.latency_checked = 1;
+      if (engine_dirty) break;
+
+      if (bench.end_cycle[pdu.id] - bench.header_cycle[pdu.id] != spreads[i]) begin
+        bench.case_miss($sformatf("bench: %0d data bytes end %0d beats after the header", lengths[i],
+                                  bench.end_cycle[pdu.id] - bench.header_cycle[pdu.id]));
+      end
+      ids.push_back(pdu.id);
+      labels.push_back($sformatf("%0d", lengths[i]));
+    end
+
+    slow = bench.late_latencies(ids, labels, worst, late);
+    bench.case_note(split_note(ids, worst));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d data lengths exceed %0d cycles from the beat with the last header byte (bytes:cycles)%s", late,
+                                ids.size(), LATENCY_LIMIT, slow));
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_marker_pause();
+    int pauses[4] = '{0, 1, 2, 4};
+    int late_markers[3] = '{32, 36, 40};
+    int a_tasks[$];
+    int b_tasks[$];
+
+    // Two-beat bursts
+    pause_setup(24, 0, a_tasks, b_tasks);
+    foreach (pauses[p]) begin
+      if (engine_dirty) pause_setup(24, 0, a_tasks, b_tasks);
+      pause_pair_case(MARK_CONTROL, pauses[p], a_tasks);
+      if (engine_dirty) pause_setup(24, 0, a_tasks, b_tasks);
+      pause_pair_case(MARK_DATA_IN, pauses[p], a_tasks);
+    end
+
+    // Streams on connection B behind the burst, and a marker past beat 0
+    // with the pause before its beat
+    pause_setup(0, 54, a_tasks, b_tasks);
+    for (int count = 4; count <= 12; count += 8) begin
+      for (int after = -1; after < 5; after++) begin
+        if (engine_dirty) pause_setup(0, 54, a_tasks, b_tasks);
+        pause_stream_case(10, after, count, b_tasks);
+      end
+      foreach (late_markers[m]) begin
+        if (engine_dirty) pause_setup(0, 54, a_tasks, b_tasks);
+        pause_stream_case(late_markers[m], 0, count, b_tasks);
+      end
+    end
+
+    // Retire and task free behind the burst, from a fresh task table each
+    for (int response = 0; response < 2; response++) begin
+      for (int after = -1; after < 5; after++) begin
+        pause_setup(0, 4, a_tasks, b_tasks);
+        pause_retire_case(after, response, b_tasks);
+      end
+    end
+
+    // Data ending in the beat after the header's
+    pause_setup(64, 0, a_tasks, b_tasks);
+    split_data_reference(a_tasks);
+    if (engine_dirty) pause_setup(64, 0, a_tasks, b_tasks);
+    split_data_sweep(a_tasks);
+
+    bench.begin_case("connection records and counters after the pause cases");
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_record(OTHER_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1246,6 +1629,7 @@ module ixe_receive_tb;
       "control_rate": run_control_rate();
       "header_latency": run_header_latency();
       "cut_control": run_cut_control();
+      "marker_pause": run_marker_pause();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_cycles(20);
