@@ -51,7 +51,13 @@ module ixe_receive_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // The completion staging depth can be set for a run of its own, since
+  // the default instance must stay free of parameter overrides
+`ifdef RECEIVE_DEPTH
+  guadiana_ixe #(.COMPLETION_DEPTH(`RECEIVE_DEPTH)) dut (
+`else
   guadiana_ixe dut (
+`endif
     .clk_core       (clk_core),
     .rst_n          (rst_n),
     .rx_tdata       (rx_tdata),
@@ -190,11 +196,14 @@ module ixe_receive_tb;
   // Output monitors
   // ==========================================================================
 
-  // Every ready high, so that latencies are those without contention
+  // Every ready high, so that latencies are those without contention,
+  // except cpl_ready while a run holds the completions back
+  bit cpl_held = 0;
+
   assign dma_tready = 1'b1;
   assign dma_desc_ready = 1'b1;
   assign txf_ready = 1'b1;
-  assign cpl_ready = 1'b1;
+  assign cpl_ready = !cpl_held;
 
   bit show_outputs = 0;
   int cpl_first_valid = -1;
@@ -236,15 +245,17 @@ module ixe_receive_tb;
     end
   end
 
-  // Command and txf_ entry of a timed command, and beats refused
+  // Command and txf_ entry of a timed command, and receive beats
   int command_taken_cycle = -1;
   bit [95:0] last_txf_entry = '0;
   int rx_refused_cycles = 0;
+  int rx_held_beats = 0;
 
   always @(posedge clk_core) begin
     if (cmd_valid && cmd_ready) command_taken_cycle = cycle;
     if (txf_valid && txf_ready) last_txf_entry = txf_data;
     if (rx_tvalid && !rx_tready && !outputs_ignored) rx_refused_cycles++;
+    if (rx_tvalid && rx_tready && cpl_held) rx_held_beats++;
   end
 
   // ==========================================================================
@@ -1613,6 +1624,106 @@ module ixe_receive_tb;
   endtask
 
   // ==========================================================================
+  // Resync report behind held completions
+  // ==========================================================================
+
+  // With cpl_ready low: NOP-Ins on connection B, a resync burst on connection
+  // A with a whole valid marker and whole NOP-Ins, then one-beat bursts on B
+  // cut inside the BHS. cpl_ready rises delay cycles after all is queued.
+  // Every entry must leave in order and the port must open again.
+  task automatic resync_hold_case(int nops, int whole, bit partial, int cuts, int delay, bit header_digest);
+    int cut_lengths[6] = '{20, 8, 32, 31, 16, 24};
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdus[$];
+    ixe_pdu pdu;
+    ixe_stream stream;
+    bit [31:0] stat_sn;
+    bit [31:0] first;
+    bit [31:0] last;
+    int held_beats;
+    int markers;
+    string burst_name;
+
+    setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
+    bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    bench.set_spacing(9);
+    reg_sync();
+    set_marker(CASE_CONN, 1, 30);
+    burst_name = $sformatf("a resync burst with a marker and %0d whole NOP-Ins", whole);
+    if (partial) burst_name = {burst_name, " and part of one"};
+    bench.begin_case($sformatf("%0d NOP-Ins on connection %0d, %s on connection %0d, %0d cut bursts, cpl_ready low for %0d cycles, %s", nops,
+                               OTHER_CONN, burst_name, CASE_CONN, cuts, delay, digest_label()));
+
+    @(negedge clk_core);
+    cpl_held = 1;
+    held_beats = rx_held_beats;
+    for (int i = 0; i < nops; i++) begin
+      bench.send(bench.nop_in(OTHER_CONN, 1));
+      bench.name_last_completion($sformatf("NOP entry of NOP-In %0d on connection %0d", i, OTHER_CONN));
+    end
+
+    // PDU 0 holds the marker, which points at PDU 1
+    stat_sn = bench.model.seq[CASE_CONN].stat_sn;
+    for (int i = 0; i < whole + 2; i++) begin
+      pdu = bench.nop_in(CASE_CONN, 1);
+      pdu.stat_sn = stat_sn + i - 1;
+      pdus.push_back(pdu);
+    end
+    stream = bench.model.build_stream(CASE_CONN, pdus);
+    first = stream.first_seq + 10;
+    last = partial ? stream.pdu_start[whole + 1] + 20 : stream.pdu_end[whole];
+    markers = 0;
+    foreach (stream.marker_seq[m]) begin
+      if (stream.offset_of(stream.marker_seq[m]) >= stream.offset_of(first) &&
+          stream.offset_of(stream.marker_seq[m]) + 8 <= stream.offset_of(last)) markers++;
+    end
+    if (markers != 1 || stream.offset_of(stream.marker_seq[0]) != 30) bench.case_miss($sformatf("bench: resync burst holds %0d markers", markers));
+    bench.send_resync(stream, first, last);
+    bench.name_last_completion($sformatf("RESYNC entry of the %0d-byte resync burst on connection %0d", last - first, CASE_CONN));
+
+    for (int i = 0; i < cuts; i++) begin
+      pdu = bench.nop_in(OTHER_CONN, 1);
+      bench.send_protocol(pdu, cut_lengths[i] - bench.wire_size(pdu));
+      bench.name_last_completion($sformatf("PROTOCOL entry of the burst cut after %0d bytes on connection %0d", cut_lengths[i], OTHER_CONN));
+    end
+
+    wait_cycles(delay);
+    @(negedge clk_core);
+    cpl_held = 0;
+    held_beats = rx_held_beats - held_beats;
+    wait_case(2000);
+    bench.case_note($sformatf("%0d beats taken while cpl_ready was low", held_beats));
+    if (engine_dirty) begin
+      bench.end_case();
+      return;
+    end
+
+    // Port open again, and one more PDU through it
+    @(negedge clk_core);
+    if (!rx_tready) bench.case_miss("rx_: rx_tready low after every entry has left");
+    bench.send(bench.nop_in(OTHER_CONN, 1));
+    bench.name_last_completion($sformatf("NOP entry of the NOP-In after the held entries on connection %0d", OTHER_CONN));
+    wait_case();
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_record(OTHER_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_resync_hold();
+    int nops[8] = '{10, 11, 12, 10, 12, 11, 12, 10};
+    int whole[8] = '{1, 2, 3, 4, 1, 4, 2, 3};
+    bit partial[8] = '{0, 1, 0, 1, 1, 0, 0, 1};
+    int cuts[8] = '{4, 5, 6, 6, 5, 4, 4, 5};
+    int delays[8] = '{130, 200, 310, 250, 170, 290, 150, 230};
+    bit digests[8] = '{1, 1, 0, 1, 0, 1, 1, 0};
+    foreach (nops[i]) resync_hold_case(nops[i], whole[i], partial[i], cuts[i], delays[i], digests[i]);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1630,6 +1741,7 @@ module ixe_receive_tb;
       "header_latency": run_header_latency();
       "cut_control": run_cut_control();
       "marker_pause": run_marker_pause();
+      "resync_hold": run_resync_hold();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_cycles(20);
