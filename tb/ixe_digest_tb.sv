@@ -189,6 +189,7 @@ module ixe_digest_tb;
   end
 
   byte_queue_t dma_bytes;
+  int dma_beats = 0;
 
   always @(posedge clk_core) begin
     if (!outputs_ignored) begin
@@ -203,9 +204,11 @@ module ixe_digest_tb;
         bench.model.counters[COUNT_PAYLOAD_BEATS]++;
         if (!dma_tlast && dma_tkeep != '1) bench.miss($sformatf("dma_: tkeep %08h on a beat before the last", dma_tkeep));
         for (int lane = 0; lane < 32; lane++) if (dma_tkeep[lane]) dma_bytes.push_back(dma_tdata[8 * lane +: 8]);
+        dma_beats++;
         if (dma_tlast) begin
-          bench.check_transfer(dma_bytes);
+          bench.check_transfer(dma_bytes, dma_beats);
           dma_bytes = {};
+          dma_beats = 0;
         end
       end
 
@@ -234,6 +237,7 @@ module ixe_digest_tb;
       end
     end else begin
       dma_bytes = {};
+      dma_beats = 0;
     end
   end
 
@@ -497,7 +501,8 @@ module ixe_digest_tb;
   // once by one-beat bursts, keep the parser's hold queue full while the
   // header events behind pass its entries. Every PDU ends in a PROTOCOL
   // error, and the whole PDUs of every third round must still come out
-  // intact.
+  // intact. Each cut 92-byte header sends its first two beats and an empty
+  // last beat, since its header is longer than 64 bytes.
   task automatic run_hold_full();
     int back_to_back;
     start(1, 1);

@@ -56,6 +56,11 @@ package ixe_receive_pkg;
     int last_beat_cycle[int];
     int burst_pdu = -1;
 
+    // Transfers whose last beat, and descriptors, were taken since the
+    // model's last flush
+    int transfers_ended = 0;
+    int descriptors_seen = 0;
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
@@ -390,6 +395,14 @@ package ixe_receive_pkg;
       end
       expected = model.completions.pop_front();
       id = expected.pdu_id;
+
+      // Every ready is high, so the entry is taken in the cycle in which it
+      // is first offered, and the beats and descriptors of this edge are
+      // not counted yet
+      if (expected.transfers > transfers_ended || expected.transfers > descriptors_seen) begin
+        case_miss($sformatf("cpl_: %s offered before the last beat and the descriptor of its transfer were taken (%0d transfers and %0d descriptors taken, %0d needed)",
+                            expected.what, transfers_ended, descriptors_seen, expected.transfers));
+      end
       if (((seen ^ expected.data) & expected.mask) != 0) begin
         case_miss($sformatf("cpl_: %s\n    expected %s\n    seen     %s\n    bits%s differ", expected.what,
                             describe_completion(expected.data & expected.mask), describe_completion(seen), differing_bits(seen, expected)));
@@ -441,13 +454,19 @@ package ixe_receive_pkg;
       dma_beats++;
       if (!last) return;
 
+      transfers_ended++;
+      if (keep == 0) case_note($sformatf("empty last beat after %0d bytes", dma_bytes.size()));
       if (expected == null) begin
         case_miss($sformatf("dma_: unexpected transfer of %0d bytes in %0d beats", dma_bytes.size(), dma_beats));
       end else begin
         void'(model.payloads.pop_front());
         if (dma_bytes.size() != expected.bytes.size()) begin
           case_miss($sformatf("dma_: transfer of PDU %0d ends with dma_tlast after %0d bytes in %0d beats, expected %0d bytes in %0d beats",
-                              expected.pdu_id, dma_bytes.size(), dma_beats, expected.bytes.size(), (expected.bytes.size() + 31) / 32));
+                              expected.pdu_id, dma_bytes.size(), dma_beats, expected.bytes.size(),
+                              expected.empty_last ? expected.bytes.size() / 32 + 1 : (expected.bytes.size() + 31) / 32));
+        end else if (expected.empty_last && (keep != 0 || dma_beats != expected.bytes.size() / 32 + 1)) begin
+          case_miss($sformatf("dma_: transfer of PDU %0d ends on a beat with tkeep %08h after %0d beats, expected an empty beat right after its %0d full beats",
+                              expected.pdu_id, keep, dma_beats, expected.bytes.size() / 32));
         end
       end
       recent_transfers.push_back(dma_bytes.size());
@@ -458,6 +477,7 @@ package ixe_receive_pkg;
 
     function void descriptor_taken(bit [127:0] seen);
       ixe_expected_transfer expected;
+      descriptors_seen++;
       if (model.descriptors.size() == 0) begin
         case_miss($sformatf("dma_desc_: unexpected descriptor %032h", seen));
         return;
@@ -488,6 +508,8 @@ package ixe_receive_pkg;
 
     function void clear_outputs();
       model.flush();
+      transfers_ended = 0;
+      descriptors_seen = 0;
       dma_bytes = {};
       dma_beats = 0;
       dma_wrong = 0;

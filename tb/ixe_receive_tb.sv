@@ -556,8 +556,10 @@ module ixe_receive_tb;
   endtask
 
   // A long control header dropped after its header, then a whole control PDU
-  // right behind it. The dropped PDU must leave nothing in the payload
-  // staging, so the first transfer on dma_ is compared with the next PDU's.
+  // right behind it. The dropped PDU sends only the beats before the one
+  // with its last header byte, or before the cut burst's last beat, and an
+  // empty beat. Nothing else of it may stay in the payload staging, so the
+  // next transfer on dma_ is compared with the next PDU's.
 
   localparam int OTHER_CONN = 34;
 
