@@ -1232,6 +1232,236 @@ module ixe_receive_tb;
   endtask
 
   // ==========================================================================
+  // Control PDUs with long headers: latency and failures after early beats
+  // ==========================================================================
+
+  localparam int LONG_TASK_RESPONSE = 0;
+  localparam int LONG_TEXT = 1;
+  localparam int LONG_NOP = 2;
+  localparam int LONG_VENDOR = 3;
+
+  localparam int SWEEP_SIZES = 14;
+  localparam int SWEEP_COLUMNS = 7;
+
+  int sweep_words[SWEEP_SIZES] = '{0, 1, 2, 3, 4, 5, 8, 12, 13, 16, 40, 100, 254, 255};
+  int sweep_latency[3][SWEEP_COLUMNS][SWEEP_SIZES];
+  int sweep_header[3][SWEEP_SIZES];
+
+  function automatic string long_name(int kind, int data_length);
+    case (kind)
+      LONG_TASK_RESPONSE: return "Task Management Response";
+      LONG_TEXT: return $sformatf("Text Response with %0d data bytes", data_length);
+      LONG_NOP: return $sformatf("NOP-In with %0d data bytes", data_length);
+      default: return $sformatf("opcode 3C with %0d data bytes", data_length);
+    endcase
+  endfunction
+
+  function automatic ixe_pdu long_control(int kind, int conn, int ahs_words, int data_length);
+    case (kind)
+      LONG_TASK_RESPONSE: return bench.control_response(conn, OPCODE_TASK_RESPONSE, ahs_words);
+      LONG_TEXT: return bench.control_response(conn, OPCODE_TEXT_RESPONSE, ahs_words, data_length);
+      LONG_NOP: return bench.nop_with_data(conn, ahs_words, data_length);
+      default: return bench.control_response(conn, OPCODE_VENDOR, ahs_words, data_length);
+    endcase
+  endfunction
+
+  // One PDU a header length, each alone in the engine. A header-only PDU is
+  // timed from the beat with its last header byte, one with data from the
+  // beat with its last byte. The headers that miss the bound go into one
+  // line, so that the case names each with its latency. The case line shows
+  // the outputs of the longest header only.
+  task automatic header_sweep(int setting, int column, int kind, int data_length);
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdu;
+    string label;
+    string slow;
+    int from;
+    int worst;
+    int late;
+    int latency;
+
+    from = data_length > 0 ? FROM_LAST_BYTE : FROM_HEADER;
+    label = $sformatf("%s, TotalAHSLength %0d to %0d, %s", long_name(kind, data_length), sweep_words[0], sweep_words[SWEEP_SIZES - 1],
+                      digest_label());
+    bench.begin_case(label);
+    slow = "";
+    worst = -1;
+    late = 0;
+    foreach (sweep_words[w]) begin
+      pdu = long_control(kind, CASE_CONN, sweep_words[w], data_length);
+      void'(bench.wire_size(pdu));
+      sweep_header[setting][w] = pdu.header_length;
+      bench.case_label = $sformatf("%s, %0d-byte header", label, pdu.header_length);
+      bench.recent_entries = {};
+      bench.recent_transfers = {};
+      @(negedge clk_core);
+      bench.latency_checked = 0;
+      bench.send_measured(pdu, from);
+      bench.name_last_completion($sformatf("CONTROL entry of the PDU with a %0d-byte header", pdu.header_length));
+      wait_case(pdu.bytes.size() + 600);
+      bench.latency_checked = 1;
+      bench.case_label = label;
+
+      latency = bench.latency_seen.exists(pdu.id) ? bench.latency_seen[pdu.id] : -1;
+      sweep_latency[setting][column][w] = latency;
+      if (latency > worst) worst = latency;
+      if (latency < 0 || latency > LATENCY_LIMIT) begin
+        late++;
+        if (latency < 0) slow = {slow, $sformatf(" %0d:none", pdu.header_length)};
+        else slow = {slow, $sformatf(" %0d:%0d", pdu.header_length, latency)};
+      end
+      if (engine_dirty) setup(bench.model.header_digest, bench.model.data_digest, 0, 0, 0, read_tasks, write_tasks);
+    end
+
+    bench.case_note($sformatf("worst completion %0d cycles after the beat with the %s", worst, bench.start_name(from)));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d headers complete later than %0d cycles after the beat with the %s (header bytes:cycles)%s", late,
+                                SWEEP_SIZES, LATENCY_LIMIT, bench.start_name(from), slow));
+    end
+    expect_record(CASE_CONN);
+    expect_counters();
+    bench.end_case();
+  endtask
+
+  localparam int FAIL_DIGEST = 0;
+  localparam int FAIL_CUT = 1;
+  localparam int FAIL_STALE = 2;
+
+  int failed_follower = 0;
+
+  // A control PDU fails, and a whole PDU follows at once on another
+  // connection. A header over 64 bytes has sent the beats of its CONTROL
+  // transfer before the beat with its last header byte, or before the last
+  // beat of a burst cut inside the header. Those beats must end with an
+  // empty beat under the descriptor of the whole PDU, and its ERROR entry
+  // must come after both, in place of its CONTROL entry.
+  task automatic failed_control(int failure, int kind, int header_length, bit header_digest, int cut_length = 0);
+    int read_tasks[$];
+    int write_tasks[$];
+    ixe_pdu pdu;
+    ixe_pdu next;
+    string name;
+    string next_name;
+    string how;
+    int words;
+    int early;
+
+    setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
+    bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    reg_sync();
+    words = (header_length - 48 - 4 * header_digest) / 4;
+    pdu = long_control(kind, CASE_CONN, words, kind == LONG_TASK_RESPONSE ? 0 : 40);
+    name = long_name(kind, kind == LONG_TASK_RESPONSE ? 0 : 40);
+    void'(bench.wire_size(pdu));
+    case (failure)
+      FAIL_DIGEST: begin
+        how = "wrong header digest";
+        early = bench.model.early_bytes(pdu, pdu.header_length);
+      end
+      FAIL_STALE: begin
+        how = "stale StatSN";
+        early = bench.model.early_bytes(pdu, pdu.header_length);
+      end
+      default: begin
+        how = $sformatf("burst cut after %0d bytes, a %0d-beat burst", cut_length, (cut_length + 31) / 32);
+        early = bench.model.early_bytes(pdu, cut_length);
+      end
+    endcase
+
+    case (failed_follower % 3)
+      0: begin
+        next = long_control(LONG_TEXT, OTHER_CONN, 0, 40);
+        next_name = long_name(LONG_TEXT, 40);
+      end
+      1: begin
+        next = long_control(LONG_TASK_RESPONSE, OTHER_CONN, 20, 0);
+        next_name = "Task Management Response with TotalAHSLength 20";
+      end
+      default: begin
+        next = bench.nop_in(OTHER_CONN, 1);
+        next_name = "NOP-In with status";
+      end
+    endcase
+    failed_follower++;
+    bench.begin_case($sformatf("%s, %0d-byte header, %s, %0d bytes sent early, then a %s on connection %0d, %s", name, pdu.header_length, how,
+                               early, next_name, OTHER_CONN, digest_label()));
+    if (pdu.header_length != header_length) bench.case_miss($sformatf("bench: header of %0d bytes, not %0d", pdu.header_length, header_length));
+
+    @(negedge clk_core);
+    case (failure)
+      FAIL_DIGEST: begin
+        pdu.bad_header_digest = 1;
+        bench.send(pdu);
+        bench.name_last_completion($sformatf("HEADER_DIGEST entry of the %0d-byte header", header_length));
+      end
+      FAIL_STALE: begin
+        pdu.stat_sn = bench.model.seq[CASE_CONN].stat_sn - 32'd3;
+        bench.send(pdu);
+        bench.name_last_completion($sformatf("STATSN_STALE entry of the %0d-byte header", header_length));
+      end
+      default: begin
+        bench.send_protocol(pdu, cut_length - pdu.bytes.size());
+        bench.name_last_completion($sformatf("PROTOCOL entry of the %0d-byte header cut after %0d bytes", header_length, cut_length));
+      end
+    endcase
+    bench.send(next);
+    bench.name_last_completion($sformatf("entry of the %s behind the failed PDU", next_name));
+    wait_case(pdu.bytes.size() + 800);
+    if (!engine_dirty) begin
+      expect_record(CASE_CONN);
+      expect_record(OTHER_CONN);
+      expect_counters();
+    end
+    bench.end_case();
+  endtask
+
+  task automatic run_control_header_latency();
+    int read_tasks[$];
+    int write_tasks[$];
+    int lengths[3] = '{4, 40, 300};
+    int headers[5] = '{64, 68, 96, 100, 1068};
+    int cuts[5][5] = '{'{20, 32, 33, 63, 0}, '{32, 40, 64, 67, 0}, '{32, 64, 65, 95, 0}, '{32, 64, 96, 97, 99},
+                       '{32, 500, 1056, 1057, 1067}};
+    string settings[3] = '{"0/0", "1/0", "1/1"};
+    string line;
+
+    // Latency of whole PDUs, header digest off and on, data digest with it
+    foreach (sweep_latency[s, c, w]) sweep_latency[s][c][w] = -2;
+    for (int setting = 0; setting < 3; setting++) begin
+      setup(setting > 0, setting > 1, 0, 0, 0, read_tasks, write_tasks);
+      if (setting < 2) header_sweep(setting, 0, LONG_TASK_RESPONSE, 0);
+      foreach (lengths[i]) header_sweep(setting, 1 + i, LONG_TEXT, lengths[i]);
+      foreach (lengths[i]) header_sweep(setting, 4 + i, LONG_NOP, lengths[i]);
+    end
+
+    $display("control PDU latency, cycles from the beat with the last header byte (no data) or the last byte (data)");
+    for (int setting = 0; setting < 3; setting++) begin
+      $display("  digests %s          header bytes     22   24/4  24/40 24/300   20/4  20/40 20/300", settings[setting]);
+      foreach (sweep_words[w]) begin
+        line = $sformatf("  TotalAHSLength %3d  %12d", sweep_words[w], sweep_header[setting][w]);
+        for (int column = 0; column < SWEEP_COLUMNS; column++) begin
+          if (sweep_latency[setting][column][w] == -2) line = {line, "      -"};
+          else if (sweep_latency[setting][column][w] < 0) line = {line, "   none"};
+          else line = {line, $sformatf("  %5d", sweep_latency[setting][column][w])};
+        end
+        $display("%s", line);
+      end
+    end
+
+    // Failures after the beats sent early
+    for (int digest = 0; digest < 2; digest++) begin
+      foreach (headers[h]) begin
+        failed_control(FAIL_STALE, (h + digest) % 3, headers[h], digest);
+        if (digest) failed_control(FAIL_DIGEST, (h + 1) % 4, headers[h], digest);
+        for (int c = 0; c < 5; c++) begin
+          if (cuts[h][c] > 0) failed_control(FAIL_CUT, (h + c + digest) % 4, headers[h], digest, cuts[h][c]);
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1248,6 +1478,7 @@ module ixe_receive_tb;
       "control_rate": run_control_rate();
       "header_latency": run_header_latency();
       "cut_control": run_cut_control();
+      "control_header_latency": run_control_header_latency();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_cycles(20);
