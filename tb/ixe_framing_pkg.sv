@@ -26,7 +26,7 @@ package ixe_framing_pkg;
   localparam int LONG_BEAT = 6;
 
   // Release 2.1 values
-  localparam bit [31:0] ID_VALUE = 32'h1C5E_0004;
+  localparam bit [31:0] ID_VALUE = 32'h1C5E_0005;
   localparam int FLAG_BIT = 105;
 
   // Filler after the end of a PDU in a long burst
