@@ -424,7 +424,7 @@ StatSN of the PDU              Result
 =============================  ===================================================================
 equal to stat_sn               accepted, stat_sn becomes StatSN + 1
 serially greater (a gap)       accepted, flag statsn_gap in its completion, stat_sn becomes StatSN + 1
-serially less (stale)          PDU dropped, ERROR completion (STATSN_STALE), record unchanged
+serially less (stale)          PDU dropped (section 9 for early beats), ERROR completion (STATSN_STALE), record unchanged
 =============================  ===================================================================
 
 Every PDU with a good header then updates the window. Its ExpCmdSN and MaxCmdSN
@@ -499,8 +499,8 @@ Kind   Name      Fields
 4      CONTROL   [117:112] opcode, [104:96] connection, [95:64] StatSN,
                  [63:32] bytes of the CONTROL transfer, as in its descriptor,
                  [31:0] ITT
-5      ERROR     [123:116] code, [105] ended, [104:96] connection, [95:64] the
-                 PDU's value, [63:32] the expected value, [31:0] ITT
+5      ERROR     [123:116] code, [106] early, [105] ended, [104:96] connection,
+                 [95:64] the PDU's value, [63:32] the expected value, [31:0] ITT
 6      REFUSED   [123:116] reason, [104:96] connection, [31:12] buffer index
 7      RESYNC    [123:116] PDUs dropped, [104:96] connection,
                  [63:32] sequence number, [31:0] bytes dropped, all as section
@@ -531,6 +531,12 @@ with S or a SCSI Response whose burst has a framing error after the PDU has
 freed its task (section 4.4). It tells software to end the command without
 its status and to leave the task index alone. It is 0 in every other ERROR
 entry, and release 2.0 and earlier never set it.
+
+The flag ``early`` (bit 106) is 1 only in the HEADER_DIGEST, PROTOCOL or
+STATSN_STALE entry of a control PDU that sent early beats before its header
+failed (section 9). It tells software that a CONTROL transfer of the PDU,
+ended by an empty beat, precedes the entry on ``dma_``. Releases before 2.3
+never set it.
 
 The REFUSED reasons are 1 (WINDOW, the window is closed) and 2 (NO_TAG, all
 2,048 tasks are in use).
@@ -611,15 +617,18 @@ where ``dma_tkeep`` is 0 carry no data.
 A control PDU whose header (BHS, AHS and header digest) is longer than 64
 bytes sends the beats of its CONTROL transfer that come before the beat
 holding its last header byte as they arrive, before its header is checked,
-so that it completes within the time of section 8.2. When the header then
-fails (a header digest error, a burst that ends inside the header or a stale
-StatSN), the transfer ends with an empty beat (``dma_tkeep`` at 0,
-``dma_tlast`` at 1) right after the beats already sent, and no other byte of
-the PDU is sent. The transfer still has its descriptor, with the length from
-the BHS, and the PDU's ERROR entry takes the place of its CONTROL entry after
-the transfer's last beat and descriptor have been taken. A control PDU with a
-header of up to 64 bytes, or whose burst ends in its first beat, sends nothing
-when it fails.
+so that it completes within the time of section 8.2. These early beats are
+the transfer's 32-byte beats that end before that beat. When the burst ends
+inside the header, they are the beats before the burst's last beat, which
+is not sent. When the header then fails (a header digest error, a burst that
+ends inside the header or a stale StatSN), the transfer ends with an empty
+beat (``dma_tkeep`` at 0, ``dma_tlast`` at 1) right after the early beats,
+and no other byte of the PDU is sent. The transfer's descriptor gives the
+bytes of the early beats as its length, since a failed header's length
+fields cannot be trusted. The PDU's ERROR entry sets the flag ``early``
+(bit 106) and takes the place of its CONTROL entry after the transfer's last
+beat and descriptor have been taken. A control PDU with a header of up to 64
+bytes, or whose burst ends in its first beat, sends nothing when it fails.
 
 10. Register port
 =================

@@ -338,8 +338,8 @@ from each PDU's header event to its end event.
 ----------------
 
 Payload beats reach the payload path in stream order, at most one a cycle. A
-PDU's decision (send or drop) arrives no later than its first beat and is
-queued. While the queue is empty, the decision of that cycle is applied to the
+PDU's decision (send or drop) arrives no later than its first beat after any
+early beats (below) and is queued. While the queue is empty, the decision of that cycle is applied to the
 beat directly. Every beat that is sent is written to the next staging
 position, in the even or odd macro. When staging holds no unread beat, no beat
 is in the landing register and the two-beat prefetch buffer is empty, the beat
@@ -360,9 +360,11 @@ beat comes with its decision, or as an abort when its header digest failed or
 its header was cut. When the decision drops the PDU (a stale StatSN), or an
 abort comes, an empty last beat is written in place of that beat and closes
 the transfer, and the PDU's later beats are dropped. The task unit issues a
-decision with a descriptor for such a PDU also when its header fails, and
-the completion unit counts its transfer, so the PDU's ERROR entry waits for
-the transfer's last beat and descriptor. A beat counts as early by the flag
+decision with a descriptor for such a PDU also when its header fails, with
+the bytes of the early beats as its length, which the parser counts as it
+captures them. The completion unit counts the transfer, so the PDU's ERROR
+entry waits for the transfer's last beat and descriptor, and sets its flag
+``early``. A beat counts as early by the flag
 it was captured with, not by the age of its header in the hold queue, so a
 beat that the decision counts as sent always leaves.
 
@@ -808,7 +810,7 @@ From release 2.0 one layout is signed off for two speed grades: the 850 MHz
 grade of sections 1 to 10 and a 950 MHz grade. The function, the ports, the
 outline (184.842 x 294.570 um), the pin map, the layers and the abstract are
 the same for both, so either grade is a drop-in for the other. The ID reads
-0x1C5E0002 in both, because its revision field counts behaviour at the ports
+the same in both, because its revision field counts behaviour at the ports
 (interface, section 10.2). The constraints take the grade from
 ``IXE_GRADE``, and the layout is built and repaired for 950 MHz, the faster
 grade.
