@@ -235,7 +235,10 @@ timescale = "1ns/1ps"
 # Data and sense segments past 8 KB, control PDUs with long headers, also
 # dropped after the header, PDUs that end on a beat edge in longer bursts,
 # short PDUs behind a removed marker, control PDUs back to back, latency of
-# header-only PDUs, and cut control and NOP-In bursts before whole control PDUs
+# header-only PDUs, cut control and NOP-In bursts before whole control PDUs,
+# pauses behind a marker beat, a resync report behind a held cpl_ port (at
+# depth 4 in make depth-bench), and latency and failures of control PDUs
+# with long headers
 [[extra_bench]]
 top      = "ixe_receive_tb"
 files    = [
@@ -253,5 +256,8 @@ plusargs = [
     "+test=control_rate",
     "+test=header_latency",
     "+test=cut_control",
+    "+test=marker_pause",
+    "+test=resync_hold",
+    "+test=control_header_latency",
 ]
 timescale = "1ns/1ps"
