@@ -300,23 +300,24 @@ check_targets: $(FINAL_DB)
 	IXE_IR_DIR=build/signoff/$(basename $(notdir $(FINAL_CONFIG)))/ir IXE_GRADE=$(CHECK_GRADE) \
 	$(PIN) openroad -threads $(THREADS) -exit scripts/check_targets.tcl
 
-# The receive bench's resync_hold run at the smallest completion depth that
-# the specification allows, which sign-off's benches cannot set. Sign-off runs
-# it at the layout's depth.
+# The receive bench's resync_hold run at completion depths 4 and 5, the
+# smallest that the specification allows, which sign-off's benches cannot
+# set. Sign-off runs it at the layout's depth.
 DEPTH_BENCH       := $(BUILD)/depth_bench
-DEPTH_BENCH_DEPTH ?= 4
 DEPTH_BENCH_FILES := views/cells/ICGx1_ASAP7_75t_L.v views/cells/BUFx4_ASAP7_75t_L.v \
                      $(wildcard views/sram/*.v) views/vt_sensor/vt_sensor_stimulus.sv views/vt_sensor/vt_sensor.v \
                      $(RTL) $(addprefix $(SRC)/tb/,ixe_tb_pkg.sv ixe_receive_pkg.sv ixe_receive_tb.sv)
 
-depth-bench: $(SRC)/patched
-	rm -rf $(DEPTH_BENCH)
-	mkdir -p $(DEPTH_BENCH)
-	printf '%s\n' --top-module ixe_receive_tb +define+RECEIVE_DEPTH=$(DEPTH_BENCH_DEPTH) $(abspath $(DEPTH_BENCH_FILES)) > $(DEPTH_BENCH)/files.f
-	cd $(DEPTH_BENCH) && $$DEPTH_SIM files.f > build.log 2>&1 || { tail -20 build.log; exit 1; }
-	$(DEPTH_BENCH)/obj/Vixe_receive_tb +test=resync_hold +period_ns=1.176 > $(DEPTH_BENCH)/run.log 2>&1; status=$$?; \
-	grep -E 'BENCH|MISS|^run ' $(DEPTH_BENCH)/run.log | tail -5; \
-	test $$status -eq 0 && grep -q '^BENCH PASS' $(DEPTH_BENCH)/run.log && ! grep -q 'BENCH FAIL' $(DEPTH_BENCH)/run.log
+depth-bench: depth-bench-4 depth-bench-5
+
+depth-bench-%: $(SRC)/patched
+	rm -rf $(DEPTH_BENCH)/$*
+	mkdir -p $(DEPTH_BENCH)/$*
+	printf '%s\n' --top-module ixe_receive_tb +define+RECEIVE_DEPTH=$* $(abspath $(DEPTH_BENCH_FILES)) > $(DEPTH_BENCH)/$*/files.f
+	cd $(DEPTH_BENCH)/$* && $$DEPTH_SIM files.f > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	$(DEPTH_BENCH)/$*/obj/Vixe_receive_tb +test=resync_hold +period_ns=1.176 > $(DEPTH_BENCH)/$*/run.log 2>&1; status=$$?; \
+	grep -E 'BENCH|MISS|^run ' $(DEPTH_BENCH)/$*/run.log | tail -5; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(DEPTH_BENCH)/$*/run.log && ! grep -q 'BENCH FAIL' $(DEPTH_BENCH)/$*/run.log
 
 # Formal runs on the marker aligner for the control draw's mutant 104 (102
 # before release 2.2): prove and cover pass, the power-up and sanity runs
@@ -328,7 +329,7 @@ mutant104:
 # placement and its checks and beside the depth bench, so that CI stays near
 # 20 minutes
 ci:
-	$(MAKE) -j3 ci-bench ci-layout depth-bench
+	$(MAKE) -j4 ci-bench ci-layout depth-bench-4 depth-bench-5
 
 ci-layout: early check_floorplan equiv
 
