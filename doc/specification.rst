@@ -149,6 +149,16 @@ after next only when the beat at the next edge can be followed by a first
 beat, which it cannot when it is a first beat that does not end its burst.
 A resync burst, whose PDUs do not start in lane 0, may stall the port.
 
+The aligner takes no beat after a resync burst until the burst's RESYNC
+report has entered completion staging, and the bursts that wait behind it
+stay in the count as PDU starts. The report is counted from the cycle in
+which it reaches the completion unit, so it enters as soon as the count,
+itself included, fits the depth, without the room for a further PDU start
+that closes the port. A waiting REFUSED entry is left out of that count,
+because it may follow the report. Otherwise three one-beat bursts held
+behind the report would keep it out for ever at depth 4, and at depth 5
+with a refusal waiting.
+
 The sequence record is read once a burst, by the aligner, on the burst's first
 beat. The record then travels with the burst and with each PDU taken from it.
 Every copy in flight compares its connection with each retire update and each
