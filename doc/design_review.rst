@@ -24,7 +24,11 @@ its bench added U7, U8, U12 and U13, and one fresh review of the changed
 specification and RTL before layout, from the requirements, the plan and
 the changed specification alone, added U9 to U11. The defect reports of
 release 2.2 added V1 to V6, and mending them and writing their bench added V7
-to V12. Each finding is listed in
+to V12. The defect report of release 2.3 reopened V8, V10 and V11 and added
+W1 and W2. Mending them added W3, W4 and W8, and one fresh review of the
+changed specification for control PDUs with long headers, from the
+requirements, the plan and the changed specification alone, added W5 to W7.
+Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
 
@@ -380,8 +384,8 @@ The findings are given in the following table.
    * - V8
      - A header-only control response with a header over 64 bytes cannot complete within the 11 cycles of the requirements: its whole PDU leaves on ``dma_`` after its header digest's decision, one beat a cycle (12 cycles up to 96 bytes, 15 up to 128, 45 at 1,068)
      - medium
-     - None possible without giving up the whole-PDU drop on a bad header digest or the completion order; interface section 8.2 gives the bound. Listed open in the README
-     - receive bench ``header_latency`` (headers of 48 to 1,068 bytes, measured, bounded only up to 64 bytes), run r16
+     - The beats of such a PDU before the beat with its last header byte leave on ``dma_`` as they arrive, ahead of the header's checks, so only that beat waits for the decision (interface sections 8.2 and 9, specification sections 3.3 and 3.5). A failed one ends its transfer with an empty beat (W5 to W7)
+     - receive bench ``control_header_latency`` (headers of 48 to 1,072 bytes, header-only and with 4, 40 and 300 data bytes, digests off and on: 11 cycles at most), run r17
    * - V9
      - A header-only PDU whose header ends on a beat edge, with a gap on ``rx_tvalid`` before its marker-only last beat, completes 7 cycles after that beat, more than 11 after its last header byte from a gap of 4 cycles on
      - low
@@ -390,18 +394,53 @@ The findings are given in the following table.
    * - V10
      - The compaction's fill needs the next beat of the burst in flight: with a gap on ``rx_tvalid`` right after a marker beat, or a second marker in the next beat's first eight lanes, the bytes wait in the spare register and a PDU at the limit completes in 12 cycles
      - low
-     - None; specification section 3.3 states it. Listed open in the README
-     - seen on scratch runs of the RTL change, not committed
+     - A beat in the fill position waits in the stage until the next beat of its burst is in flight, in place of the residue and the spare register, so a gap only shifts the burst (specification section 3.3). The second marker in the next beat's first lanes is W8
+     - receive bench ``marker_pause`` (W1 and W2), run r17
    * - V11
      - At ``COMPLETION_DEPTH`` 4 a RESYNC report that waits for staging room never enters while three one-beat bursts wait in the aligner's beat buffer, each counted as a PDU start (release 2.1 as well)
      - medium
-     - None in release 2.2, which is built at depth 7. Listed open in the README
-     - seen on scratch stress runs at depth 4, not committed
+     - A held report waits only for room for itself, since it is in the count already, and a waiting refusal is left out of that count (specification section 3.2)
+     - receive bench ``resync_hold`` at depths 4 and 5 (``make depth-bench``) and at the layout's depth 7, run r17
    * - V12
      - The model's rising setup arc from ``cpl_ready`` reads 1.1 ps more slack at SS than the flat block
      - low
      - Listed in the views check's differences with the integration notes' margin of 1.2 ps; the cause was not traced
      - ``make views-check`` at both grades, run r16
+   * - W1
+     - A 0x22 CONTROL response or a Data-In with status of two beats, a marker in beat 0 and ``rx_tvalid`` low for 1 to 4 cycles before beat 1, completes 12 cycles after its last header byte. The beat's rest waits in the spare register, which stays in use while beats follow back to back, so every later PDU, also on other connections, completes in 12 cycles, and a NOP-In behind it retires in cycle 7, where a command decided in that cycle still takes the old ExpStatSN
+     - medium
+     - As V10
+     - receive bench ``marker_pause`` (pauses of 1, 2 and 4 cycles, 4 and 12 PDUs behind, the retire and the freed task index), run r17
+   * - W2
+     - A Data-In with status whose header ends in beat 1 and whose 6 data bytes end in a short beat 2, with a marker at bytes 1 to 59 of its burst, completes 12 cycles after its last header byte, because the fill never took a last beat of up to eight lanes
+     - low
+     - A last beat of up to eight lanes is taken whole into the fill, and the beat before it ends the burst (specification section 3.3)
+     - receive bench ``marker_pause``, run r17
+   * - W3
+     - The wait of V11 at ``COMPLETION_DEPTH`` 5, when a refused command waits beside the report
+     - medium
+     - As V11
+     - receive bench ``resync_hold`` at depth 5 (``make depth-bench``), run r17
+   * - W4
+     - An early beat that reached the head of the parser's hold queue after its header's release would leave as an ordinary beat, and be dropped with a failed header while the decision counts it as sent, so its transfer would never end
+     - medium
+     - A beat counts as early by the flag it was captured with, not by the age of its header (specification section 3.5)
+     - found by reasoning while the change was made; no committed run delays an early beat that long
+   * - W5
+     - A control PDU with an 84-byte header and a bad header digest sends 64 bytes and an empty beat, and its HEADER_DIGEST entry looked like that of a 64-byte header, which sends nothing, so software that takes CONTROL transfers in order reads the early transfer as the next PDU's
+     - high
+     - The ERROR entry of such a PDU sets the flag ``early`` (bit 106; interface sections 8.1 and 9)
+     - receive bench ``control_header_latency`` (stale, bad digest and cut headers of 64 to 1,068 bytes, a whole PDU behind each), run r17
+   * - W6
+     - A 1,072-byte header with a corrupted DataSegmentLength and a bad digest gave a CONTROL descriptor of about 8.4 MB for 1,056 bytes sent
+     - low
+     - The descriptor of a failed PDU gives the bytes of its early beats, which the parser counts (interface section 9)
+     - receive bench ``control_header_latency``, run r17
+   * - W7
+     - The interface said that a header cut by its burst's end sends the beats before the beat with its last header byte; the burst's last beat is never sent early (128-byte header cut after 96 bytes: 64 bytes sent, not 96)
+     - low
+     - Interface section 9 names the beats before the burst's last beat
+     - receive bench ``control_header_latency`` and ``cut_control``, run r17
 
 3. Notes kept without a change
 ==============================
