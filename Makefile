@@ -29,8 +29,10 @@ SIGNOFF_CONFIG_950 := signoff/$(DESIGN)_950.toml
 CHECK_GRADE       ?= $(GRADE)
 GRADE_CONFIG      := $(if $(filter 850,$(CHECK_GRADE)),$(SIGNOFF_CONFIG),signoff/$(DESIGN)_$(CHECK_GRADE).toml)
 
-# Copy of tb/ in which tb/locked_bench.patch sets the release's ID in the
-# locked benches. Every bench of the sign-off runs from it.
+# Copy of tb/ in which tb/locked_bench.patch brings the locked benches and
+# their reference model to the release (its ID, control PDUs in min_pdu, the
+# early transfers of failed control PDUs). Every bench of the sign-off runs
+# from it.
 SRC               := $(BUILD)/src
 
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks

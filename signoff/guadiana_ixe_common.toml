@@ -106,7 +106,7 @@ reason = "every issued ITT has ITT[31] = 0 (interface, section 5.1)"
 # ----------------------------------------------------------------------------
 
 # Every bench runs from the copy of tb/ that make bench-source writes, in
-# which the locked benches expect the release's ID. The design's own bench
+# which the locked benches and their reference model follow the release. The design's own bench
 # may not reach inside the engine, so the checks of tb/ixe_tb_checks.sv and
 # tb/ixe_restore_checks.sv run in a second bench of the same runs.
 [[extra_bench]]
