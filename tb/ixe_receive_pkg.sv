@@ -389,6 +389,17 @@ package ixe_receive_pkg;
       int counted_from;
       int latency;
       recent_entries.push_back(seen);
+
+      // Refusals are compared in their own order
+      if (seen[127:124] == KIND_REFUSED && model.refusals.size() > 0) begin
+        expected = model.refusals.pop_front();
+        if (seen != expected.data) begin
+          case_miss($sformatf("cpl_: %s\n    expected %s\n    seen     %s", expected.what, describe_completion(expected.data),
+                              describe_completion(seen)));
+        end
+        return;
+      end
+
       if (seen[127:124] == KIND_REFUSED || model.completions.size() == 0) begin
         case_miss($sformatf("cpl_: unexpected completion %s", describe_completion(seen)));
         return;
@@ -498,6 +509,9 @@ package ixe_receive_pkg;
       end
       if (model.descriptors.size() > 0) parts.push_back($sformatf("%0d descriptors not seen", model.descriptors.size()));
       if (model.completions.size() > 0) parts.push_back($sformatf("%0d completions not seen, the first %s", model.completions.size(), model.completions[0].what));
+      if (model.refusals.size() > 0) parts.push_back($sformatf("%0d REFUSED entries not seen, the first %s", model.refusals.size(), model.refusals[0].what));
+      if (cmd_busy || cmd_queue.size() > 0) parts.push_back("a command not taken on cmd_");
+      if (rx_current != null || rx_queue.size() > 0) parts.push_back($sformatf("%0d beats not taken on rx_", rx_queue.size() + (rx_current != null)));
       text = "";
       foreach (parts[i]) begin
         if (i > 0) text = {text, ", "};

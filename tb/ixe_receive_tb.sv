@@ -1633,7 +1633,14 @@ module ixe_receive_tb;
   // A with a whole valid marker and whole NOP-Ins, then one-beat bursts on B
   // cut inside the BHS. cpl_ready rises delay cycles after all is queued.
   // Every entry must leave in order and the port must open again.
-  task automatic resync_hold_case(int nops, int whole, bit partial, int cuts, int delay, bit header_digest);
+  //
+  // A command on a connection with window 0 can follow refusal_delay cycles
+  // after cpl_ready rises, so that its REFUSED entry waits for staging room
+  // beside the RESYNC entry. Its place among the other entries is free.
+  localparam int REFUSED_CONN = 35;
+
+  task automatic resync_hold_case(int nops, int whole, bit partial, int cuts, int delay, bit header_digest, int refusal_delay = -1,
+                                  int marker_byte = 30, int lead = 20, int cut_length = 0);
     int cut_lengths[6] = '{20, 8, 32, 31, 16, 24};
     int read_tasks[$];
     int write_tasks[$];
@@ -1646,16 +1653,22 @@ module ixe_receive_tb;
     int held_beats;
     int markers;
     string burst_name;
+    string refusal_name;
 
     setup(header_digest, 0, 0, 0, 0, read_tasks, write_tasks);
     bench.open_connection(OTHER_CONN, 32'h3400, 32'h0034_0000, 4000);
+    if (refusal_delay >= 0) bench.open_connection(REFUSED_CONN, 32'h3500, 32'h0035_0000, 0);
     bench.set_spacing(9);
     reg_sync();
-    set_marker(CASE_CONN, 1, 30);
+    set_marker(CASE_CONN, 1, marker_byte);
     burst_name = $sformatf("a resync burst with a marker and %0d whole NOP-Ins", whole);
     if (partial) burst_name = {burst_name, " and part of one"};
-    bench.begin_case($sformatf("%0d NOP-Ins on connection %0d, %s on connection %0d, %0d cut bursts, cpl_ready low for %0d cycles, %s", nops,
-                               OTHER_CONN, burst_name, CASE_CONN, cuts, delay, digest_label()));
+    if (marker_byte != 30 || lead != 20) burst_name = {burst_name, $sformatf(" from %0d bytes before the marker at byte %0d", lead, marker_byte)};
+    if (cut_length > 0) burst_name = {burst_name, $sformatf(", bursts cut at %0d bytes", cut_length)};
+    refusal_name = "";
+    if (refusal_delay >= 0) refusal_name = $sformatf(", a command refused for window 0 on connection %0d %0d cycles later", REFUSED_CONN, refusal_delay);
+    bench.begin_case($sformatf("%0d NOP-Ins on connection %0d, %s on connection %0d, %0d cut bursts, cpl_ready low for %0d cycles%s, %s", nops,
+                               OTHER_CONN, burst_name, CASE_CONN, cuts, delay, refusal_name, digest_label()));
 
     @(negedge clk_core);
     cpl_held = 1;
@@ -1673,27 +1686,38 @@ module ixe_receive_tb;
       pdus.push_back(pdu);
     end
     stream = bench.model.build_stream(CASE_CONN, pdus);
-    first = stream.first_seq + 10;
+    first = stream.first_seq + marker_byte - lead;
     last = partial ? stream.pdu_start[whole + 1] + 20 : stream.pdu_end[whole];
     markers = 0;
     foreach (stream.marker_seq[m]) begin
       if (stream.offset_of(stream.marker_seq[m]) >= stream.offset_of(first) &&
           stream.offset_of(stream.marker_seq[m]) + 8 <= stream.offset_of(last)) markers++;
     end
-    if (markers != 1 || stream.offset_of(stream.marker_seq[0]) != 30) bench.case_miss($sformatf("bench: resync burst holds %0d markers", markers));
+    if (markers != 1 || stream.offset_of(stream.marker_seq[0]) != marker_byte) bench.case_miss($sformatf("bench: resync burst holds %0d markers", markers));
     bench.send_resync(stream, first, last);
     bench.name_last_completion($sformatf("RESYNC entry of the %0d-byte resync burst on connection %0d", last - first, CASE_CONN));
 
     for (int i = 0; i < cuts; i++) begin
+      int length;
+      length = cut_length > 0 ? cut_length : cut_lengths[i];
       pdu = bench.nop_in(OTHER_CONN, 1);
-      bench.send_protocol(pdu, cut_lengths[i] - bench.wire_size(pdu));
-      bench.name_last_completion($sformatf("PROTOCOL entry of the burst cut after %0d bytes on connection %0d", cut_lengths[i], OTHER_CONN));
+      bench.send_protocol(pdu, length - bench.wire_size(pdu));
+      bench.name_last_completion($sformatf("PROTOCOL entry of the burst cut after %0d bytes on connection %0d", length, OTHER_CONN));
     end
 
     wait_cycles(delay);
     @(negedge clk_core);
     cpl_held = 0;
     held_beats = rx_held_beats - held_beats;
+
+    // Refused command
+    if (refusal_delay >= 0) begin
+      wait_cycles(refusal_delay);
+      @(negedge clk_core);
+      bench.issue(REFUSED_CONN, 0, 1, 0, 20'(next_buffer), 32'h0000_1000);
+      next_buffer++;
+    end
+
     wait_case(2000);
     bench.case_note($sformatf("%0d beats taken while cpl_ready was low", held_beats));
     if (engine_dirty) begin
@@ -1710,6 +1734,7 @@ module ixe_receive_tb;
     if (!engine_dirty) begin
       expect_record(CASE_CONN);
       expect_record(OTHER_CONN);
+      if (refusal_delay >= 0) expect_record(REFUSED_CONN);
       expect_counters();
     end
     bench.end_case();
@@ -1722,7 +1747,20 @@ module ixe_receive_tb;
     int cuts[8] = '{4, 5, 6, 6, 5, 4, 4, 5};
     int delays[8] = '{130, 200, 310, 250, 170, 290, 150, 230};
     bit digests[8] = '{1, 1, 0, 1, 0, 1, 1, 0};
+    int refusal_nops[8] = '{10, 10, 11, 11, 12, 10, 10, 12};
+    int refusal_whole[8] = '{1, 1, 1, 2, 3, 3, 4, 4};
+    int refusal_cuts[8] = '{4, 5, 6, 5, 6, 4, 6, 5};
+    int refusal_delays[8] = '{130, 130, 310, 200, 250, 170, 290, 230};
+    int refusal_after[8] = '{20, 12, 25, 27, 32, 30, 35, 42};
     foreach (nops[i]) resync_hold_case(nops[i], whole[i], partial[i], cuts[i], delays[i], digests[i]);
+
+    // A REFUSED entry beside the RESYNC entry, with the marker at byte 20,
+    // the burst from 4 bytes before it and every cut at 20 bytes. Each
+    // command is timed so that its refusal waits as the RESYNC entry comes
+    // up for staging room, 12 to 42 cycles after cpl_ready rises at depth 5.
+    foreach (refusal_nops[i]) begin
+      resync_hold_case(refusal_nops[i], refusal_whole[i], 0, refusal_cuts[i], refusal_delays[i], 1, refusal_after[i], 20, 4, 20);
+    end
   endtask
 
   // ==========================================================================
