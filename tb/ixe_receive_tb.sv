@@ -1573,9 +1573,116 @@ module ixe_receive_tb;
     bench.end_case();
   endtask
 
+  // Connection A's burst holds two or three markers 512 bytes apart, the
+  // first at one of the bytes in positions, and count PDUs on connection B
+  // follow with rx_tvalid high throughout. Each position adds 12 data bytes,
+  // so that the burst's end moves across its last beat.
+  task automatic marker_burst_case(int kind, int markers, int count, ref int a_tasks[$], ref int b_tasks[$]);
+    int positions[6] = '{1, 9, 20, 31, 73, 148};
+    ixe_pdu lead;
+    ixe_pdu pdu;
+    int lead_ids[$];
+    string lead_labels[$];
+    int ids[$];
+    string labels[$];
+    string name;
+    string slow;
+    bit [31:0] first_seq;
+    bit [31:0] final_seq;
+    int base_length;
+    int data_length;
+    int found;
+    int first_marker;
+    int beats;
+    int refused;
+    int span;
+    int lead_worst;
+    int worst;
+    int late;
+
+    base_length = markers == 2 ? 720 : 1200;
+    name = $sformatf("Data-In with S and %0d to %0d data bytes", base_length, base_length + 12 * ($size(positions) - 1));
+    if (kind == MARK_CONTROL) name = $sformatf("Text Response with %0d to %0d data bytes", base_length, base_length + 12 * ($size(positions) - 1));
+    bench.begin_case($sformatf("%s on connection %0d with %0d markers, then %0d PDUs on connection %0d back to back, %s", name, CASE_CONN,
+                               markers, count, OTHER_CONN, digest_label()));
+
+    foreach (positions[i]) begin
+      data_length = base_length + 12 * i;
+      if (kind == MARK_DATA_IN) lead = bench.data_in(take_task(a_tasks), data_length, 1);
+      else lead = bench.control_response(CASE_CONN, OPCODE_TEXT_RESPONSE, 0, data_length);
+      set_marker(CASE_CONN, 1, positions[i]);
+
+      @(negedge clk_core);
+      refused = rx_refused_cycles;
+      first_seq = bench.model.stream_seq[CASE_CONN];
+      bench.latency_checked = 0;
+      bench.send_measured(lead, FROM_LAST_BYTE);
+      bench.name_last_completion($sformatf("entry of the burst on connection %0d with a marker at byte %0d", CASE_CONN, positions[i]));
+      final_seq = bench.model.stream_seq[CASE_CONN];
+      for (int k = 0; k < count; k++) begin
+        if (count > 4 && k % 2 == 1) begin
+          pdu = bench.data_in(take_task(b_tasks), 4, 1);
+          bench.send_measured(pdu, FROM_LAST_BYTE);
+          bench.name_last_completion($sformatf("RESPONSE of Data-In %0d on connection %0d", k, OTHER_CONN));
+        end else begin
+          pdu = bench.control_response(OTHER_CONN, OPCODE_TASK_RESPONSE, 0);
+          bench.send_measured(pdu, FROM_HEADER);
+          bench.name_last_completion($sformatf("CONTROL entry of PDU %0d on connection %0d", k, OTHER_CONN));
+        end
+        ids.push_back(pdu.id);
+        labels.push_back($sformatf("%0d/%0d", positions[i], k));
+      end
+      beats = bench.rx_queue.size();
+      wait_case();
+      bench.latency_checked = 1;
+      if (engine_dirty) break;
+
+      // Markers where the case puts them
+      found = 0;
+      first_marker = -1;
+      for (bit [31:0] position = first_seq; position != final_seq; position++) begin
+        if (bench.model.is_marker(CASE_CONN, position)) begin
+          found++;
+          if (first_marker < 0) first_marker = int'(position - first_seq);
+        end
+      end
+      if (found != markers || first_marker != positions[i]) begin
+        bench.case_miss($sformatf("bench: %0d-byte burst holds %0d markers from byte %0d, expected %0d from byte %0d", final_seq - first_seq, found,
+                                  first_marker, markers, positions[i]));
+      end
+
+      // Beats one a cycle
+      if (rx_refused_cycles != refused) begin
+        bench.case_miss($sformatf("rx_: marker at byte %0d, rx_tready low for %0d cycles with a beat offered", positions[i], rx_refused_cycles - refused));
+      end
+      span = bench.last_beat_cycle[pdu.id] - bench.first_beat_cycle[lead.id] + 1;
+      if (span != beats) bench.case_miss($sformatf("rx_: marker at byte %0d, %0d beats taken over %0d cycles", positions[i], beats, span));
+
+      lead_ids.push_back(lead.id);
+      lead_labels.push_back($sformatf("%0d", positions[i]));
+    end
+
+    // Worst of each connection
+    slow = bench.late_latencies(lead_ids, lead_labels, lead_worst, late);
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d bursts on connection %0d exceed %0d cycles from the beat with the last byte (marker byte:cycles)%s", late,
+                                lead_ids.size(), CASE_CONN, LATENCY_LIMIT, slow));
+    end
+    slow = bench.late_latencies(ids, labels, worst, late);
+    bench.case_note($sformatf("first marker at %0d positions from byte 1 to %0d, connection %0d at worst %0d cycles after its last byte, connection %0d at worst %0d cycles after its own count",
+                              lead_ids.size(), positions[$size(positions) - 1], CASE_CONN, lead_worst, OTHER_CONN, worst));
+    if (late > 0) begin
+      bench.case_miss($sformatf("cpl_: %0d of %0d PDUs on connection %0d exceed %0d cycles from their own count (marker byte/PDU:cycles)%s", late,
+                                ids.size(), OTHER_CONN, LATENCY_LIMIT, slow));
+    end
+    if (!engine_dirty) set_marker(CASE_CONN, 0, 0);
+    bench.end_case();
+  endtask
+
   task automatic run_marker_pause();
     int pauses[4] = '{0, 1, 2, 4};
     int late_markers[3] = '{32, 36, 40};
+    int kinds[2] = '{MARK_DATA_IN, MARK_CONTROL};
     int a_tasks[$];
     int b_tasks[$];
 
@@ -1623,6 +1730,25 @@ module ixe_receive_tb;
       expect_counters();
     end
     bench.end_case();
+
+    // Two and three markers in one burst, then PDUs back to back on
+    // connection B
+    for (int markers = 2; markers <= 3; markers++) begin
+      pause_setup(12, 72, a_tasks, b_tasks);
+      foreach (kinds[k]) begin
+        for (int count = 4; count <= 12; count += 8) begin
+          if (engine_dirty) pause_setup(12, 72, a_tasks, b_tasks);
+          marker_burst_case(kinds[k], markers, count, a_tasks, b_tasks);
+        end
+      end
+      bench.begin_case($sformatf("connection records and counters after the cases with %0d markers", markers));
+      if (!engine_dirty) begin
+        expect_record(CASE_CONN);
+        expect_record(OTHER_CONN);
+        expect_counters();
+      end
+      bench.end_case();
+    end
   endtask
 
   // ==========================================================================
