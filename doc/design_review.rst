@@ -394,7 +394,7 @@ The findings are given in the following table.
    * - V10
      - The compaction's fill needs the next beat of the burst in flight: with a gap on ``rx_tvalid`` right after a marker beat, or a second marker in the next beat's first eight lanes, the bytes wait in the spare register and a PDU at the limit completes in 12 cycles
      - low
-     - A beat in the fill position waits in the stage until the next beat of its burst is in flight, in place of the residue and the spare register, so a gap only shifts the burst (specification section 3.3). The second marker in the next beat's first lanes is W8
+     - A beat in the fill position waits in the stage until the next beat of its burst is in flight, in place of the residue and the spare register, so a gap only shifts the burst, and the fill takes the lanes of every marker of the burst, not only the first (W8; specification section 3.3)
      - receive bench ``marker_pause`` (W1 and W2), run r17
    * - V11
      - At ``COMPLETION_DEPTH`` 4 a RESYNC report that waits for staging room never enters while three one-beat bursts wait in the aligner's beat buffer, each counted as a PDU start (release 2.1 as well)
@@ -441,6 +441,11 @@ The findings are given in the following table.
      - low
      - Interface section 9 names the beats before the burst's last beat
      - receive bench ``control_header_latency`` and ``cut_control``, run r17
+   * - W8
+     - A framed burst with two or three markers (788 to 1,336 bytes at ``MARKER_SPACING`` 9) ends through the spare register, because the fill took only the first marker's eight lanes from the next beat, so while beats follow back to back every later PDU, also on other connections, completes in 12 cycles
+     - medium
+     - The fill window grows by eight lanes with each marker of the burst, by a four-way lane multiplexer, and a window of a whole beat that holds a marker skips a cycle (specification section 3.3)
+     - receive bench ``marker_pause`` (two and three markers at six positions, 4 and 12 PDUs behind), run r17
 
 3. Notes kept without a change
 ==============================

@@ -257,14 +257,22 @@ the last header byte waits for the decision, and a control response
 completes at cycle 11 whatever its header length.
 
 A framed beat that loses a marker keeps fewer than 32 bytes. The compaction
-stage fills its last eight lanes from the first eight lanes of the next beat
-of the burst when that beat is already in the scan stage or the beat buffer,
-and takes the next beat with those bytes as consumed, so a removed marker
-costs no cycle. A marker removes exactly eight bytes, so the fill is a fixed
-multiplexer on lanes 24 to 31. When the next beat is not in flight (a gap in
-``rx_tvalid`` right after the marker beat), or holds a second marker in its
-first eight lanes, the bytes wait a cycle in the spare register, and a PDU
-at the limit then completes in 12 cycles.
+stage fills the lanes that the burst's removed markers leave empty from the
+next beat of the burst, and takes the next beat with those bytes as
+consumed, so a removed marker costs no cycle. Every marker removes exactly
+eight bytes, so behind the burst's first marker a beat borrows the first
+eight lanes of the next beat, behind the second sixteen, and so on, and each
+fill lane is a four-way multiplexer of the next beat shifted by 0, 8, 16 or
+24 lanes. A marker inside the borrowed lanes moves the lanes after it eight
+further. When the borrowed window is the whole next beat and that beat holds
+a marker, the stage emits nothing for a cycle and starts afresh from the
+beat after, which the four markers' lead of one beat pays for. A beat in the
+fill position waits in the stage until the next beat of its burst is in the
+scan stage or the beat buffer, so a gap in ``rx_tvalid`` only shifts the
+burst, and a last beat that fits in the window is taken whole and ends the
+burst one beat early. The spare register, which holds the bytes of a beat
+that the stage cannot emit in its cycle, is reached only by a framed burst
+that starts inside a marker, which interface section 4.1 does not allow.
 
 Counted from the beat with the last header byte, as the latency is counted for
 a header-only PDU, the same PDU takes one cycle more for each receive beat
