@@ -354,8 +354,8 @@ The findings are given in the following table.
    * - V2
      - A control PDU or a NOP-In with data whose header is longer than 96 bytes is dropped as a header digest error, because the parser holds a control PDU whole in its four-entry hold queue until the header event
      - high
-     - Beats before the header event of such a PDU wait in the payload staging above a commit pointer, and its decision commits or drops them (specification section 3.5)
-     - receive bench ``long_ahs`` (13 to 255 AHS words, digests on and off, stale StatSN, bad header digest, cut headers, a whole PDU behind each drop), run r16
+     - Beats before the header event of such a PDU reach the payload staging ahead of its decision. In release 2.2 they waited there above a commit pointer; from release 2.3 they leave at once, and a failed PDU's transfer ends with an empty beat (V8; specification section 3.5)
+     - receive bench ``long_ahs`` (13 to 255 AHS words, digests on and off, stale StatSN, bad header digest, cut headers, a whole PDU behind each drop), runs r16 and r17
    * - V3
      - A CONTROL response without data, and a Data-In with S and 4 bytes, take 12 cycles when a marker was removed at bytes 1 to 31 of their two-beat burst
      - medium
