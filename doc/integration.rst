@@ -11,26 +11,28 @@ adapter carries one such block. Its ports and registers are specified in the
 Guadiana-IXE interface specification and its structure in the Guadiana-IXE
 specification.
 
-Release 2.2 has the function of release 2.1 with five defects of the
-receive path mended (design review items V1 to V12): PDUs with more than
-8 KB of data or sense data, control responses and NOP-Ins whose headers are
-longer than 96 bytes, the fill of a beat that loses a marker, the completion
-staging count for back-to-back control PDUs, and PDUs whose header or data
-ends on a beat edge before the last beat of their burst. The specification
-(sections 3.2, 3.3, 3.5, 8.2 and 12.1) and the interface specification
-(section 8.2) give the behaviour, and the ID reads 0x1C5E0004. The block is
-a new base layout, run r16, timed from one database for two speed grades,
-850 MHz and 950 MHz (section 4.3). Its outline, pin map and layers are
-release 2.0's, and so is its LEF abstract, byte for byte, so the chip's
-floorplan and routing need no change. The timing models are new and replace
-those of earlier releases.
+Release 2.3 has the function of release 2.2 with three defects of the
+receive path mended (design review items V8, V10, V11 and W1 to W8): PDUs
+that completed a cycle late behind a burst that lost markers, control PDUs
+with headers longer than 64 bytes, which now send their early beats on
+``dma_`` before their header is checked, and a RESYNC entry that never left
+completion staging at ``COMPLETION_DEPTH`` 4 and 5. The specification
+(sections 3.2, 3.3 and 3.5) and the interface specification (sections 8.1,
+8.2 and 9) give the behaviour, and the ID reads 0x1C5E0005. The DMA engine
+must take the empty last beat and the short descriptor of a failed control
+PDU's early transfer, and software the ERROR entry's flag ``early``
+(interface section 9). The block is a new base layout, run r17, timed from
+one database for two speed grades, 850 MHz and 950 MHz (section 4.3). Its
+outline, pin map and layers are release 2.0's, and so is its LEF abstract,
+byte for byte, so the chip's floorplan and routing need no change. The
+timing models are new and replace those of earlier releases.
 
 Section 4.3 gives what the chip must meet for each grade. Sections 4.2, 6,
 8, 9.3, 9.4 and 10.2 give a figure for each grade wherever the two differ,
 which is the case for setup slacks, power and IR drop. The clock figures of
 section 4.1, the hold slacks, the scan chains of section 6 and the spare
 cells of section 11 belong to the layout and hold for both grades. Every
-figure of the layout in these notes is that of run r16: the sign-off of each
+figure of the layout in these notes is that of run r17: the sign-off of each
 grade, the stage reports of the layout, the project's own checks, the
 hand-off views and the chip-level check. Figures that rest on the SRAM
 macros or the sensor have typical-only views behind them and are estimates.
