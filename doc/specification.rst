@@ -756,18 +756,21 @@ entries, so a stream of control PDUs needs one entry more. The intervals,
 latencies and cell counts at each depth are given in the following table
 (``scripts/depth_sweep.tcl`` at 950 MHz, with the design bench's ``min_pdu``
 stream, which holds control PDUs, and the receive bench's stream of 150
-back-to-back 48-byte CONTROL PDUs on three connections). The depth stays at 7, the value nearest 50,000
-cells among those that keep one PDU every two cycles.
+back-to-back 48-byte CONTROL PDUs on three connections), on the release 2.3
+RTL of run r17. Synthesis varies by about 1% from one depth to the next, so
+the cell counts do not fall steadily with the depth. The depth stays at 7,
+the value nearest 50,000 cells among those that keep one PDU every two
+cycles.
 
 =====  ===================  ==============  ===============  =========
 Depth  pdu_interval_cycles  CONTROL stream  Standard cells   Latencies
 =====  ===================  ==============  ===============  =========
-4      2.91                 3.23            65,716           9, 10, 10
-5      2.49                 2.58            66,221           9, 10, 10
-6      2.16                 2.16            66,330           9, 10, 10
-7      2.00                 2.00            66,942           9, 10, 10
-8      2.00                 2.00            67,123           9, 10, 10
-12     2.00                 2.00            68,047           9, 10, 10
+4      2.91                 3.23            67,536           9, 10, 10
+5      2.49                 2.58            66,677           9, 10, 10
+6      2.16                 2.16            67,092           9, 10, 10
+7      2.00                 2.00            66,990           9, 10, 10
+8      2.00                 2.00            68,207           9, 10, 10
+12     2.00                 2.00            69,096           9, 10, 10
 =====  ===================  ==============  ===============  =========
 
 The latencies are those of a header-only response from its last header
