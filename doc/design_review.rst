@@ -28,6 +28,7 @@ to V12. The defect report of release 2.3 reopened V8, V10 and V11 and added
 W1 and W2. Mending them added W3, W4 and W8, and one fresh review of the
 changed specification for control PDUs with long headers, from the
 requirements, the plan and the changed specification alone, added W5 to W7.
+The target script of the release runs added W9.
 Each finding is listed in
 the following table with its failing case, its severity, the fix taken into
 the specification, and the test or run that covers it.
@@ -446,6 +447,11 @@ The findings are given in the following table.
      - medium
      - The fill window grows by eight lanes with each marker of the burst, by a four-way lane multiplexer, and a window of a whole beat that holds a marker skips a cycle (specification section 3.3)
      - receive bench ``marker_pause`` (two and three markers at six positions, 4 and 12 PDUs behind), run r17
+   * - W9
+     - In the release 2.3 layout ten SRAM clock pins arrive 26 to 49 ps ahead of the register mean at SS, so the skew over register and SRAM clock pins is 70.9 ps against the project's 58.8 ps at 850 MHz and 52.6 ps at 950 MHz (54.8 ps at TT). The tree stage re-feeds a late SRAM from a tree net chosen with the delay of its first, longer feed, and overshoots
+     - medium
+     - None in release 2.3. A two-sided re-feed in up to three passes oscillated; listed pending
+     - target script (``make check_targets``) at both grades, run r17
 
 3. Notes kept without a change
 ==============================

@@ -64,4 +64,9 @@ r16   790850b      GDS,     66,942 synth,        +63.2     0        +5.4 FF   0 
                    850 and                       950 MHz
                    950 MHz                       (+187.2
                                                  at 850)
+r17   843b381      GDS,     66,971 synth,        +38.3     0        +5.55 FF  3 tracks  0      13,085 cells     ``r17_base.rst``
+      (RTL 2.3)    PASS at  78,026 placed        sign-off           sign-off  at GR,           after routing
+                   850 and                       950 MHz                      routed
+                   950 MHz                       (+162.3
+                                                 at 850)
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
