@@ -405,8 +405,8 @@ The findings are given in the following table.
    * - V12
      - The model's rising setup arc from ``cpl_ready`` reads 1.1 ps more slack at SS than the flat block
      - low
-     - Listed in the views check's differences with the integration notes' margin of 1.2 ps; the cause was not traced
-     - ``make views-check`` at both grades, run r16
+     - Listed in the views check's differences with the integration notes' margin of 1.2 ps in release 2.2; the cause was not traced. In run r17 the two views agree within 0.02 ps on ``cpl_ready``, and the row left the differences
+     - ``make views-check`` at both grades, runs r16 and r17
    * - W1
      - A 0x22 CONTROL response or a Data-In with status of two beats, a marker in beat 0 and ``rx_tvalid`` low for 1 to 4 cycles before beat 1, completes 12 cycles after its last header byte. The beat's rest waits in the spare register, which stays in use while beats follow back to back, so every later PDU, also on other connections, completes in 12 cycles, and a NOP-In behind it retires in cycle 7, where a command decided in that cycle still takes the old ExpStatSN
      - medium
