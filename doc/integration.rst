@@ -112,9 +112,9 @@ sequence row channels  the channel inside each of the  no cells, because the row
 ``clk_core`` is the only clock input. The sensor clock is divided from it
 inside the block, and no clock leaves the block. The clock tree of the block
 is complete, and its insertion delay is given in the following table as the
-mean arrival of ``clk_core`` at the clock pins of the block's 18,629
+mean arrival of ``clk_core`` at the clock pins of the block's 18,649
 registers, the 116 spare registers among them, measured by the sign-off on
-extracted wires (run r16). The tree is the same at both grades, and so are
+extracted wires (run r17). The tree is the same at both grades, and so are
 these figures. The first buffer of the tree stands at the pin, so the pin
 carries 1.3 fF.
 
@@ -122,24 +122,28 @@ carries 1.3 fF.
 Corner  Mean arrival  Port register skew  Register and SRAM
                                           skew, own script
 ======  ============  ==================  =================
-SS      287.1 ps      16.6 ps             39.8 ps
-TT      214.7 ps      14.3 ps             29.8 ps
-FF      174.0 ps      12.6 ps             27.2 ps
+SS      280.2 ps      18.9 ps             70.9 ps
+TT      207.5 ps      14.1 ps             54.8 ps
+FF      166.3 ps      12.4 ps             45.7 ps
 ======  ============  ==================  =================
 
 The port register skew is the largest distance of a port register's clock
-arrival from the mean, over the 1,448 port registers of ``func``. The register
-and SRAM skew is the spread over the 18,647 register and SRAM clock pins that
+arrival from the mean, over the 1,449 port registers of ``func``. The register
+and SRAM skew is the spread over the 18,667 register and SRAM clock pins that
 the project's target script reads from its own extraction of the layout. The
 limit of both is 5% of the period, 58.8 ps at 850 MHz and 52.6 ps at 950 MHz
-(specification, section 11.4). Both skews meet the limit of either grade at
-every corner. The worst clock slew is 38.5 ps at TT (limit 60 ps).
+(specification, section 11.4). The port register skew meets the limit of
+either grade at every corner. The register and SRAM skew exceeds both limits
+at SS and the 950 MHz limit at TT, and meets both at FF. Its spread comes from
+the 18 SRAM clock pins, which arrive as early as 231.2 ps at SS
+(``u_payload.u_stage_even.u_macro``), while the registers alone spread over
+40.9 ps. The worst clock slew is 43.4 ps at TT (limit 60 ps).
 
 The register that divides the sensor clock hangs on the register tree, so the
 sensor clock reaches the sensor about 150 ps after the registers at SS. In
-the sign-off's path reports of run r16 it arrives at the sensor's clock pin
-at 403.5 ps early and 469.8 ps late, 436.7 ps midway, against the registers'
-mean of 287.1 ps. Section 9.3 gives the sensor's interface slacks that
+the sign-off's path reports of run r17 it arrives at the sensor's clock pin
+at 397.8 ps early and 458.2 ps late, 428.0 ps midway, against the registers'
+mean of 280.2 ps. Section 9.3 gives the sensor's interface slacks that
 follow from it.
 
 The chip's clock tree must treat the block's ``clk_core`` pin as a sink that
@@ -185,16 +189,16 @@ models must count clock latency in this bound, with a plain ``set_max_delay``
 of half the period from the pin, as the chip-level check does
 (``flow/chip/chip_ports.sdc``). With ``-ignore_clock_latency`` a model reads
 the insertion delay as slack that the flat block does not have. At SS at
-950 MHz in run r16, the model gives +679.8 ps on ``rst_n`` in the chip-level
-check and the flat block +461.4 ps under the block's own bound in the
-sign-off, so the model reads 218 ps more than the block has. The chip-level
+950 MHz in run r17, the model gives +713.9 ps on ``rst_n`` in the chip-level
+check and the flat block +494.6 ps under the block's own bound in the
+sign-off, so the model reads 219 ps more than the block has. The chip-level
 check adds almost no clock latency ahead of the block's clock pin, so the
 model's figure is about the same with or without it.
 
 Every input is registered at the port and every output leaves a register,
 except the ready inputs ``dma_tready``, ``dma_desc_ready``, ``txf_ready`` and
 ``cpl_ready``, which reach the load enable of their output register and the
-queue behind it directly. The worst port paths of run r16 in ``func`` are
+queue behind it directly. The worst port paths of run r17 in ``func`` are
 given in the following table, in ps, from the sign-off's per-endpoint slacks
 of each grade. Hold does not depend on the period, and both grades gave the
 same hold slacks.
@@ -202,24 +206,24 @@ same hold slacks.
 =====================  ===========================  ===========================
 Check                  SS                           FF
 =====================  ===========================  ===========================
-input setup, 950 MHz   +68.9 (``cpl_ready``)        +186.3 (``cpl_ready``)
-input setup, 850 MHz   +192.9 (``cpl_ready``)       +310.3 (``cpl_ready``)
-output setup, 950 MHz  +124.6 (``cpl_data[23]``)    +235.2 (``cpl_data[27]``)
-output setup, 850 MHz  +248.6 (``cpl_data[23]``)    +359.2 (``cpl_data[27]``)
-input hold             +28.0 (``reg_addr[2]``)      +8.2 (``cmd_data[2]``)
-output hold            +90.6 (``dma_tdata[242]``)   +42.3 (``dma_tkeep[7]``)
+input setup, 950 MHz   +50.1 (``cpl_ready``)        +182.3 (``cpl_ready``)
+input setup, 850 MHz   +174.1 (``cpl_ready``)       +306.3 (``cpl_ready``)
+output setup, 950 MHz  +141.3 (``cpl_data[94]``)    +246.8 (``cpl_data[28]``)
+output setup, 850 MHz  +265.3 (``cpl_data[94]``)    +370.8 (``cpl_data[28]``)
+input hold             +18.4 (``rx_tdata[111]``)    +7.1 (``rx_conn[8]``)
+output hold            +90.1 (``dma_tkeep[8]``)     +41.3 (``dma_tkeep[8]``)
 =====================  ===========================  ===========================
 
 At SS the worst setup path of the whole block lies between registers and ends
-in ``u_seq.retire_write`` (+63.2 ps at 950 MHz and +187.2 ps at 850 MHz),
-5.7 ps below the worst input path, from ``cpl_ready`` to
-``u_cpl.staging_count[1]``. At TT and FF the worst setup path of the block is
+in ``u_seq.retire_write`` (+38.3 ps at 950 MHz and +162.3 ps at 850 MHz),
+11.8 ps below the worst input path, from ``cpl_ready`` to
+``u_cpl.end_count[4]``. At TT and FF the worst setup path of the block is
 the input path from ``cpl_ready``.
 
 4.3 Speed grades
 ----------------
 
-Release 2.2 is one layout timed for two speed grades, and the chip may run
+Release 2.3 is one layout timed for two speed grades, and the chip may run
 the block at either of them. The function, the ports, the pin map and the
 abstract are the same at both, so the block is a drop-in at either grade. The
 clocks of each grade are given in the following table. Uncertainty is 35 ps
@@ -307,16 +311,15 @@ The block has full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``
 on the south edge, shifted with ``scan_en`` at 1 and ``clk_core`` at 100 MHz.
 The chains are stitched after the clock tree in the order of a walk down the
 tree, so that most neighbouring registers in a chain share a clock net. Their
-lengths in the final layout of run r16 are given in the following table.
+lengths in the final layout of run r17 are given in the following table.
 The chains are those of this layout alone, so test patterns of earlier
-releases do not serve release 2.2.
+releases do not serve release 2.3.
 
 ==========================  =========  =========  ===================================
 Chains                      Registers  Inverting  Note
 ==========================  =========  =========  ===================================
-1, 2, 4 to 6, 8 to 14       1,157      yes        odd length
-0, 3, 7, 15                 1,156      no         even length
-all                         18,508
+0 to 15                     1,158      no         even length
+all                         18,528
 ==========================  =========  =========  ===================================
 
 The scan registers (SDFH) have only a complement output, so every register
@@ -329,12 +332,12 @@ registers of section 11 are in no chain either. Every clock gate is open
 while ``scan_en`` is 1. In functional operation ``scan_en`` must be 0, and
 ``scan_in`` is ignored.
 
-In run r16 the worst hold path from a scan input has +21.4 ps at SS (from
-``scan_in[9]``) and +11.5 ps at FF (from ``scan_in[10]``) at both grades.
+In run r17 the worst hold path from a scan input has +26.6 ps at SS (from
+``scan_in[4]``) and +13.2 ps at FF (from ``scan_in[8]``) at both grades.
 Shift runs at 100 MHz at both grades, so setup in ``shift`` has more than
-6.5 ns of slack on every port path at both (+6,517.6 ps at SS, from
-``dma_tready``). The worst setup path of the mode is the bound on ``rst_n``,
-with +523.4 ps at 850 MHz and +461.4 ps at 950 MHz at SS.
+6.4 ns of slack on every port path at both (+6,478.5 ps at SS, from
+``dma_desc_ready``). The worst setup path of the mode is the bound on
+``rst_n``, with +556.6 ps at 850 MHz and +494.6 ps at 950 MHz at SS.
 
 7. Overtemperature flag
 =======================
@@ -358,7 +361,7 @@ grid at the typical supply of 0.70 V, fed by ideal sources on all 34 straps of
 each net, with the power of the testbench's workload run at TT at that grade's
 period. Each macro draws the power that its view gives at that activity plus
 the specification's figure for IR analysis at that grade (section 9.4). The
-figures of run r16 are given in the following table, with percentages of the
+figures of run r17 are given in the following table, with percentages of the
 0.70 V at which the grid is solved. The share left to the chip is the limit
 less the larger of the two grades' drops, which is the 950 MHz grade's on
 every row.
@@ -366,11 +369,11 @@ every row.
 ============================  ===============  ===============  =====  ================
 Figure                        850 MHz          950 MHz          Limit  Left to the chip
 ============================  ===============  ===============  =====  ================
-power, workload at TT         116.4 mW         129.9 mW
+power, workload at TT         116.6 mW         130.2 mW
 worst drop, VDD               6.13 mV (0.88%)  6.85 mV (0.98%)  3%     2.02%
-worst drop, VSS               5.78 mV (0.83%)  5.79 mV (0.83%)  3%     2.17%
-drop at the sensor's VDD pin  4.39 mV (0.63%)  4.40 mV (0.63%)  2%     1.37%
-drop at the sensor's VSS pin  5.78 mV (0.83%)  5.79 mV (0.83%)  2%     1.17%
+worst drop, VSS               5.77 mV (0.82%)  5.77 mV (0.82%)  3%     2.18%
+drop at the sensor's VDD pin  4.40 mV (0.63%)  4.41 mV (0.63%)  2%     1.37%
+drop at the sensor's VSS pin  5.77 mV (0.82%)  5.77 mV (0.82%)  2%     1.18%
 ============================  ===============  ===============  =====  ================
 
 The worst VDD drop lies at the SRAM ``u_seq.u_bank_3_low.u_macro``, and the
@@ -423,21 +426,21 @@ the checks on the placement are given in the following table.
 =================================  ========================================  ========================
 Check                              Result                                    Source
 =================================  ========================================  ========================
-sensor in the middle third         centre at 91.32, 146.21 um in the core    final DEF, run r16
-no cell within 3 um                0 cells                                   final DEF, run r16
-no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         final DEF, run r16
+sensor in the middle third         centre at 91.32, 146.21 um in the core    final DEF, run r17
+no cell within 3 um                0 cells                                   final DEF, run r17
+no M1 to M5 shape over the sensor  0 shapes, routed and supply wires         final DEF, run r17
 macro inside, on grid, no overlap  0 faults on every macro                   sign-off, macros
 sensor abstract, Liberty, model    0 differences from the layout's LEF       sign-off, macros
 sensor supply pins                 0 faults                                  sign-off, macros
 =================================  ========================================  ========================
 
-The first three rows were read from the final DEF of run r16 by the rules
+The first three rows were read from the final DEF of run r17 by the rules
 of the project's floorplan check: no standard cell overlaps the sensor grown
 by 3 um on every side, and no supply shape, routed wire or via on M1 to M5
 overlaps the sensor, apart from the southmost 0.3 um where the signal wires
 reach its pins. The floorplan check itself passes every item on the placed
-layout of run r16, at 55.2% utilization. The other rows are items of the
-sign-off of run r16.
+layout of run r17, at 55.2% utilization. The other rows are items of the
+sign-off of run r17.
 
 9.3 Interface timing
 --------------------
@@ -445,7 +448,7 @@ sign-off of run r16.
 The sensor's inputs ``en`` and ``cfg`` are launched by ``clk_core`` registers
 and captured at the sensor clock pin, and its outputs ``code`` and ``valid``
 are captured by ``clk_core`` registers. The worst slacks of these paths in run
-r16 are given in the following table, in ps. They are taken from the
+r17 are given in the following table, in ps. They are taken from the
 per-endpoint slack list (``sta.tsv``) that the sign-off's timing run writes
 for each grade, mode and corner. Hold and the ``shift`` figures were the same
 at both grades.
@@ -453,19 +456,18 @@ at both grades.
 =====  =======  ======  ============  ============  ============  ============
 Mode   Grade    Corner  Setup, in     Hold, in      Setup, out    Hold, out
 =====  =======  ======  ============  ============  ============  ============
-func   850 MHz  SS      +692.7        +79.2         +568.8        +355.0
-func   950 MHz  SS      +568.7        +79.2         +444.8        +355.0
-func   850 MHz  FF      +843.9        +27.1         +686.9        +304.4
-func   950 MHz  FF      +719.9        +27.1         +562.9        +304.4
-shift  both     SS      +9,516.7      +79.2         +9,392.8      +355.0
-shift  both     FF      +9,667.9      +27.1         +9,510.9      +304.4
+func   850 MHz  SS      +756.1        +72.6         +606.6        +374.7
+func   950 MHz  SS      +632.1        +72.6         +482.6        +374.7
+func   850 MHz  FF      +877.5        +28.3         +708.9        +315.4
+func   950 MHz  FF      +753.5        +28.3         +584.9        +315.4
+shift  both     SS      +9,580.1      +72.6         +9,430.6      +374.7
+shift  both     FF      +9,701.5      +28.3         +9,532.9      +315.4
 =====  =======  ======  ============  ============  ============  ============
 
-The worst input paths are ``u_sensor_if.sensor_config_launch[1]`` to
-``cfg[1]`` at SS and ``sensor_config_launch[7]`` to ``cfg[7]`` at FF for
-setup, and ``sensor_config_launch[1]`` to ``cfg[1]`` at SS and
-``sensor_enable_launch`` to ``en`` at FF for hold. The worst output paths
-are ``valid`` (setup) and ``code[5]`` (hold) at both corners. The sensor
+The worst input paths are ``u_sensor_if.sensor_enable_launch`` to ``en``
+for setup and ``sensor_config_launch[7]`` to ``cfg[7]`` for hold, at both
+corners. The worst output paths are ``valid`` at SS and ``code[4]`` at FF
+for setup, and ``code[8]`` for hold at both corners. The sensor
 clock arrives about 150 ps after the registers (section 4.1), so the output
 paths have less setup slack and more hold slack than the input paths. The
 setup figures of ``shift`` are larger because ``clk_core`` runs at 100 MHz
@@ -484,7 +486,7 @@ the first two M5 straps of that net beyond the keep-out. No grid shape crosses
 the sensor below M6.
 
 The drop at the sensor's supply pins is taken from each grade's grid solution
-of run r16, with the sources and powers of section 8: ideal sources on the 34
+of run r17, with the sources and powers of section 8: ideal sources on the 34
 M9 straps of each net, the workload power at TT at the grade's period, the
 sensor at 0.4 mW, and each macro at the power that its Liberty view gives at
 the workload's activity plus the specification's figure for the grade (2.0,
@@ -512,8 +514,8 @@ corner's 0.63 V (12.6 mV), the tighter reading of the target.
 ========  =========================  =========================  ========  ========
 Pin       850 MHz                    950 MHz                    Limit     Result
 ========  =========================  =========================  ========  ========
-VDD       4.39 mV (0.70% of 0.63 V)  4.40 mV (0.70% of 0.63 V)  12.6 mV   met
-VSS       5.78 mV (0.92% of 0.63 V)  5.79 mV (0.92% of 0.63 V)  12.6 mV   met
+VDD       4.40 mV (0.70% of 0.63 V)  4.41 mV (0.70% of 0.63 V)  12.6 mV   met
+VSS       5.77 mV (0.92% of 0.63 V)  5.77 mV (0.92% of 0.63 V)  12.6 mV   met
 ========  =========================  =========================  ========  ========
 
 The sensor's VSS pin is also the worst point of the whole VSS grid at both
@@ -533,7 +535,7 @@ generated files in ``views/guadiana_ixe`` (``guadiana_ixe.lef``,
 each with a header that names the command that wrote it. ``make views-update``
 copies a new build over them after a change of the layout. The sign-off of
 each grade compares the build with the committed files. The committed files
-are those that the views build of run r16 writes, and its 850 MHz sign-off
+are those that the views build of run r17 writes, and its 850 MHz sign-off
 found the LEF equal and no entry of the three Liberty files different.
 The views are listed in the following table.
 
@@ -575,17 +577,16 @@ than the flat block's.
 10.2 Chip-level check
 ---------------------
 
-The check ran for each grade in run r16 (``views_check_850`` and
-``views_check_950``) and passed at both. The model and the flat block agree
-within 1.0 ps on every functional port at both grades, ``rst_n`` included
-(-0.71 to +0.63 ps). The model is optimistic by at most 0.20 ps (on
-``dma_desc_ready`` hold at SS), except on the setup of ``cpl_ready`` at SS.
-There the model's rising setup arc reads 1.1 ps more slack than the flat
-block's, and the port's worst slack 0.63 ps more, so a chip should keep 1.2 ps
-of setup margin on ``cpl_ready`` at SS or time that port flat. The ``scan_in``
-ports differ by up to 6.2 ps in ``shift``, with the model pessimistic on setup
-and optimistic on hold by up to 4.1 ps, because their pins lie 86 um south of
-the first row below the task banks. A chip should keep 4.2 ps of hold margin
+The check ran for each grade in run r17 (``views_check_850`` and
+``views_check_950``). At both grades it failed on one item alone, a row of
+``flow/chip/differences.txt`` (``cpl_ready`` setup at SS) that lies within the
+tolerance in this layout, which the check counts as a fault. The model and the
+flat block agree within 1.0 ps on every functional port at both grades,
+``rst_n`` included (-0.81 to +0.16 ps). The model is optimistic by at most
+0.16 ps (on ``dma_desc_ready`` hold at SS). The ``scan_in`` ports differ by up
+to 4.7 ps in ``shift``, with the model pessimistic on setup by up to 4.4 ps
+and optimistic on hold by up to 4.7 ps, because their pins lie 86 um south of
+the first row below the task banks. A chip should keep 4.8 ps of hold margin
 on ``scan_in`` in ``shift`` or time those ports flat. The ``scan_out`` ports
 agree within 0.6 ps.
 
@@ -606,13 +607,13 @@ does not reach an edge, a routing violation, an arc timed in one view only, or
 a difference over the tolerance that its list of differences does not explain.
 The tolerance is 1.0 ps, of which the model may be optimistic by 0.5 ps.
 
-In run r16 the chip route left no violation on any of the 1,227 nets at
+In run r17 the chip route left no violation on any of the 1,227 nets at
 either grade, and all 68 supply pins were joined. The differences over the
-tolerance are the four ``scan_in`` rows and the ``cpl_ready`` row of
-``flow/chip/differences.txt``, which give the reasons above. Hold and the
-``shift`` figures are the same at both grades. Every setup slack of ``func``
-is 124 ps larger at 850 MHz, the difference of the periods, and that of
-``rst_n`` is 62 ps larger, half that difference.
+tolerance are the four ``scan_in`` rows of ``flow/chip/differences.txt``,
+which give the reason above. Hold and the ``shift`` figures are the same at
+both grades. Every setup slack of ``func`` is 124 ps larger at 850 MHz, the
+difference of the periods, and that of ``rst_n`` is 62 ps larger, half that
+difference.
 
 The worst slacks at SS are given in the following table, in ps, per port
 group.
@@ -621,24 +622,24 @@ group.
 Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
                                 flat 850    model 850   flat 950    model 950   flat        model
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func   ``rx_``          input       +268.3      +268.3      +144.3      +144.3       +38.8       +38.7
-func   ``dma_``         input       +221.6      +221.7       +97.6       +97.7       +37.4       +37.3
-func   ``cmd_``         input       +279.1      +279.1      +155.1      +155.1       +33.9       +33.8
-func   ``txf_``         input       +243.2      +243.2      +119.2      +119.2       +39.7       +39.6
-func   ``cpl_``         input       +192.7      +193.3       +68.7       +69.3       +61.0       +60.9
-func   ``reg_``         input       +287.9      +287.9      +163.9      +163.9       +28.5       +28.5
-func   ``rst_n``        input       +741.8      +741.8      +679.8      +679.8    no check    no check
-func   ``rx_``          output      +313.9      +313.4      +189.9      +189.4      +170.9      +170.9
-func   ``dma_``         output      +381.3      +380.9      +257.3      +256.9       +49.0       +49.1
-func   ``cmd_``         output      +265.0      +264.5      +141.0      +140.5      +158.9      +158.8
-func   ``txf_``         output      +286.9      +286.5      +162.9      +162.5       +47.3       +47.2
-func   ``cpl_``         output      +205.9      +205.4       +81.9       +81.4       +92.7       +92.6
-func   ``reg_``         output      +220.3      +219.8       +96.3       +95.8      +127.4      +127.4
-func   ``pm_overtemp``  output      +245.6      +245.2      +121.6      +121.2      +176.0      +175.9
-func   ``clk_core``     inside      +177.5      +177.5       +53.5       +53.5       +27.7      no arc
-shift  ``scan_``        input     +6,698.4    +6,694.6    +6,698.4    +6,694.6       +15.4       +18.5
-shift  ``scan_``        output    +6,576.3    +6,576.4    +6,576.3    +6,576.4       +96.1       +96.0
-shift  ``clk_core``     inside    +9,001.5    +9,001.5    +9,001.5    +9,001.5       +27.7      no arc
+func   ``rx_``          input       +229.8      +229.8      +105.8      +105.8       +18.4       +18.4
+func   ``dma_``         input       +185.9      +185.7       +61.9       +61.7       +26.2       +26.1
+func   ``cmd_``         input       +313.6      +313.7      +189.6      +189.7       +24.4       +24.3
+func   ``txf_``         input       +299.7      +299.7      +175.7      +175.7       +53.0       +52.8
+func   ``cpl_``         input       +172.4      +172.4       +48.4       +48.4       +68.1       +68.0
+func   ``reg_``         input       +289.8      +289.8      +165.8      +165.8       +23.6       +23.6
+func   ``rst_n``        input       +775.8      +775.9      +713.8      +713.9    no check    no check
+func   ``rx_``          output      +385.6      +385.1      +261.6      +261.1      +107.3      +107.1
+func   ``dma_``         output      +385.2      +384.7      +261.2      +260.7       +50.1       +50.2
+func   ``cmd_``         output      +324.1      +323.7      +200.1      +199.7      +109.3      +109.4
+func   ``txf_``         output      +389.6      +389.1      +265.6      +265.1       +53.8       +53.8
+func   ``cpl_``         output      +218.4      +217.7       +94.4       +93.7       +77.0       +77.1
+func   ``reg_``         output      +217.8      +217.5       +93.8       +93.5      +116.1      +115.8
+func   ``pm_overtemp``  output      +266.8      +266.5      +142.8      +142.5      +159.7      +159.5
+func   ``clk_core``     inside      +156.1      +156.1       +32.1       +32.1       +23.6      no arc
+shift  ``scan_``        input     +6,631.0    +6,629.3    +6,631.0    +6,629.3       +24.3       +27.3
+shift  ``scan_``        output    +6,566.8    +6,567.1    +6,566.8    +6,567.1      +100.6      +100.5
+shift  ``clk_core``     inside    +8,980.1    +8,980.1    +8,980.1    +8,980.1       +23.6      no arc
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst slacks at FF are given in the following table, in ps.
@@ -647,24 +648,24 @@ The worst slacks at FF are given in the following table, in ps.
 Mode   Group            Side    Setup       Setup       Setup       Setup       Hold        Hold
                                 flat 850    model 850   flat 950    model 950   flat        model
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func   ``rx_``          input       +415.8      +415.8      +291.8      +291.8        +9.2        +9.1
-func   ``dma_``         input       +409.5      +409.5      +285.5      +285.5       +16.1       +16.0
-func   ``cmd_``         input       +408.0      +408.1      +284.0      +284.1        +8.6        +8.5
-func   ``txf_``         input       +402.8      +402.8      +278.8      +278.8       +17.4       +17.4
-func   ``cpl_``         input       +310.2      +310.7      +186.2      +186.7       +34.9       +34.9
-func   ``reg_``         input       +399.8      +399.8      +275.8      +275.8       +11.7       +11.6
-func   ``rst_n``        input       +668.0      +668.0      +606.0      +606.0    no check    no check
-func   ``rx_``          output      +455.4      +455.2      +331.4      +331.2       +79.1       +79.1
-func   ``dma_``         output      +518.4      +518.3      +394.4      +394.3       +16.6       +16.6
-func   ``cmd_``         output      +395.9      +395.7      +271.9      +271.7       +77.3       +77.1
-func   ``txf_``         output      +444.3      +444.1      +320.3      +320.1       +15.8       +15.8
-func   ``cpl_``         output      +333.7      +333.4      +209.7      +209.4       +47.2       +47.2
-func   ``reg_``         output      +370.4      +370.2      +246.4      +246.2       +66.8       +66.8
-func   ``pm_overtemp``  output      +374.3      +374.0      +250.3      +250.0       +96.0       +96.0
-func   ``clk_core``     inside      +501.6      +501.6      +377.6      +377.6        +8.8      no arc
-shift  ``scan_``        input     +6,804.3    +6,800.5    +6,804.3    +6,800.5       +10.0       +13.0
-shift  ``scan_``        output    +6,742.4    +6,742.3    +6,742.4    +6,742.3       +48.9       +48.8
-shift  ``clk_core``     inside    +9,325.6    +9,325.6    +9,325.6    +9,325.6        +8.8      no arc
+func   ``rx_``          input       +405.2      +405.2      +281.2      +281.2        +7.7        +7.7
+func   ``dma_``         input       +401.5      +401.1      +277.5      +277.1        +9.1        +9.0
+func   ``cmd_``         input       +414.8      +414.9      +290.8      +290.9       +11.6       +11.5
+func   ``txf_``         input       +440.2      +440.3      +316.2      +316.3       +22.8       +22.7
+func   ``cpl_``         input       +303.8      +303.7      +179.8      +179.7       +40.4       +40.4
+func   ``reg_``         input       +398.2      +398.3      +274.2      +274.3       +11.0       +11.1
+func   ``rst_n``        input       +690.5      +690.6      +628.5      +628.6    no check    no check
+func   ``rx_``          output      +496.8      +496.6      +372.8      +372.6       +46.9       +46.9
+func   ``dma_``         output      +522.2      +522.0      +398.2      +398.0       +19.4       +19.4
+func   ``cmd_``         output      +425.6      +425.3      +301.6      +301.3       +55.3       +55.2
+func   ``txf_``         output      +495.3      +495.1      +371.3      +371.1       +23.0       +23.0
+func   ``cpl_``         output      +342.8      +342.5      +218.8      +218.5       +38.4       +38.3
+func   ``reg_``         output      +371.8      +371.8      +247.8      +247.8       +62.5       +62.3
+func   ``pm_overtemp``  output      +391.4      +391.2      +267.4      +267.2       +85.8       +85.6
+func   ``clk_core``     inside      +505.0      +505.0      +381.0      +381.0        +9.1      no arc
+shift  ``scan_``        input     +6,780.9    +6,779.3    +6,780.9    +6,779.3       +12.5       +14.4
+shift  ``scan_``        output    +6,738.1    +6,737.9    +6,738.1    +6,737.9       +50.6       +50.5
+shift  ``clk_core``     inside    +9,329.0    +9,329.0    +9,329.0    +9,329.0        +9.1      no arc
 =====  ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The ``clk_core`` rows compare the model's minimum period with the flat block's
@@ -703,7 +704,7 @@ of the cluster's grid point. The grid has five columns and eight rows at
 core's south-west corner, and the points over the task table (rows 0 and 1)
 and the staging macros (row 4, column 4) have no cluster. The following table
 gives the south-west corner of each cluster's lower row in um from the die's
-south-west corner, as the insertion reports it in run r16. Each cluster spans
+south-west corner, as the insertion reports it in run r17. Each cluster spans
 two rows, 0.54 um in all, and about 14 um in x.
 
 ===  =========  =========  =========  =========  =========
@@ -724,10 +725,10 @@ Row  Column 0   Column 1   Column 2   Column 3   Column 4
 ===  =========  =========  =========  =========  =========
 
 Every placed standard cell lies within 40 um (in x plus y) of a cluster's
-centre. In run r16 the farthest of the 78,316 standard cells of the finished
-layout lies 38.3 um away, and the legal placement gives the same figure.
+centre. In run r17 the farthest of the 76,724 standard cells of the finished
+layout lies 38.8 um away, and the legal placement gives the same figure.
 
-No spare cell is used in release 2.2. Every spare cell is as inserted, with
+No spare cell is used in release 2.3. Every spare cell is as inserted, with
 its inputs tied low and its output open.
 
 A fix that uses spare cells changes the block's GDS on the metal and via
@@ -789,8 +790,8 @@ The following is not covered by the figures in this document.
   electromigration limit was judged.
 - ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
   carry the same parasitics.
-- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r16, and
-  the 104,910 markers in 17 rules that stock blocks also break were not
+- The sign-off's DRC deck ran on 114 of the die's 570 windows in run r17, and
+  the 104,082 markers in 17 rules that stock blocks also break were not
   judged.
 - The chip-level check times SS and FF only. The TT model is built and
   rebuilt by the sign-off, but no chip was timed with it.

@@ -608,12 +608,12 @@ on a regular grid over the core: five columns and eight rows of grid points,
 y) from a grid point. Each cluster sits on the two free rows nearest to its
 point, outside the macro halos and the sensor keep-out. Eleven points lie over
 the task table or the staging macros and get no cluster, which leaves 29
-clusters and 870 cells, about 1% of the placed cells (1.1% of the 79,618 of
-run r16). After the grid, free row space is sampled, and a point that lies
+clusters and 870 cells, about 1% of the placed cells (1.1% of the 78,026 of
+run r17). After the grid, free row space is sampled, and a point that lies
 more than 38 um (in x plus y) from every cluster centre gets a cluster of its
 own, named on from ``spare_c90``; on this floorplan every point lies within
 37.0 um and none is added. On the legal placement and the finished layout of
-run r16 every placed standard cell lies within 38.3 um of a cluster centre.
+run r17 every placed standard cell lies within 38.8 um of a cluster centre.
 
 The spare registers are clocked from the tree like any other register, so
 that a metal-only fix that uses one needs no clock wiring, whose skew could
