@@ -232,7 +232,10 @@ survives the design's own bench and is caught by the digest bench's run
 5. Not checked
 ==============
 
-The gap right before a last beat that holds only a marker's tail still
+No committed run builds a framed burst with five or more markers, which
+reaches the aligner's residue arm without a fill wait, one of the 13
+branches that no bench covers. The gap right before a last beat that holds
+only a marker's tail still
 delays the PDU's end (12 cycles in a scratch sweep), as review item V9
 gives for a marker-only last beat; no committed run builds it. The count
 gap between a resync burst's end and its report's arrival at the
