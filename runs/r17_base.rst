@@ -234,12 +234,12 @@ survives the design's own bench and is caught by the digest bench's run
 
 No committed run builds a framed burst with five or more markers, which
 reaches the aligner's residue arm without a fill wait, one of the 13
-branches that no bench covers. The gap right before a last beat that holds
-only a marker's tail still
-delays the PDU's end (12 cycles in a scratch sweep), as review item V9
-gives for a marker-only last beat; no committed run builds it. The count
-gap between a resync burst's end and its report's arrival at the
-completion unit was found by reasoning, and no run builds it. The bound of
-the hold queue head's age (mutant 19) is checked in the design bench's
-runs. The chip-level check times SS and FF only. Power and IR drop rest on
-typical-only SRAM and sensor views and leave out glitch power.
+branches that no bench covers. A gap right before a last beat that holds
+only a marker's tail still delays the PDU's end (12 cycles in a scratch
+sweep), as review item V9 gives for a marker-only last beat, and no
+committed run builds it. The count gap between a resync burst's end and its
+report's arrival at the completion unit was found by reasoning, and no run
+builds it. The bound of the hold queue head's age (mutant 21 of this draw)
+is checked in the design bench's runs. The chip-level check times SS and FF
+only. Power and IR drop rest on typical-only SRAM and sensor views and leave
+out glitch power.
