@@ -263,52 +263,103 @@ foreach entry $sram_clock_pins {
 # late: in r14's first layout the sequence banks' clock pins came 33 to 38 ps
 # after the register mean at SS, which set the skew over registers and SRAMs
 # (55.1 ps against 52.6 ps) and the worst hold into the task banks. An SRAM
-# later than sram_late_limit is fed again from the net of the ungated tree
-# whose arrival, plus the delay that its buffer and wire added, lands nearest
-# the mean, the nearest of those within the leaf tolerance.
+# more than sram_late_limit off the mean is fed again from the net of the
+# ungated tree whose predicted arrival at the SRAM's clock pin lands nearest
+# the mean. The prediction adds to the net driver's arrival the wire to the
+# SRAM's buffer, at the delay per um that the current feed shows, and the
+# buffer's own delay. Taking the delay of the first feed whole made the
+# re-fed SRAMs early (r17: up to 49 ps ahead of the mean at SS), because a
+# nearer net has a shorter wire.
 set sram_late_limit 10.0
-estimate_parasitics -placement
-set tree_nets {}
-foreach entry $ungated {
-    lassign $entry net driver
-    if {$driver ne ""} {
-        lappend tree_nets [list $net $driver [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+set best_feeds [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set tree_nets {}
+    foreach entry $ungated {
+        lassign $entry net driver
+        if {$driver ne ""} {
+            lappend tree_nets [list $net $driver [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+        }
+    }
+    set moved 0
+    foreach feed $sram_feeds {
+        lassign $feed inst clock_pin clock_iterm leaf
+        set offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean}]
+
+        # insert_buffer adds a number to the buffer's name, so it is found as
+        # the driver of the SRAM's clock net
+        set buffer ""
+        foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set buffer_input [$buffer findITerm A]
+        set name [$inst getName]
+        if {![dict exists $best_feeds $name] || abs($offset) < abs([lindex [dict get $best_feeds $name] 0])} {
+            dict set best_feeds $name [list $offset [$buffer_input getNet]]
+        }
+        if {abs($offset) <= $sram_late_limit} {
+            continue
+        }
+        set feed_driver ""
+        foreach iterm [[$buffer_input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set feed_driver [$iterm getInst]
+            }
+        }
+        lassign [$buffer getLocation] bx by
+        lassign [$feed_driver getLocation] fx fy
+        set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        set feed_arrival [get_property [get_pins [$feed_driver getName]/Y] arrival_max_rise]
+        set feed_distance [expr {max($dbu, abs($fx - $bx) + abs($fy - $by))}]
+        set wire_rate [expr {max(0.0, $input_arrival - $feed_arrival) / $feed_distance}]
+        set buffer_delay [expr {[get_property $clock_pin arrival_max_rise] - $input_arrival}]
+
+        set best ""
+        foreach entry $tree_nets {
+            lassign $entry net driver arrival
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $bx) + abs($y - $by)}]
+            set predicted [expr {$arrival + $wire_rate * $distance + $buffer_delay}]
+            set cost [expr {$distance + 100 * $dbu * max(0.0, abs($predicted - $register_mean) - $leaf_tolerance)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $driver $predicted]
+            }
+        }
+        lassign $best cost net driver predicted
+        if {[$buffer_input getNet] eq $net} {
+            continue
+        }
+        $buffer_input disconnect
+        $buffer_input connect $net
+        incr moved
+        puts [format "cts: pass %d, %s came %+.1f ps from the mean, now fed behind %s (predicted %+.1f ps)" \
+            $pass [$inst getName] $offset [$driver getName] [expr {$predicted - $register_mean}]]
+    }
+    if {!$moved} {
+        break
     }
 }
+
+# A move that the prediction got wrong can leave an SRAM further off than an
+# earlier feed did, so each SRAM goes back to the best feed measured
+estimate_parasitics -placement
 foreach feed $sram_feeds {
     lassign $feed inst clock_pin clock_iterm leaf
-    set late [expr {[get_property $clock_pin arrival_max_rise] - $register_mean}]
-    if {$late <= $sram_late_limit} {
+    set offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean}]
+    lassign [dict get $best_feeds [$inst getName]] best_offset best_net
+    if {abs($offset) <= abs($best_offset) + 1.0} {
         continue
     }
-
-    # insert_buffer adds a number to the buffer's name, so it is found as
-    # the driver of the SRAM's clock net
-    set buffer ""
     foreach iterm [[$clock_iterm getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
+            set buffer_input [[$iterm getInst] findITerm A]
         }
     }
-    set added [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
-    set target [expr {$register_mean - $added}]
-    lassign [$buffer getLocation] bx by
-    set best ""
-    foreach entry $tree_nets {
-        lassign $entry net driver arrival
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $bx) + abs($y - $by)}]
-        set cost [expr {$distance + 100 * $dbu * max(0.0, abs($arrival - $target) - $leaf_tolerance)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $driver $arrival]
-        }
-    }
-    lassign $best cost net driver arrival
-    set buffer_input [$buffer findITerm A]
     $buffer_input disconnect
-    $buffer_input connect $net
-    puts [format "cts: %s came %+.1f ps from the mean, now fed behind %s (%+.1f ps from its target)" \
-        [$inst getName] $late [$driver getName] [expr {$arrival - $target}]]
+    $buffer_input connect $best_net
+    puts [format "cts: %s back on the feed that gave %+.1f ps (now %+.1f ps)" [$inst getName] $best_offset $offset]
 }
 
 # ----------------------------------------------------------------------------
