@@ -450,8 +450,8 @@ The findings are given in the following table.
    * - W9
      - In the release 2.3 layout ten SRAM clock pins arrive 26 to 49 ps ahead of the register mean at SS, so the skew over register and SRAM clock pins is 70.9 ps against the project's 58.8 ps at 850 MHz and 52.6 ps at 950 MHz (54.8 ps at TT). The tree stage re-feeds a late SRAM from a tree net chosen with the delay of its first, longer feed, and overshoots
      - medium
-     - None in release 2.3. A two-sided re-feed in up to three passes oscillated; listed pending
-     - target script (``make check_targets``) at both grades, run r17
+     - None in release 2.3, listed pending. A two-sided re-feed in up to three passes oscillated. The tree stage now re-feeds by the arrival predicted with the wire and keeps the best feed measured (commit ebf71e5): 48.7 ps at SS in trial r18, not yet signed off
+     - target script (``make check_targets``) at both grades, run r17; its clock part at 950 MHz, trial r18
 
 3. Notes kept without a change
 ==============================

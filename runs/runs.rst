@@ -69,4 +69,6 @@ r17   843b381      GDS,     66,971 synth,        +38.3     0        +5.55 FF  3 
                    850 and                       950 MHz                      routed
                    950 MHz                       (+162.3
                                                  at 850)
+r18   ebf71e5      route,   82,571 inst.         +27.8     0        +9.1 FF   1 track   n/a    n/a              ``r18_trial.rst``
+      (RTL 2.3)    trial    after ECO            flow               flow
 ====  ===========  =======  ===================  ========  =======  ========  ========  =====  ===============  =============================
