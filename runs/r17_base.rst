@@ -199,9 +199,10 @@ at 850 MHz, 4.41 and 5.77 mV at 950 MHz, against 12.6 mV) passed.
   SRAM buffer's input. It oscillated between nets high in the tree, with
   long wires, and leaf nets (the SRAMs ended from -24 to +32 ps at the tree
   stage), and the routed layout gave +24.5 ps of setup at SS against +32.1
-  ps. It is not in the flow. A fix would choose the feed by the arrival that
-  the buffer's input would see on each candidate net, wire included. The
-  item stands in ``signoff/pending``.
+  ps. It is not in the flow. The fix that followed chooses the feed by the
+  arrival predicted for each candidate net, wire included, and keeps the
+  best feed measured (commit ebf71e5, trial run r18). The item stands in
+  ``signoff/pending``.
 
 - The chip-level check of the views failed at both grades only because
   ``flow/chip/differences.txt`` still listed release 2.2's ``cpl_ready``
