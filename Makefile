@@ -29,12 +29,6 @@ SIGNOFF_CONFIG_950 := signoff/$(DESIGN)_950.toml
 CHECK_GRADE       ?= $(GRADE)
 GRADE_CONFIG      := $(if $(filter 850,$(CHECK_GRADE)),$(SIGNOFF_CONFIG),signoff/$(DESIGN)_$(CHECK_GRADE).toml)
 
-# Copy of tb/ in which tb/locked_bench.patch brings the locked benches and
-# their reference model to the release (its ID, control PDUs in min_pdu, the
-# early transfers of failed control PDUs). Every bench of the sign-off runs
-# from it.
-SRC               := $(BUILD)/src
-
 # Last layout stage of a CI run, and the stage whose netlist equivalence checks
 CI_STAGE          ?= 6_place_repair
 EQUIV_STAGE       ?= $(CI_STAGE)
@@ -45,7 +39,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan scan_swap power spare_cells global_place scan_stitch place cts global_route route eco finish \
         equiv bench early check_floorplan xcheck scan_shift check_targets ci signoff views views-update views-check \
-        pictures pin_map clean FORCE bench-source paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
+        pictures pin_map clean FORCE paths ci-layout signoff-layout signoff-850 signoff-950 ci-bench \
         mutant104 depth-bench
 
 all: finish
@@ -123,22 +117,6 @@ global_route:   $(LAYOUT_DIR)/8_global_route.odb
 route:          $(LAYOUT_DIR)/9_detail_route.odb
 eco:            $(LAYOUT_DIR)/10_eco.odb
 finish:         $(LAYOUT_DIR)/11_finish.odb
-
-# ----------------------------------------------------------------------------
-# Bench source
-# ----------------------------------------------------------------------------
-
-$(STAMPS)/bench_source: $(sort $(shell find tb -type f)) FORCE
-	$(call stamp)
-
-$(SRC)/patched: $(STAMPS)/bench_source
-	rm -rf $(SRC)
-	mkdir -p $(SRC)
-	cp -r tb $(SRC)/
-	patch -s -d $(SRC) -p1 --no-backup-if-mismatch < tb/locked_bench.patch
-	touch $@
-
-bench-source: $(SRC)/patched
 
 # ----------------------------------------------------------------------------
 # Layout of the release
@@ -270,7 +248,7 @@ BENCH_OUT := build/signoff/bench
 CI_OUT    := build/signoff/ci
 EARLY_OUT := build/signoff/early
 
-bench: $(SRC)/patched
+bench:
 	signoff run $(SIGNOFF_CONFIG) --out $(BENCH_OUT) --only lock,design,bench,coverage,mutants
 
 # Cores of the sign-off's own jobs; CI runs them beside the layout's. Extra
@@ -279,7 +257,7 @@ bench: $(SRC)/patched
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-ci-bench: $(SRC)/patched
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(CI_OUT) --only lock,design,bench,coverage,mutants
 
 # The early sign-off of the placed layout at the faster grade
@@ -308,11 +286,11 @@ check_targets: $(FINAL_DB)
 DEPTH_BENCH       := $(BUILD)/depth_bench
 DEPTH_BENCH_FILES := views/cells/ICGx1_ASAP7_75t_L.v views/cells/BUFx4_ASAP7_75t_L.v \
                      $(wildcard views/sram/*.v) views/vt_sensor/vt_sensor_stimulus.sv views/vt_sensor/vt_sensor.v \
-                     $(RTL) $(addprefix $(SRC)/tb/,ixe_tb_pkg.sv ixe_receive_pkg.sv ixe_receive_tb.sv)
+                     $(RTL) $(addprefix tb/,ixe_tb_pkg.sv ixe_receive_pkg.sv ixe_receive_tb.sv)
 
 depth-bench: depth-bench-4 depth-bench-5
 
-depth-bench-%: $(SRC)/patched
+depth-bench-%:
 	rm -rf $(DEPTH_BENCH)/$*
 	mkdir -p $(DEPTH_BENCH)/$*
 	printf '%s\n' --top-module ixe_receive_tb +define+RECEIVE_DEPTH=$* $(abspath $(DEPTH_BENCH_FILES)) > $(DEPTH_BENCH)/$*/files.f
@@ -351,7 +329,7 @@ signoff:
 signoff-850 signoff-950: $(FINAL_DB) views
 	$(MAKE) signoff-layout CHECK_GRADE=$(subst signoff-,,$@)
 
-signoff-layout: $(FINAL_DB) views $(SRC)/patched
+signoff-layout: $(FINAL_DB) views
 	status=0; \
 	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k xcheck scan_shift check_targets views-check || status=1; \

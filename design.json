@@ -38,8 +38,8 @@
     "files": [
       "views/cells/ICGx1_ASAP7_75t_L.v",
       "views/cells/BUFx4_ASAP7_75t_L.v",
-      "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-      "build/guadiana_ixe/src/tb/guadiana_ixe_tb.sv"
+      "tb/ixe_tb_pkg.sv",
+      "tb/guadiana_ixe_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
+  "model": "tb/ixe_tb_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",

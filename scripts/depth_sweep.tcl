@@ -26,7 +26,7 @@ set design [json::json2dict [read $channel]]
 close $channel
 set period [dict get [lindex [dict get $design clocks] 0] period_ns]
 
-set source build/guadiana_ixe/src/tb
+set source tb
 set models {
     views/sram/fakeram7_64x256.v
     views/sram/fakeram_256x128.v
@@ -98,8 +98,6 @@ proc figure {text name} {
 # ----------------------------------------------------------------------------
 # Sweep
 # ----------------------------------------------------------------------------
-
-exec make bench-source CPUS=$cpus THREADS=$threads >@ stdout 2>@ stderr
 
 set rows {}
 foreach depth $depths {

@@ -105,19 +105,18 @@ reason = "every issued ITT has ITT[31] = 0 (interface, section 5.1)"
 # Bench with the checks bound into the units
 # ----------------------------------------------------------------------------
 
-# Every bench runs from the copy of tb/ that make bench-source writes, in
-# which the locked benches and their reference model follow the release. The design's own bench
-# may not reach inside the engine, so the checks of tb/ixe_tb_checks.sv and
-# tb/ixe_restore_checks.sv run in a second bench of the same runs.
+# The design's own bench may not reach inside the engine, so the checks of
+# tb/ixe_tb_checks.sv and tb/ixe_restore_checks.sv run in a second bench of
+# the same runs.
 [[extra_bench]]
 top      = "guadiana_ixe_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_tb_checks.sv",
-    "build/guadiana_ixe/src/tb/ixe_restore_checks.sv",
-    "build/guadiana_ixe/src/tb/guadiana_ixe_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_tb_checks.sv",
+    "tb/ixe_restore_checks.sv",
+    "tb/guadiana_ixe_tb.sv",
 ]
 plusargs = [
     "+test=workload",
@@ -141,9 +140,9 @@ top      = "ixe_latency_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_latency_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_latency_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_latency_pkg.sv",
+    "tb/ixe_latency_tb.sv",
 ]
 plusargs = [
     "+test=latency_both",
@@ -168,10 +167,10 @@ top      = "ixe_eco_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_eco_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_eco_probe.sv",
-    "build/guadiana_ixe/src/tb/ixe_eco_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_eco_pkg.sv",
+    "tb/ixe_eco_probe.sv",
+    "tb/ixe_eco_tb.sv",
 ]
 plusargs = [
     "+test=held_table",
@@ -193,9 +192,9 @@ top      = "ixe_digest_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_digest_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_digest_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_digest_pkg.sv",
+    "tb/ixe_digest_tb.sv",
 ]
 plusargs = [
     "+test=data_then_header",
@@ -212,10 +211,10 @@ top      = "ixe_framing_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_framing_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_restore_checks.sv",
-    "build/guadiana_ixe/src/tb/ixe_framing_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_framing_pkg.sv",
+    "tb/ixe_restore_checks.sv",
+    "tb/ixe_framing_tb.sv",
 ]
 plusargs = [
     "+test=id",
@@ -244,9 +243,9 @@ top      = "ixe_receive_tb"
 files    = [
     "views/cells/ICGx1_ASAP7_75t_L.v",
     "views/cells/BUFx4_ASAP7_75t_L.v",
-    "build/guadiana_ixe/src/tb/ixe_tb_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_receive_pkg.sv",
-    "build/guadiana_ixe/src/tb/ixe_receive_tb.sv",
+    "tb/ixe_tb_pkg.sv",
+    "tb/ixe_receive_pkg.sv",
+    "tb/ixe_receive_tb.sv",
 ]
 plusargs = [
     "+test=long_payload",
