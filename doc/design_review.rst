@@ -370,7 +370,7 @@ The findings are given in the following table.
    * - V5
      - CI ran only the design and bench checks on the delivered RTL, so the restore checks and the framing bench never ran in CI, and the delivered RTL got no coverage and no mutants there
      - medium
-     - The release is laid out as a new base of the delivered RTL, and every bench runs from one patched copy of the benches, so CI's coverage and mutation checks take the delivered RTL with all extra benches
+     - The release is laid out as a new base of the delivered RTL, and every bench runs from the same bench files, so CI's coverage and mutation checks take the delivered RTL with all extra benches
      - ``make ci``, run r16
    * - V6
      - The chip-level check of the views bounded ``rst_n`` at a fixed 588 ps at both grades and did not compare ``rst_n``; compared, the model read 218 ps more slack than the flat block under the block's own bound in run r16 (266 ps in a trial layout), which ignores clock latency, because the model folds the block's clock insertion into the reset arc
@@ -390,7 +390,7 @@ The findings are given in the following table.
    * - V9
      - A header-only PDU whose header ends on a beat edge, with a gap on ``rx_tvalid`` before its marker-only last beat, completes 7 cycles after that beat, more than 11 after its last header byte from a gap of 4 cycles on
      - low
-     - Interface section 8.2 counts such a PDU from its last beat, since only the burst's end shows its length
+     - Interface section 8.2 bounds such a PDU, and any PDU whose burst's last beat holds only marker bytes, from that beat as well, since only the burst's end shows its length
      - receive bench ``header_latency`` (gaps of 0 to 16 cycles), run r16
    * - V10
      - The compaction's fill needs the next beat of the burst in flight: with a gap on ``rx_tvalid`` right after a marker beat, or a second marker in the next beat's first eight lanes, the bytes wait in the spare register and a PDU at the limit completes in 12 cycles

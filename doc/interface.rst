@@ -566,16 +566,16 @@ the beat holding the last header byte (the last header digest byte when the
 header digest is on) is accepted, to the first cycle in which ``cpl_valid``
 is 1 with that entry.
 
-A header that ends on a beat edge before the burst's last beat waits for that
-beat, since only the burst's end shows whether the PDU's length is right.
-When the last beat holds only a marker, the PDU completes within 7 cycles of
-that beat, and so within 11 of its last header byte when the last beat
-follows within two cycles.
+The completion of a PDU with a data segment waits for its data, its data
+digest and its payload's last handshake on ``dma_``. Its latency is counted
+from the cycle in which the beat holding the PDU's last byte is accepted,
+and is at most 11 cycles without contention, except in the case below.
 
-The completion of a PDU with a data segment
-waits for its data, its data digest and its payload's last handshake on
-``dma_``. Its latency is counted from the cycle in which the beat holding the
-PDU's last byte is accepted, and is at most 11 cycles without contention.
+A PDU whose burst's last beat holds only marker bytes (a whole marker, or
+the tail of one that starts in the beat before) waits for that beat, since
+only the burst's end shows whether the PDU's length is right. It completes
+within 11 cycles of the start of its count or within 10 cycles of that beat,
+whichever is later.
 
 9. DMA
 ======

@@ -268,11 +268,14 @@ further. When the borrowed window is the whole next beat and that beat holds
 a marker, the stage emits nothing for a cycle and starts afresh from the
 beat after, which the four markers' lead of one beat pays for. A beat in the
 fill position waits in the stage until the next beat of its burst is in the
-scan stage or the beat buffer, so a gap in ``rx_tvalid`` only shifts the
-burst, and a last beat that fits in the window is taken whole and ends the
-burst one beat early. The spare register, which holds the bytes of a beat
-that the stage cannot emit in its cycle, is reached only by a framed burst
-that starts inside a marker, which interface section 4.1 does not allow.
+scan stage or the beat buffer, so a gap in ``rx_tvalid`` adds no cycle in
+the stage, and a last beat that fits in the window is taken whole and ends
+the burst one beat early. A PDU whose burst's last beat holds only marker
+bytes still waits for that beat, so a gap before it delays the PDU's
+completion (interface section 8.2). The spare register, which holds the
+bytes of a beat that the stage cannot emit in its cycle, is reached only by
+a framed burst that starts inside a marker, which interface section 4.1
+does not allow.
 
 Counted from the beat with the last header byte, as the latency is counted for
 a header-only PDU, the same PDU takes one cycle more for each receive beat
@@ -969,8 +972,8 @@ and any other is a length error. This holds for PDUs with and without data,
 so a header-only PDU whose header ends on a beat edge in a longer burst gets
 its PROTOCOL entry (review item U12). The end of a header-only PDU is
 registered one cycle after the beat that decides it, past the data digest
-stage, so a header-only PDU followed by a marker-only beat completes within
-11 cycles of that beat.
+stage. Interface section 8.2 gives the latency of a PDU whose burst's last
+beat holds only marker bytes.
 
 12.2 Task record
 ----------------
