@@ -236,8 +236,9 @@ timescale = "1ns/1ps"
 # short PDUs behind a removed marker, control PDUs back to back, latency of
 # header-only PDUs, cut control and NOP-In bursts before whole control PDUs,
 # pauses behind a marker beat, a resync report behind a held cpl_ port (at
-# depth 4 in make depth-bench), and latency and failures of control PDUs
-# with long headers
+# depth 4 in make depth-bench), latency and failures of control PDUs with
+# long headers, and the response codes of SCSI Responses in their RESPONSE
+# entries
 [[extra_bench]]
 top      = "ixe_receive_tb"
 files    = [
@@ -258,5 +259,6 @@ plusargs = [
     "+test=marker_pause",
     "+test=resync_hold",
     "+test=control_header_latency",
+    "+test=response_codes",
 ]
 timescale = "1ns/1ps"

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // ixe_receive_tb.sv
-// Testbench of long PDUs, long headers, markers and control streams
+// Testbench of long PDUs, long headers, markers, control streams and
+// response codes
 // ----------------------------------------------------------------------------
 
 module ixe_receive_tb;
@@ -2120,6 +2121,50 @@ module ixe_receive_tb;
   endtask
 
   // ==========================================================================
+  // Response codes of SCSI Responses
+  // ==========================================================================
+
+  // Byte 2 of a SCSI Response is its response code (interface, section 4.3),
+  // which the RESPONSE entry carries in [123:116] (section 8.1). Each bit of
+  // the byte is 1 on its own once, then all of them, with and without sense
+  // data and digests.
+  task automatic response_code_case(int task_index, bit [7:0] code, int sense_length);
+    ixe_pdu pdu;
+    int found;
+    pdu = bench.scsi_response(task_index, sense_length);
+    pdu.response = code;
+    bench.begin_case($sformatf("SCSI Response of task %0d, response 0x%02h, %0d bytes of sense, %s", task_index, code, sense_length,
+                               digest_label()));
+    bench.send(pdu);
+    bench.name_last_completion($sformatf("RESPONSE with response 0x%02h", code));
+    wait_case();
+    found = 0;
+    foreach (bench.recent_entries[i]) begin
+      if (bench.recent_entries[i][127:124] == KIND_RESPONSE && bench.recent_entries[i][31:0] == pdu.itt) begin
+        found++;
+        if (bench.recent_entries[i][123:116] != code) begin
+          bench.case_miss($sformatf("RESPONSE entry carries response 0x%02h, sent 0x%02h", bench.recent_entries[i][123:116], code));
+        end
+      end
+    end
+    if (found != 1) bench.case_miss($sformatf("%0d RESPONSE entries with ITT %08h, expected 1", found, pdu.itt));
+    bench.end_case();
+  endtask
+
+  task automatic run_response_codes();
+    bit [7:0] codes[10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF};
+    int read_tasks[$];
+    int write_tasks[$];
+    for (int digests = 0; digests < 2; digests++) begin
+      setup(digests, digests, $size(codes), 0, 32'h0010_0000, read_tasks, write_tasks);
+      foreach (codes[c]) response_code_case(take_task(read_tasks), codes[c], (c + digests) % 2 ? 24 : 0);
+      bench.begin_case($sformatf("counters after the response codes, %s", digest_label()));
+      if (!engine_dirty) expect_counters();
+      bench.end_case();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2139,6 +2184,7 @@ module ixe_receive_tb;
       "marker_pause": run_marker_pause();
       "resync_hold": run_resync_hold();
       "control_header_latency": run_control_header_latency();
+      "response_codes": run_response_codes();
       default: bench.miss($sformatf("bench: unknown run %s", bench.test_name));
     endcase
     wait_cycles(20);
